@@ -1,0 +1,412 @@
+.. ============================================================================
+.. interface.rst: ports, formats, registers and port behaviour
+.. ============================================================================
+
+=====================================
+beachcomber-ptw interface description
+=====================================
+
+ptw_top translates 48-bit virtual addresses (VA) of 16 streams through
+stage 1 (VA to IPA) and stage 2 (IPA to PA). This document states what is
+seen at the ports and registers, fully enough to build a testbench and a
+reference model from it. Times are in cycles of the named clock.
+
+1 Ports
+=======
+
+1.1 Port list
+-------------
+
+The block has the following ports. Every input and output is registered
+inside the block, and every budget is counted from the mean clock arrival
+at the port registers.
+
+=====================  =====  ======  =========  ======  ==============================================
+Port                   Dir    Width   Clock      Edge    Function
+=====================  =====  ======  =========  ======  ==============================================
+req_valid              in     1       clk_core   west    request valid
+req_ready              out    1       clk_core   west    request ready, registered
+req_stream_ready       out    16      clk_core   west    a bit per stream: a parking entry is free
+req_data               in     64      clk_core   west    {trans_id[11:0], stream_id[3:0], va[47:0]}
+rsp_valid              out    1       clk_core   east    translation valid
+rsp_ready              in     1       clk_core   east    translation ready
+rsp_data               out    80      clk_core   east    translation, section 2.1
+axi_arvalid            out    1       clk_core   south   AXI4 read address valid
+axi_arready            in     1       clk_core   south   AXI4 read address ready
+axi_arid               out    4       clk_core   south   walk slot number
+axi_araddr             out    48      clk_core   south   descriptor address, 8-byte aligned
+axi_arlen              out    8       clk_core   south   always 0
+axi_arsize             out    3       clk_core   south   always 3 (8 bytes)
+axi_arburst            out    2       clk_core   south   always 1 (INCR)
+axi_arcache            out    4       clk_core   south   always 4'b0010 (normal, non-cacheable)
+axi_arprot             out    3       clk_core   south   always 3'b010 (unprivileged, non-secure, data)
+axi_rvalid             in     1       clk_core   south   AXI4 read data valid
+axi_rready             out    1       clk_core   south   AXI4 read data ready
+axi_rid                in     4       clk_core   south   walk slot number of the beat
+axi_rdata              in     64      clk_core   south   descriptor
+axi_rresp              in     2       clk_core   south   OKAY, EXOKAY, SLVERR, DECERR
+axi_rlast              in     1       clk_core   south   always 1 from a compliant slave
+reg_req                in     1       clk_reg    north   register access request
+reg_ack                out    1       clk_reg    north   register access done, one cycle
+reg_write              in     1       clk_reg    north   1 for a write
+reg_addr               in     8       clk_reg    north   word address
+reg_wdata              in     32      clk_reg    north   write data
+reg_rdata              out    32      clk_reg    north   read data, valid with reg_ack
+irq_guest              out    1       clk_core   north   stage-1 fault interrupt, level
+irq_hyp                out    1       clk_core   north   stage-2 fault interrupt, level
+clk_core               in     1                  north   core clock, 900 MHz
+clk_reg                in     1                  north   register clock, 250 MHz
+rst_core_n             in     1       async      north   core domain reset, active low
+rst_reg_n              in     1       async      north   register domain reset, active low
+test_mode              in     1       static     north   test mode, 0 in functional use
+scan_en                in     1                  north   scan shift enable
+scan_in                in     8                  north   scan chain inputs
+scan_out               out    8                  north   scan chain outputs
+=====================  =====  ======  =========  ======  ==============================================
+
+test_mode and scan_en must be 0 in functional use. scan_out reads 0 in
+the RTL, and the chains are stitched by the flow.
+
+1.2 Request port
+----------------
+
+A request is transferred on a rising edge of clk_core at which req_valid
+and req_ready are both high. req_ready is a register output and does not
+depend on req_valid. The sender may hold req_valid with a stable req_data
+while req_ready is low, as in AXI.
+
+req_stream_ready[s] is high in a cycle when stream s has at least one free
+parking entry after any transfer on the previous edge. A request of stream
+s may be transferred only in a cycle when req_stream_ready[s] is high. The
+block never lowers req_ready because one stream is full, so a stream whose
+parking entries are all taken stops only itself. Transferring a request of
+a stream whose bit is low is a protocol error, and the result is
+undefined.
+
+req_ready is low in the following cases:
+
+* while the core domain is in reset, and until the sweep that follows the
+  reset has ended (section 5.2);
+* from the register write that issues an invalidate until its sweep ends;
+* in the cycle before a pipeline slot that an internal user has reserved
+  (a cache fill, a walker lookup, a walk completion, a sweep step or a
+  replay slot).
+
+1.3 Translation port
+--------------------
+
+A translation is transferred on a rising edge of clk_core at which
+rsp_valid and rsp_ready are both high. rsp_data is stable while rsp_valid
+is high and rsp_ready is low. rsp_ready may be low for any number of
+cycles, and nothing is lost or repeated.
+
+1.4 AXI4 read master
+--------------------
+
+The block issues single-beat reads (arlen 0, arsize 3, arburst INCR) of
+8-byte descriptors. axi_arid is the walk slot number, and each walk slot
+has at most one read outstanding, so at most WALK_SLOTS (12) reads are
+outstanding. axi_rready is high whenever the core domain is out of reset.
+Beats of different IDs may return in any order. axi_rresp of SLVERR or
+DECERR is an external abort (section 4.3), and EXOKAY is taken as OKAY.
+rst_core_n is also the reset of this port, so the interconnect drops the
+port's outstanding reads with it.
+
+1.5 Register port
+-----------------
+
+The register port is synchronous to clk_reg. The host raises reg_req with
+reg_write, reg_addr and reg_wdata stable and holds all four until it
+samples reg_ack high. reg_ack is high for exactly one clk_reg cycle per
+access, and reg_rdata is valid in that cycle for a read. The host lowers
+reg_req on the edge at which it samples reg_ack and may raise it again
+one cycle later. An access crosses into clk_core and back, so it takes
+about 8 to 12 clk_reg cycles.
+
+1.6 Interrupts
+--------------
+
+irq_guest is high while IRQ_STATUS.guest and IRQ_ENABLE.guest are both
+set, and irq_hyp while IRQ_STATUS.hyp and IRQ_ENABLE.hyp are both set.
+Both are registered on clk_core.
+
+2 Formats
+=========
+
+2.1 Translation
+---------------
+
+rsp_data carries the fields below. A field that does not apply reads 0.
+
+========  =================  =======================================================
+Bits      Field              Content
+========  =================  =======================================================
+35:0      pa                 PA[47:12] of the final 4 KB page
+39:36     stream_id          copied from the request
+51:40     trans_id           copied from the request
+52        abort              1: the request was terminated after a fault
+53        s1_bypass          1: the stream's stage 1 was bypassed (IPA = VA)
+55:54     fault_type         0 translation, 1 access flag, 2 address size, 3 external abort
+56        fault_stage        0 stage 1, 1 stage 2
+58:57     fault_level        level 0 to 3 of the faulting lookup
+59        fault_s1_walk      1: a stage-2 fault on a stage-1 table address
+68:60     s1_attr            {UXN, PXN, SH[1:0], AP[2:1], AttrIndx[2:0]} of the stage-1 leaf
+78:69     s2_attr            {XN[1:0], SH[1:0], S2AP[1:0], MemAttr[3:0]} of the stage-2 leaf
+79        reserved           0
+========  =================  =======================================================
+
+A translation that is not an abort has pa, s1_attr (0 when bypassed) and
+s2_attr, and bits 59:54 at 0. An abort has pa, s1_attr and s2_attr at 0
+and the fault fields of the fault that stalled it.
+
+2.2 Descriptors
+---------------
+
+Descriptors are 64-bit long-format descriptors with a 4 KB granule. Both
+stages start at level 0 and use four levels. The index of level L is
+address bits [47-9L:39-9L], and the descriptor address is the table base
+plus eight times the index. Bits [1:0] of a descriptor decode as follows.
+
+=========  ==========================  ======================
+Bits 1:0   Levels 0 to 2               Level 3
+=========  ==========================  ======================
+00, 10     invalid                     invalid
+01         block (level 0: invalid)    invalid
+11         table                       page
+=========  ==========================  ======================
+
+The output address is bits [47:12] of the descriptor. For a block the
+low address bits come from the input address (bits [29:12] at level 1,
+[20:12] at level 2), so a block is cached as the 4 KB page that was asked
+for. The attributes in rsp_data are taken from the leaf descriptor: for
+stage 1 AttrIndx[4:2], AP[7:6], SH[9:8], PXN[53] and UXN[54]; for stage 2
+MemAttr[5:2], S2AP[7:6], SH[9:8] and XN[54:53]. Table descriptor
+attributes are not applied.
+
+2.3 Walk order
+--------------
+
+A stage-1 walk reads the level 0 to 3 descriptors of the VA from the
+stream's stage-1 base (an IPA). Each stage-1 table address, the base
+included, is first translated by stage 2: its IPA page is looked up in
+the stage-2 cache, and on a miss stage 2 is walked from the stream's
+stage-2 base (a PA). The final IPA is then translated by stage 2 in the
+same way. A full miss therefore reads at most 4 + 4 x 4 + 4 = 24
+descriptors. Descriptor reads of one walk are made one at a time.
+
+2.4 Syndrome record
+-------------------
+
+Each recorded fault is a 128-bit record with the fields below.
+
+==========  =================  ====================================================
+Bits        Field              Content
+==========  =================  ====================================================
+47:0        va                 VA of the request
+59:48       trans_id           of the request
+63:60       stream_id          of the request
+111:64      fault_address      VA for a stage-1 fault, the IPA being translated for a stage-2 fault
+115:112     entry              parking entry of the request
+119:116     tag                allocation tag of the entry
+120         stage              0 stage 1, 1 stage 2
+122:121     level              level of the faulting lookup
+124:123     type               0 translation, 1 access flag, 2 address size, 3 external abort
+125         s1_walk            1: stage-2 fault on a stage-1 table address
+126         s1_bypass          the stream's bypass bit
+127         reserved           0
+==========  =================  ====================================================
+
+The k-th request of stream s accepted since the core reset (k from 0)
+takes entry k mod 16, and its allocation tag is (k div 16) mod 16.
+
+3 Registers
+===========
+
+Registers are 32 bits wide at word addresses. Unlisted addresses read 0,
+and writes to them or to read-only registers are ignored. Fields not
+listed read 0. All registers are in the core domain and return to their
+reset values on a core reset.
+
+3.1 Register map
+----------------
+
+The register map is given in the following table.
+
+=========  ==================  ======  ==========  ==========================================================
+Address    Name                Access  Reset       Fields
+=========  ==================  ======  ==========  ==========================================================
+0x00       ID                  RO      0x50540100  constant
+0x01       STATUS              RO      0x1         [0] sweep_busy, [1] sweep_done
+0x02       COMMAND             WO                  write 1: invalidate both caches
+0x03       PARITY_ERRORS       RO      0x0         reserved for the stage-2 parity mismatch count
+0x04       SHADOW_S1_BASE_LO   RW      0x0         [31:0] stage-1 base bits [43:12]
+0x05       SHADOW_S1_BASE_HI   RW      0x0         [3:0] stage-1 base bits [47:44]
+0x06       SHADOW_S2_BASE_LO   RW      0x0         [31:0] stage-2 base bits [43:12]
+0x07       SHADOW_S2_BASE_HI   RW      0x0         [3:0] stage-2 base bits [47:44]
+0x08       SHADOW_IDS          RW      0x0         [7:0] VMID, [23:8] ASID, [24] s1_bypass
+0x09       CONTEXT_COMMIT      WO                  [3:0] stream: copy the shadow registers to its context
+0x0A       STREAM_COMMAND      WO                  [1:0] op (1 resume, 2 terminate), [7:4] stream, [11:8] entry, [15:12] tag
+0x0B       FAULTED_STREAMS     RO      0x0         [15:0] a bit per stream that holds a faulted entry
+0x0C       IRQ_STATUS          RW1C    0x0         [0] guest, [1] hyp
+0x0D       IRQ_ENABLE          RW      0x3         [0] guest, [1] hyp
+0x0E       LOG_CONTROL         WO                  [0] pop the oldest record, [1] clear overflow
+0x10       LOG_STATUS          RO      0x0         [7:0] records held (0 to 128), [8] overflow
+0x11       LOG_DATA0           RO      0x0         bits 31:0 of the oldest record
+0x12       LOG_DATA1           RO      0x0         bits 63:32
+0x13       LOG_DATA2           RO      0x0         bits 95:64
+0x14       LOG_DATA3           RO      0x0         bits 127:96
+0x40+8s+k  CONTEXT             RO      0x0         stream s, k = 0 S1_BASE_LO, 1 S1_BASE_HI, 2 S2_BASE_LO, 3 S2_BASE_HI, 4 IDS
+=========  ==================  ======  ==========  ==========================================================
+
+STATUS reads 0x1 from the core reset until the sweep after it ends, and
+then 0x2. sweep_done is cleared by the next invalidate.
+
+3.2 Stream contexts
+-------------------
+
+A stream context holds the stage-1 base, the stage-2 base, VMID, ASID and
+the stage-1 bypass bit. Software writes the five shadow registers in any
+order and then writes CONTEXT_COMMIT, which copies all of them into the
+named stream's context in one clk_core cycle. A walk copies its stream's
+context when it is dispatched, and a lookup when it enters the pipeline,
+so each walk and lookup sees either the old or the new context and never
+a mix. The shadow registers keep their values after a commit.
+
+3.3 Commands
+------------
+
+Writing 1 to COMMAND issues an invalidate of both caches (section 5.1).
+
+STREAM_COMMAND with op 1 resumes stream s: every faulted entry of the
+stream that is not marked for abort is walked again. With op 2 it
+terminates the entry named by entry and tag: if that entry of stream s is
+faulted and holds that allocation tag, it is marked for abort, and it
+leaves as an abort when it becomes the stream's head. Otherwise the
+command is ignored. Other faulted entries of the stream keep waiting for
+a command of their own. Ops 0 and 3 are ignored.
+
+LOG_CONTROL bit 0 removes the oldest record when the log holds one, and
+bit 1 clears LOG_STATUS.overflow. IRQ_STATUS bits are set by the fault
+that is recorded (or would have been, when the log is full) and cleared
+by writing 1.
+
+4 Translation behaviour
+=======================
+
+4.1 Hits and latency
+--------------------
+
+A request whose stage-1 lookup (or bypass) and stage-2 lookup both hit
+the caches, and whose stream has no older request in the block, is on the
+east port exactly six cycles after its transfer. If it is transferred on
+edge 0, rsp_valid is high with its translation from edge 6, provided
+rsp_ready has been high. Back-to-back hits of one stream each take six
+cycles, and the block then sends one translation a cycle.
+
+4.2 Misses and order
+--------------------
+
+A request that misses is parked and later walked. Translations of one
+stream leave in the order in which the requests were accepted. The order
+between streams is free. A stream with a result ready at its head waits
+at most 8 cycles for the east port when it is the only stream waiting and
+rsp_ready is high, however busy the direct path is. Waiting streams are
+served round-robin.
+
+4.3 Faults
+----------
+
+A descriptor that is invalid gives a translation fault. A block or page
+with AF (bit 10) clear gives an access flag fault. A descriptor with any
+of bits [51:48] set gives an address size fault. A read answered with
+SLVERR or DECERR gives an external abort. The fault is taken at the stage
+and level of the lookup whose descriptor caused it. A stage-2 fault while
+translating a stage-1 table address has fault_s1_walk set.
+
+A stage-1 fault sets IRQ_STATUS.guest and a stage-2 fault sets
+IRQ_STATUS.hyp. The fault writes a syndrome record to the log when the
+log holds fewer than 128 records. The faulted entry stalls its stream.
+Older entries of the stream still leave, and younger ones hold. A resume
+walks the faulted entries again, and a fault in that walk is recorded
+again. A terminate acts as stated in section 3.3.
+
+5 Where requests meet
+=====================
+
+5.1 Invalidate
+--------------
+
+From the register write that issues an invalidate until the sweep has
+cleared all 128 sets of both caches, no request is accepted, no walk is
+dispatched, every cache lookup is treated as a miss (lookups of requests
+already in the pipeline included) and no fill is made. Walks in flight at
+issue finish their reads without a fill, and their entries are walked
+again after the sweep. Every parked result that was computed before issue
+and is not yet handed to the egress is walked again instead of being
+sent. Faulted entries stay faulted. Translations already in the egress
+register or its two-entry skid at issue leave as they are. Every other
+translation that leaves after STATUS.sweep_busy falls was computed from
+the tables as they were after issue. A second invalidate during a sweep
+restarts the sweep.
+
+5.2 Core reset alone
+--------------------
+
+While rst_core_n is low, and while its synchronizer releases it, the
+block drops every request, walk, parked result and syndrome record,
+req_ready, req_stream_ready, rsp_valid, axi_arvalid, irq_guest and
+irq_hyp are low, and every core register returns to its reset value.
+Contexts are cleared, so software must write them again. The cache
+macros keep their contents, so when the reset ends the block sweeps both
+caches before it accepts a request (req_ready low, STATUS 0x1). The first
+request after that misses. A register access made while the core domain
+is in reset is acknowledged after the reset ends. The clk_reg domain is
+not disturbed.
+
+5.3 Register reset alone
+------------------------
+
+While rst_reg_n is low, reg_ack is low and reg_req is ignored. An access
+that had already crossed into the core domain completes there (a write
+takes effect), but it is not acknowledged. After the reset the port takes
+a new access as soon as the core side has finished the old one. Traffic
+on the request, translation and AXI ports is not disturbed.
+
+5.4 Cases of contention
+-----------------------
+
+The outcome where two activities meet on one address or resource is
+given below.
+
+===============================================  =============================================================
+Case                                             Outcome
+===============================================  =============================================================
+two requests miss on one page                    both get the same translation; the cache holds one copy;
+                                                 stage-2 walks of one {VMID, IPA page} are merged
+a fill and a lookup of the same set              the lookup sees the set before or after the fill; either
+                                                 way the translation is correct
+a fill of a tag that is already valid in a set   the fill overwrites that way, so no set holds two valid
+                                                 equal tags
+resume against requests of the stream in flight  they are younger than the faulted entries and wait behind
+                                                 them in order
+terminate of an entry that is not faulted        ignored
+terminate with a stale tag                       ignored
+full parking queue                               req_stream_ready of that stream is low; other streams go on
+full syndrome log                                the record is dropped and LOG_STATUS.overflow is set; the
+                                                 stream still stalls and IRQ_STATUS is set; a resume after
+                                                 records are removed records the fault again
+AXI error response                               external abort fault at that stage and level
+AXI beats out of order                           each goes to the slot that its rid names
+east back-pressure                               translations wait in the egress; the direct path parks
+                                                 results when the skid is full; nothing is lost or repeated
+context commit against walks in flight           each walk keeps the context copied at its dispatch
+invalidate against walks and parked results      section 5.1
+===============================================  =============================================================
+
+6 Clocks and resets
+===================
+
+clk_core runs at 1,111 ps and clk_reg at 4,000 ps, asynchronous to each
+other. Each reset is asserted asynchronously and released through a
+two-flop reset synchronizer of its own domain. Each clock must run for at
+least 4 cycles while its reset is asserted.
