@@ -17,8 +17,10 @@ reference model from it. Times are in cycles of the named clock.
 1.1 Port list
 -------------
 
-The block has the following ports. Every input and output is registered
-inside the block, and every budget is counted from the mean clock arrival
+The block has the following ports. Every output comes from a register,
+and every data and valid input goes into a register, with only the two
+ready inputs (rsp_ready and axi_arready) steering their output register
+and its skid directly. Every budget is counted from the mean clock arrival
 at the port registers.
 
 =====================  =====  ======  =========  ======  ==============================================
@@ -105,8 +107,8 @@ cycles, and nothing is lost or repeated.
 
 The block issues single-beat reads (arlen 0, arsize 3, arburst INCR) of
 8-byte descriptors. axi_arid is the walk slot number, and each walk slot
-has at most one read outstanding, so at most WALK_SLOTS (12) reads are
-outstanding. axi_rready is high whenever the core domain is out of reset.
+has at most one read outstanding, so at most WALK_SLOTS reads are
+outstanding. WALK_SLOTS is 12 in this design and lies within 8 to 16. axi_rready is high whenever the core domain is out of reset.
 Beats of different IDs may return in any order. axi_rresp of SLVERR or
 DECERR is an external abort (section 4.3), and EXOKAY is taken as OKAY.
 rst_core_n is also the reset of this port, so the interconnect drops the
@@ -299,8 +301,8 @@ by writing 1.
 A request whose stage-1 lookup (or bypass) and stage-2 lookup both hit
 the caches, and whose stream has no older request in the block, is on the
 east port exactly six cycles after its transfer. If it is transferred on
-edge 0, rsp_valid is high with its translation from edge 6, provided
-rsp_ready has been high. Back-to-back hits of one stream each take six
+edge 0, rsp_valid rises on edge 5 with its translation, and the
+translation is transferred on edge 6 when rsp_ready is high. Back-to-back hits of one stream each take six
 cycles, and the block then sends one translation a cycle.
 
 4.2 Misses and order
@@ -336,7 +338,9 @@ again. A terminate acts as stated in section 3.3.
 5.1 Invalidate
 --------------
 
-From the register write that issues an invalidate until the sweep has
+From the clk_core cycle in which the register write that issues an
+invalidate takes effect (before that write is acknowledged) until the
+sweep has
 cleared all 128 sets of both caches, no request is accepted, no walk is
 dispatched, every cache lookup is treated as a miss (lookups of requests
 already in the pipeline included) and no fill is made. Walks in flight at
@@ -409,4 +413,6 @@ invalidate against walks and parked results      section 5.1
 clk_core runs at 1,111 ps and clk_reg at 4,000 ps, asynchronous to each
 other. Each reset is asserted asynchronously and released through a
 two-flop reset synchronizer of its own domain. Each clock must run for at
-least 4 cycles while its reset is asserted.
+least 4 cycles while its reset is asserted. When test_mode is 1 the
+synchronizers are bypassed, so each reset pin drives its domain's reset
+directly during scan.

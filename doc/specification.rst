@@ -1,0 +1,647 @@
+.. ============================================================================
+.. specification.rst: design, floorplan, clocking and budgets of ptw_top
+.. ============================================================================
+
+==============================
+beachcomber-ptw specification
+==============================
+
+1 Design
+========
+
+beachcomber-ptw is the two-stage page-table walker of the system MMU. The
+SoC carries four copies of it as one hard block, one per translation
+cluster. It translates 48-bit virtual addresses of 16 streams through
+stage 1 (VA to IPA) and stage 2 (IPA to PA), from 64-bit long-format
+descriptors with a 4 KB granule and four levels per stage. A stage-1 walk
+cache and a stage-2 walk cache of four ways and 128 sets each hold leaf
+translations. Requests that miss are parked and walked, and their
+translations leave in order per stream. Faults are classified, logged and
+reported to the guest or the hypervisor, and a faulted stream waits for a
+register command.
+
+The block is built in ASAP7 with OpenROAD-flow-scripts. It must close at
+900 MHz at SS, 0.63 V, 100 C with 5% OCV, and close hold at FF. The
+planned size is about 48,000 standard cells and 22 SRAM macros as placed.
+All cell counts in this document are estimates.
+
+The block is implemented flat, as one level named ``ptw_top``. A bypass
+request crosses every unit from the west edge to the east edge in six
+cycles, and the walker shares the stage-2 cache with it every few cycles,
+so no unit can be cut out behind registered ports without breaking that
+bound. The logical hierarchy is kept through synthesis
+(``SYNTH_HIERARCHICAL``), so every unit keeps its name in reports, in the
+floorplan scripts and in the late ECO.
+
+What is seen at the ports and registers is given in beachcomber-ptw
+interface description. Where this document and that one differ, the
+interface description holds.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The block has two clocks, given in the following table. Only
+ptw_reg_bridge crosses between them.
+
+=========  ===========  =====  ==================  =================  ===========================================
+Clock      Period (ps)  MHz    Setup uncertainty   Hold uncertainty   Domain
+=========  ===========  =====  ==================  =================  ===========================================
+clk_core   1,111        900    35 ps               8 ps               core logic, AXI port, interrupts
+clk_reg    4,000        250    100 ps              8 ps               register port, asynchronous to clk_core
+=========  ===========  =====  ==================  =================  ===========================================
+
+2.2 Modes
+---------
+
+The block has a functional mode and a scan shift mode, as listed below.
+Both modes are timed at the slow and the fast corner.
+
+=======  ==========  ==========  =======  =========  =====================  =======================================
+Mode     clk_core    clk_reg     scan_en  test_mode  Uncertainty            Constrained ports
+=======  ==========  ==========  =======  =========  =====================  =======================================
+func     1,111 ps    4,000 ps    0        0          by clock, section 2.1  request, translation, AXI, register, irq
+shift    10,000 ps   10,000 ps   1        1          100 ps setup, 8 hold   scan_in, scan_out
+=======  ==========  ==========  =======  =========  =====================  =======================================
+
+In shift both clocks come from the tester at 100 MHz, and the flops form
+8 chains of near-equal length (section 8.4).
+
+3 Ports
+=======
+
+The ports are grouped by the neighbour they face. The TLB lies to the
+west and the cluster's transaction release to the east, so requests enter
+on the west edge and translations leave on the east. The AXI port faces
+the interconnect on the south edge. The register port, the interrupts,
+the clocks, the resets and the test ports take the north edge.
+
+The budgets of each group are given in the following table. They are
+port delays counted from the mean clock arrival at the port registers,
+with a minimum of 0 ps. The port lists, formats and transfer rules are in
+beachcomber-ptw interface description, sections 1 and 2.
+
+==================  ======================  ======  ========  ===========  ============  ======
+Group               Ports                   Edge    Clock     Input (ps)   Output (ps)   Mode
+==================  ======================  ======  ========  ===========  ============  ======
+Request             ``req_*``               west    clk_core  450          450           func
+Translation         ``rsp_*``               east    clk_core  500          500           func
+AXI4 read master    ``axi_*``               south   clk_core  610          610           func
+Register port       ``reg_*``               north   clk_reg   2,000        2,000         func
+Interrupts          ``irq_*``               north   clk_core               500           func
+Clocks and resets   ``clk_*``, ``rst_*``    north   async
+Test                scan_in, scan_out       north   tester    2,000        2,000         shift
+==================  ======================  ======  ========  ===========  ============  ======
+
+test_mode and scan_en are static in each mode and are held by case
+analysis. Section 10.1 derives the time that each group leaves inside the
+block.
+
+4 Units
+=======
+
+The RTL is one module per file. The units below carry their first size
+estimate at 12 walk slots.
+
+================  ==================================  ============================================================  ===============
+Instance          Module                              Function                                                      Cells
+================  ==================================  ============================================================  ===============
+u_ingress         ptw_ingress                         west skid register, per-stream parking credit and             1,500
+                                                      req_stream_ready, pipeline slot arbiter
+u_lookup          ptw_lookup                          control of the lookup pipeline P1 to P6                       2,000
+u_s1_cache        ptw_walk_cache                      stage-1 cache, eight macro wrappers, tag compare, way         3,000
+                                                      select, tree PLRU, fill and sweep
+u_s2_cache        ptw_walk_cache                      stage-2 cache, as u_s1_cache, with the parity bit written     3,000
+u_context         ptw_context                         16 stream contexts and shadow registers in flops,             5,000
+                                                      commands, register map on the core side
+u_reg_bridge      ptw_reg_bridge                      register port on clk_reg and the crossing into clk_core       800
+u_walker          ptw_walker, ptw_walk_slot           WALK_SLOTS slots, descriptor decode, next address,            3,000 + 1,000
+                                                      stage-2 lookups, fills and completions                        per slot
+u_axi_read        ptw_axi_read                        AR issue arbiter and output register, R capture by ID         1,200
+u_fault           ptw_fault                           fault classifier, syndrome log, interrupt status              2,500
+u_park            ptw_park                            parking queues, stall, resume and terminate                   6,000
+u_replay          ptw_replay                          16-way in-order replay arbiter                                1,500
+u_egress          ptw_egress                          east output register and skid, merge of direct and            800
+                                                      replayed results
+(wrappers)        ptw_sram_1p, ptw_sram_2p,           fakeram7_128x64, fakeregfile_128x64, ICGx1, two-flop
+                  ptw_clock_gate, ptw_sync,           synchronizer and reset synchronizer behind wrappers
+                  ptw_reset_sync
+================  ==================================  ============================================================  ===============
+
+ptw_top holds only instances and wiring. The reset synchronizers are
+u_core_reset_sync and u_reg_reset_sync.
+
+The units sum to about 42,300 cells at 12 slots. The flow then adds hold
+buffers on the macro inputs and on the scan paths, the clock tree and tie
+cells, about 5,000 to 7,000 cells in all. WALK_SLOTS is 12 as planned,
+and any value from 8 to 16 is accepted. It is chosen so that the placed
+and repaired count comes nearest to 48,000 (design review, R11), which
+means about 41,000 synthesized cells. By the unit estimates that is near
+11 slots. The first synthesis sets the value, and the first placed run
+confirms it.
+
+5 Lookup pipeline
+=================
+
+5.1 Stages
+----------
+
+Every lookup uses the same six stages, whether stage 1 is bypassed or
+not, so the stage-2 macros are read in the same stage by every request
+and walker lookup, and the two never collide. Edges are counted from the
+edge that transfers the request on the west port (edge 0), which also
+loads the P1 register. The stages are given in the following table.
+
+=======  ===============  ==================================================================================
+Stage    Ends at edge     Work
+=======  ===============  ==================================================================================
+P1       1                context read by stream ID, parking entry and tag, slot grant, stage-1 set index
+                          and macro enables
+P2       2                stage-1 macro read, four tag compares, way select to the IPA (the VA when stage 1
+                          is bypassed)
+P3       3                stage-2 set index and macro enables
+P4       4                stage-2 macro read, four tag compares, way select to the PA
+P5       5                attributes and fault status, order check, direct send or park
+P6       6                egress register drives the east port
+=======  ===============  ==================================================================================
+
+5.2 Six-cycle latency
+---------------------
+
+The request is on the west pins in the cycle that ends at edge 0. P1 to
+P5 each take one cycle and end at edges 1 to 5, and edge 5 loads the
+egress register. The translation is then on the east pins in the cycle
+that ends at edge 6, and it is transferred on edge 6 when rsp_ready is
+high. The west pin to east pin latency is therefore exactly six cycles,
+which is the bound. No register can be added anywhere on this path, so
+the late parity check must fit inside P4 (section 12).
+
+The latency is six cycles when both caches hit (or stage 1 is bypassed
+and stage 2 hits), the stream has no older request in the block and
+rsp_ready has been high. Back-to-back hits of one stream each take six
+cycles, and the block then sends one translation a cycle.
+
+5.3 Slot reservation
+--------------------
+
+An accepted request never waits for a pipeline slot. Every internal user
+posts its request two cycles ahead of the slot it takes. These users are
+a cache fill, a walker stage-2 lookup, a walk completion, a re-walk after
+resume or invalidate, an invalidate sweep step and an egress slot for the
+replay arbiter. req_ready is a register output, so it is computed in the
+cycle of the post and is low in the next cycle, in which a transfer would
+otherwise claim the reserved slot. Once in the pipeline a slot moves one
+stage a cycle and never stalls.
+
+A request of a stream is transferred only while that stream's
+req_stream_ready bit is high, so every accepted request has a parking
+entry and never waits in P1. With no fills and no walks every slot goes
+to a new request, which gives one translation per cycle.
+
+5.4 Direct send and egress
+--------------------------
+
+In P5 a request is sent direct when its entry is its stream's order head
+and the egress skid has room. An entry's place in its stream's order is
+released when it is handed to the egress, and its parking entry when it
+leaves on the east port, so back-to-back translations of one stream all
+go direct (design review, R1). The egress is an output register and a
+two-entry skid, and rsp_ready steers only those. The direct path has
+priority at the egress, but a stream head that has waited 4 cycles gets a
+reserved egress slot, so parked results are never starved by a stream of
+hits. The bound on a waiting head is given in beachcomber-ptw interface
+description, section 4.2. A walker lookup returns its result from P5 to
+its walk slot instead of the east port.
+
+5.5 Parking macro ports
+-----------------------
+
+Each port of each parking macro has one user per cycle by construction.
+Both write ports are written only in P5, by park writes and by walk
+completions, which travel in a slot of their own. The read port of the
+request words serves walk dispatch first and the replay arbiter second.
+The read port of the result words serves the replay arbiter. While a
+request waits for a stage-2 walk, its IPA is kept in its result word.
+
+6 Memories
+==========
+
+6.1 Macros
+----------
+
+The 22 macros are listed below. fakeram7_128x64 (16.72 x 21.6 um,
+361.2 um2) is single-port and fakeregfile_128x64 (8.36 x 33.6 um,
+280.9 um2) has one read and one write port. All pins of both lie on the
+left edge on M4. Neither kit model is usable, so the project keeps its
+own behavioural models with the LEF's pin names.
+
+================================  ======  ===================  ==============================================
+Instances                         Count   Macro                Word
+================================  ======  ===================  ==============================================
+u_s1_cache u_tag0 to u_tag3       4       fakeram7_128x64      valid, VMID, ASID, VA[47:19]
+u_s1_cache u_data0 to u_data3     4       fakeram7_128x64      IPA[47:12], stage-1 attributes
+u_s2_cache u_tag0 to u_tag3       4       fakeram7_128x64      valid, VMID, IPA[47:19], even parity in bit 63
+u_s2_cache u_data0 to u_data3     4       fakeram7_128x64      PA[47:12], stage-2 attributes
+u_fault u_log_lo, u_log_hi        2       fakeram7_128x64      syndrome record bits 63:0 and 127:64
+u_park u_req_bank0, u_req_bank1   2       fakeregfile_128x64   request word (req_data)
+u_park u_rsp_bank0, u_rsp_bank1   2       fakeregfile_128x64   result word, or the IPA during a stage-2 walk
+================================  ======  ===================  ==============================================
+
+The macros take 18 x 361.2 + 4 x 280.9 = 7,624 um2. Inside each wrapper
+the macro instance is u_macro.
+
+6.2 Caches
+----------
+
+The set index is address bits [18:12], and each way keeps its tag and its
+data in macros of their own. Both caches hold 4 KB leaf translations of
+their stage, and a block descriptor is cached as the 4 KB page that was
+asked for. The stage-2 cache serves the final IPA and every stage-1 table
+address. The macros have no write mask, so every fill writes whole words.
+
+Bit 63 of each stage-2 tag word is even parity over tag bits [62:0] and
+the 64-bit data word of the same way, so the 128 bits of an entry XOR to
+0. It is written on every fill and is never read in the frozen design.
+
+6.3 Parking and log
+-------------------
+
+The parking macros form two banks, selected by stream_id[3]. The row is
+{stream_id[2:0], entry[3:0]}, so each bank holds 16 entries for each of 8
+streams. One macro of a bank holds the request words and the other the
+result words. The two-port macros' write mask is tied on. The syndrome
+log holds 128 records of 128 bits, split over its two macros.
+
+7 Walks, parking, order and faults
+==================================
+
+7.1 Walks
+---------
+
+A request that misses is parked and later dispatched to a free walk slot.
+The slot fetches the stage-1 descriptors and first translates each
+stage-1 table address, the base included, by a stage-2 lookup through the
+pipeline. On a stage-2 miss the slot walks stage 2 itself, so a full miss
+costs at most 4 + 4 x 4 + 4 = 24 reads. The reads of one walk are made
+one at a time, and axi_arid names the slot. Completed walks fill the
+caches and write the result word of their parking entry. Several walks
+of one stream may be in flight and complete in any order.
+
+A walk copies its stream's context when it is dispatched, and a lookup
+copies it when it enters the pipeline. Software writes the five shadow
+registers and then commits them, which copies all of them into the named
+context in one clk_core cycle, so a walk never sees a base made of two
+register writes.
+
+A fill must never leave two valid copies of one tag in a set. The walker
+merges stage-2 walks of one {VMID, IPA page} and checks a returning miss
+against the last four fills of its cache. Every fill also reads its set
+first, and it writes the way that already holds a valid equal tag, or
+else the way that the tree PLRU names. RTL assertions check after every
+fill that no set holds two valid equal tags.
+
+7.2 Parking and order
+---------------------
+
+Every accepted request takes one of its stream's 16 parking entries in P1
+and frees it when it leaves on the east port. The k-th request of a
+stream since the core reset takes entry k mod 16 with allocation tag
+(k div 16) mod 16. req_stream_ready has a bit per stream that is high
+while the stream has a free entry, so a stream whose entries are all
+taken stops only itself, and req_ready is never lowered for it.
+
+A request that is not sent direct in P5 is written into its entry.
+Parked results leave in order per stream through the 16-way replay
+arbiter, and waiting streams are served round-robin. Each walk carries
+its entry number and allocation tag, and a completion whose entry has
+since been freed is dropped.
+
+7.3 Faults
+----------
+
+The fault classifier reports stage, level and type (translation, access
+flag, address size, external abort), and whether a stage-2 fault was
+taken on a stage-1 table address. Stage-1 faults go to the guest
+(irq_guest). Stage-2 faults, including those taken during a stage-1 walk,
+go to the hypervisor (irq_hyp). A fault writes a 128-bit syndrome record
+while the log holds fewer than 128 records, and it stalls its stream at
+the faulted entry. Older entries of the stream still leave, and younger
+ones hold.
+
+A resume walks the stream's faulted entries again, except those marked for
+abort. A terminate names the
+entry and the allocation tag from the syndrome record. It marks that
+entry for abort only when it is faulted and still holds that tag, and the
+entry then leaves as an abort when it becomes the stream's head. A
+terminate with a stale tag is ignored, so it never aborts a request other
+than the one that was judged. When the log is full the record is
+dropped, the overflow bit is set and the stream still stalls.
+
+7.4 Invalidate
+--------------
+
+A register command invalidates both caches by a sweep of all 128 sets.
+From its issue until the sweep ends, no request is accepted, no walk is
+dispatched, every lookup is treated as a miss (lookups already in the
+pipeline included) and no fill is made. Walks in flight at issue finish
+their reads without a fill, and their entries are walked again after the
+sweep. Every parked result that was computed before issue and is not yet
+handed to the egress is walked again instead of being sent. A sweep step
+writes one set of every tag macro, so a sweep takes at least 128 core
+cycles. A second invalidate during a sweep restarts it.
+
+7.5 Core reset
+--------------
+
+A core reset drops every request, walk, parked result and syndrome record
+and clears the contexts. The cache macros keep their contents through a
+reset and hold random data after power-up, so the block sweeps both
+caches after every core reset. req_ready stays low until that sweep ends,
+and the first request after it misses. The outcome of each reset alone is
+given in beachcomber-ptw interface description, section 5.
+
+8 Clocks, resets and scan
+=========================
+
+8.1 Clock crossing
+------------------
+
+Only ptw_reg_bridge crosses between clk_reg and clk_core. It uses a
+four-phase request and acknowledge through two-flop synchronizers
+(ptw_sync), and the address and data are held stable across the crossing.
+Crossings and asynchronous inputs are bounded by a maximum delay of
+1,111 ps.
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+reset synchronizer of its own domain (ptw_reset_sync). The logic then
+uses it synchronously, because no ASAP7 scan flop has an asynchronous
+reset. Each clock must run for at least 4 cycles while its reset is
+asserted. While a domain is in reset its ports accept nothing.
+rst_core_n is also the reset of the AXI port, so the interconnect drops
+the port's outstanding reads with it.
+
+8.3 Clock gates
+---------------
+
+Every register group with a common enable (a context, a walk slot, a
+parking queue) is clocked through ptw_clock_gate, which wraps ICGx1.
+Every gate's enable includes the synchronized reset of its domain, so a
+gated group sees clock edges during reset and leaves it in a known state
+(design review, R9). The test enable of every gate is driven from
+scan_en, so gated groups shift.
+
+8.4 Scan
+--------
+
+The flow replaces the flops by scan flops and stitches them into 8
+chains of near-equal length, so scan_out reads 0 in the RTL. Flops of
+clk_reg join a chain behind a lockup latch. The first stage of every
+synchronizer stays out of the chains, and no chain ends on one.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle twice as wide east-west as it is tall, with a
+starting utilization of 52%. Both are fixed at RTL freeze, when the core
+area is recomputed and frozen as
+
+   core area = (synthesized cell area + 0.073 um2 per scan flop + tap
+   cells + 7,624 um2 of macros) / 0.52
+
+The term of 0.073 um2 is the area of SDFHx1 over DFFHQNx1 (0.3645 against
+0.2916 um2). With about 6,800 um2 of synthesized cells, about 660 um2 for
+the scan swap and about 200 um2 of taps (design review, R13), the core
+comes to about 29,400 um2, or about 242 x 121 um. These figures are
+estimates until the first synthesis.
+
+9.2 Pins
+--------
+
+The pins per edge follow from the port list, as shown below.
+
+======  ======  ==========================================================
+Edge    Pins    Groups
+======  ======  ==========================================================
+west    82      request
+east    82      translation
+south   147     AXI4 read master, within x 60 to 180 um
+north   99      register port (west of the middle), interrupts, clocks,
+                resets, test
+======  ======  ==========================================================
+
+9.3 Macro placement
+-------------------
+
+Macros are placed from the data flow. The positions below are first
+estimates in um from the south-west corner of the core.
+
+==============================================  ===================================  ================================
+Object                                          Place                                Orientation
+==============================================  ===================================  ================================
+stage-1 tag and data columns, 4 macros each     x 50 and x 86, y 28 to 114           tag MY (pins east), data R0
+                                                                                     (pins west)
+stage-2 tag and data columns, 4 macros each     x 105 and x 141, y 28 to 114         tag MY, data R0
+parking macros, two columns of two              x 168 and x 196, y 40 to 107         left MY, right R0
+syndrome log macros                             north-west corner                    pins face each other
+request pins, contexts, ingress                 west edge and west region
+translation pins, egress                        east edge and east region
+AXI pins, walker                                south edge, x 60 to 180, and the
+                                                whole south band (y 0 to 28,
+                                                widening to y 38 under and east
+                                                of the parking macros)
+register port, interrupts, clocks, test         north edge, register port west
+                                                of the middle
+==============================================  ===================================  ================================
+
+Each cache is two macro columns whose pins face a channel of about
+19.3 um, and the compare and way-select logic sits in that channel. The
+stage-2 columns straddle the west-east centre line, so the bypass path
+runs straight from the west pins to the east pins. The walker takes the
+whole south band, so its region stays at or below 60% density after
+global placement (design review, R12). The stage-2 channel is held below
+60% density to leave room for the late change.
+
+9.4 Crossing the macro columns
+------------------------------
+
+The macros block M1 to M4, and M5 and M7 run north-south, so west-east
+signals cross the columns on M6. A column of four macros is 86.4 um tall,
+which holds 1,350 M6 tracks at the 64 nm pitch. M6 supply strap pairs of
+0.288 um every 5.4 um, as in the kit's stock grid, block about 12 tracks
+each, or about 190 over a column, which leaves about 1,160. The router's
+layer adjustment of 25% then leaves about 870 usable tracks, against an
+estimated 150 to 450 nets that cross.
+
+9.5 Routing and supply
+----------------------
+
+Signal routing uses M2 to M7. M8 and M9 carry the supply mesh and the
+block's supply pins. M5 and M6 straps feed the rows and each macro's M4
+supply pins. M6 and M8 both run east-west, so M7 strap pairs about
+0.544 um wide, every 10.8 um, join M6 to M8 (design review, R10). The
+vias between the strap layers use the cut pitches that the kit's rules
+require.
+
+10 Timing budgets
+=================
+
+10.1 Ports
+----------
+
+Every port is registered at the block edge, so each budget covers one
+port register and its wire and buffer to the pin. The exceptions are
+axi_arready and rsp_ready, which steer only their output register and
+skid, so that a transfer is never repeated (design review, R14). The time
+left inside the block is the period less the port delay, the setup
+uncertainty, and the register's setup (about 25 ps) for an input or its
+clock-to-output (about 60 ps) for an output. The register figures are
+those of SDFHx1 in LVT at SS, and OCV derates and the port register's
+offset from the mean clock arrival come out of what is left. The results
+are given in the following table.
+
+======================================  ===========  ===========  ==============  ==========  ==========
+Path                                    Period (ps)  Delay (ps)   Uncertainty     Register    Left (ps)
+======================================  ===========  ===========  ==============  ==========  ==========
+req_valid, req_data to register         1,111        450          35              25          601
+req_ready, req_stream_ready to pin      1,111        450          35              60          566
+rsp_ready to output register            1,111        500          35              25          551
+rsp_valid, rsp_data to pin              1,111        500          35              60          516
+axi inputs to register                  1,111        610          35              25          441
+axi outputs to pin                      1,111        610          35              60          406
+irq_guest, irq_hyp to pin               1,111        500          35              60          516
+reg inputs to register                  4,000        2,000        100             25          1,875
+reg_ack, reg_rdata to pin               4,000        2,000        100             60          1,840
+scan_in to first flop (shift)           10,000       2,000        100             25          7,875
+last flop to scan_out (shift)           10,000       2,000        100             60          7,840
+======================================  ===========  ===========  ==============  ==========  ==========
+
+The AXI port leaves the least, about 400 ps, and its wires run from the
+south edge into the walker band. rsp_ready spends its 551 ps on the
+fan-out to the 80-bit output register and skid.
+
+10.2 Stage-2 read in P4
+-----------------------
+
+The stage-2 read in P4 is the critical stage of the bypass path, since
+512 bits from eight macros meet at one tag compare and way select. The
+stage-2 tag is 37 bits (VMID and IPA[47:19]) and the valid bit. The macro
+model is typical-only, and sign-off derates it by 10%, so the macro
+figures and everything derived from them in the following table are
+estimates.
+
+==================================================  ==========
+Item                                                ps
+==================================================  ==========
+clock period                                        1,111
+setup uncertainty                                   -35
+macro clock to output (218 typical x 1.1)           -240
+skew between macro clock pins and the P4 register   -30
+wire from the macro pins into the channel           -20
+four tag compares, about 5 levels                   -150
+hit fan-out and 4:1 select of the 46-bit data       -130
+5% OCV on logic and wire                            -15
+P4 register setup                                   -25
+kept for the parity check                           -150
+left                                                316
+==================================================  ==========
+
+P4 must keep at least 150 ps of setup slack at SS in the frozen design,
+for the parity check of section 12. The stage-1 read in P2 has the same
+structure with a 53-bit tag (VMID, ASID and VA[47:19]) and needs no
+reserve.
+
+10.3 Other critical paths
+-------------------------
+
+The other critical paths are the walker loop (descriptor return, decode,
+next address, stage-2 lookup request, AR issue) and the replay arbiter
+from the head state to the read address of the parking macros. The
+macros' clock pins are joined to the register tree after clock tree
+synthesis. The macros need 50 ps of hold at every corner in their model,
+so every macro input gets about that much hold buffering (estimate).
+
+11 Sign-off
+===========
+
+11.1 Command and limits
+-----------------------
+
+The one level is ptw_top, checked by ``signoff run
+signoff/ptw_top.toml``. Its limits fix the kit, a cell ceiling of twice
+the planned size, the clocks and uncertainties by mode, the port budgets
+by prefix in func and for scan in shift, a 1,111 ps bound on crossings
+and asynchronous inputs, 3% static IR drop per rail at 1.5 mW per active
+macro, signal routing up to M7, and two goals from the testbench.
+
+The workload run of the testbench prints the two figures below, which
+sign-off holds to its goals.
+
+=======================  ==========================================================  ========
+Figure                   Meaning                                                     Goal
+=======================  ==========================================================  ========
+hit_throughput_pct       translations per 100 cycles in a window with both caches    >= 100
+                         hitting
+bypass_latency_cycles    longest west-to-east latency of a bypass stream with a      <= 6
+                         stage-2 hit and no contention
+=======================  ==========================================================  ========
+
+11.2 Own checks
+---------------
+
+The project's own scripts measure the targets that the command does not,
+as listed below.
+
+=========================  =====================================================================
+Target                     Limit
+=========================  =====================================================================
+utilization                52% at the start of placement
+outline                    2:1, east-west to north-south
+clock tree                 skew and insertion delay, reported
+SLVT share                 at most 28% of cells, LVT unrestricted
+scan chains                8 chains, shifted end to end in simulation
+reset                      four-state simulation (Icarus), no control output unknown after reset
+=========================  =====================================================================
+
+12 Late change
+==============
+
+After closure one late change is expected. It checks the stage-2 parity
+bit on every lookup, treats a mismatch as a miss, and counts mismatches
+in a register readable through the register port. It lands as an ECO
+beside the stage-2 macros, on the bypass path, and keeps the outline,
+the pins, the six-cycle bound and every limit.
+
+The frozen design is prepared for it in four ways:
+
+* The parity bit is written from the first RTL (section 6.2).
+* Register 0x03 (PARITY_ERRORS) is reserved and reads 0.
+* P4 keeps at least 150 ps of setup slack at SS (section 10.2).
+* The stage-2 channel is held below 60% density (section 9.3).
+
+The check needs one 128-input XOR tree per way, 4 x 127 XOR2 cells or
+about 67 um2, which is about 4% of the 1,666 um2 of the stage-2 channel.
+A tree is 7 levels deep, about 210 ps, and runs beside the tag compare,
+so it adds about 60 ps and one gate to the hit path, within the 150 ps
+kept (estimate). The refill that follows a mismatch carries the tag that
+matched, and every fill overwrites a way with an equal valid tag, so the
+refill replaces the failing entry.
+
+The frozen RTL and scripts stay as they are, so that make rebuilds the
+frozen database. The RTL change is a patch in eco/ that make applies to
+a copy, and the ECO is a script on the routed database with a sign-off
+configuration of its own, with the same limits and a [frozen] table.
+
+13 RTL freeze
+=============
+
+RTL freeze has not been declared yet. At freeze the core area of
+section 9.1 is recomputed from the synthesized netlist, and the outline
+joins the specification's limits.
