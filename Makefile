@@ -6,20 +6,28 @@ SHELL      := /bin/bash
 CONFIG     := signoff/ptw_top.toml
 JOBS       ?= 8
 
-.PHONY: all ci bench function early floorplan-check signoff clean
+.PHONY: all ci bench function xcheck own-checks-fail signoff clean
 
 all: place
 
 # ----------------------------------------------------------------------------
 # Checks that run on every landing
 # ----------------------------------------------------------------------------
-ci: function place early floorplan-check
+ci: function xcheck own-checks-fail place early floorplan-check
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+
+# Four-state reset simulation (Icarus)
+xcheck:
+	checks/reset_xcheck.sh
+
+# Each own check must fail on its bad input in tests/cases
+own-checks-fail:
+	! checks/reset_xcheck.sh tests/cases/xcheck_unreset_top.sv > /dev/null 2>&1
 
 # ----------------------------------------------------------------------------
 # Full sign-off of the routed block

@@ -1,0 +1,242 @@
+// ============================================================================
+// ptw_ingress.sv: request port, parking credit and slot arbiter
+// ============================================================================
+
+module ptw_ingress
+  import ptw_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // Request port
+  input  logic          req_valid,
+  output logic          req_ready,
+  output logic [15:0]   req_stream_ready,
+  input  logic [63:0]   req_data,
+
+  // Departures on the east port, one cycle late
+  input  logic          departure_valid,
+  input  logic [3:0]    departure_stream,
+
+  // Internal users of the pipeline
+  input  logic          post_replay,
+  input  logic          post_s1_fill_read,
+  input  logic          post_s1_fill_write,
+  input  logic          post_s2_fill_read,
+  input  logic          post_s2_fill_write,
+  input  logic          post_completion,
+  input  logic [3:0]    completion_slot,
+  input  logic          post_lookup,
+  input  logic [3:0]    lookup_slot,
+  input  logic [7:0]    lookup_vmid,
+  input  logic [35:0]   lookup_page,
+  output logic          grant_replay,
+  output logic          grant_s1_fill_read,
+  output logic          grant_s1_fill_write,
+  output logic          grant_s2_fill_read,
+  output logic          grant_s2_fill_write,
+  output logic          grant_completion,
+  output logic          grant_lookup,
+
+  // Invalidate and sweep
+  input  logic          invalidate_issue,
+  input  logic          sweep_last_step,
+  output logic          sweep_busy,
+  output logic          sweep_done,
+
+  // P1 register
+  output logic          p1_valid,
+  output logic [3:0]    p1_kind,
+  output logic          p1_kill,
+  output logic [63:0]   p1_word,
+  output logic [3:0]    p1_entry,
+  output logic          p1_alone,
+
+  // Allocation counts, last request accepted per stream
+  output logic [127:0]  allocation_last
+);
+
+  // ==========================================================================
+  // Sweep control
+  // ==========================================================================
+
+  logic [7:0] sweep_next_set;
+  logic       post_sweep;
+  logic       grant_sweep;
+  logic       sweep_ending;
+  logic       sweep_busy_next;
+
+  assign post_sweep      = sweep_busy && !sweep_next_set[7];
+  assign sweep_ending    = sweep_busy && sweep_last_step && sweep_next_set[7] && !invalidate_issue;
+  assign sweep_busy_next = (sweep_busy && !sweep_ending) || invalidate_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_busy     <= 1'b1;
+      sweep_done     <= 1'b0;
+      sweep_next_set <= 8'd0;
+    end else begin
+      sweep_busy <= sweep_busy_next;
+      if (invalidate_issue) begin
+        sweep_done     <= 1'b0;
+        sweep_next_set <= 8'd0;
+      end else begin
+        if (sweep_ending) begin
+          sweep_done <= 1'b1;
+        end
+        if (grant_sweep) begin
+          sweep_next_set <= sweep_next_set + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot arbiter
+  // ==========================================================================
+
+  // One internal user is granted the slot two edges ahead; req_ready is low
+  // in the cycle before it, so an accepted request never loses its slot.
+  always_comb begin
+    grant_replay        = 1'b0;
+    grant_s2_fill_write = 1'b0;
+    grant_s2_fill_read  = 1'b0;
+    grant_s1_fill_write = 1'b0;
+    grant_s1_fill_read  = 1'b0;
+    grant_completion    = 1'b0;
+    grant_lookup        = 1'b0;
+    grant_sweep         = 1'b0;
+    if (post_replay) begin
+      grant_replay = 1'b1;
+    end else if (post_s2_fill_write) begin
+      grant_s2_fill_write = 1'b1;
+    end else if (post_s2_fill_read) begin
+      grant_s2_fill_read = 1'b1;
+    end else if (post_s1_fill_write) begin
+      grant_s1_fill_write = 1'b1;
+    end else if (post_s1_fill_read) begin
+      grant_s1_fill_read = 1'b1;
+    end else if (post_completion) begin
+      grant_completion = 1'b1;
+    end else if (post_lookup) begin
+      grant_lookup = 1'b1;
+    end else if (post_sweep) begin
+      grant_sweep = 1'b1;
+    end
+  end
+
+  logic        reserve_valid;
+  logic [3:0]  reserve_kind;
+  logic [63:0] reserve_word;
+  logic        any_grant;
+
+  assign any_grant = grant_replay || grant_s2_fill_write || grant_s2_fill_read ||
+                     grant_s1_fill_write || grant_s1_fill_read || grant_completion ||
+                     grant_lookup || grant_sweep;
+
+  // Internal slot word: page in [47:12], VMID in [55:48], walk slot in [59:56]
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_valid <= 1'b0;
+    end else begin
+      reserve_valid <= any_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_kind <= grant_replay        ? KIND_REPLAY :
+                    grant_s2_fill_write ? KIND_S2_FILL_WRITE :
+                    grant_s2_fill_read  ? KIND_S2_FILL_READ :
+                    grant_s1_fill_write ? KIND_S1_FILL_WRITE :
+                    grant_s1_fill_read  ? KIND_S1_FILL_READ :
+                    grant_completion    ? KIND_COMPLETION :
+                    grant_lookup        ? KIND_WALK_LOOKUP : KIND_SWEEP;
+    reserve_word <= '0;
+    if (grant_completion) begin
+      reserve_word[59:56] <= completion_slot;
+    end else if (grant_lookup) begin
+      reserve_word[59:56] <= lookup_slot;
+      reserve_word[55:48] <= lookup_vmid;
+      reserve_word[47:12] <= lookup_page;
+    end else if (grant_sweep) begin
+      reserve_word[18:12] <= sweep_next_set[6:0];
+    end
+  end
+
+  // ==========================================================================
+  // Request port and P1 register
+  // ==========================================================================
+
+  logic request_transfer;
+
+  assign request_transfer = req_valid && req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+      p1_valid  <= 1'b0;
+      p1_kind   <= KIND_NONE;
+      p1_kill   <= 1'b0;
+    end else begin
+      req_ready <= !sweep_busy_next && !any_grant;
+      p1_valid  <= reserve_valid || request_transfer;
+      p1_kind   <= reserve_valid ? reserve_kind : (request_transfer ? KIND_REQUEST : KIND_NONE);
+      p1_kill   <= sweep_busy || invalidate_issue;
+    end
+  end
+
+  // The request is captured straight from the pins
+  always_ff @(posedge clk) begin
+    p1_word <= reserve_valid ? reserve_word : req_data;
+  end
+
+  // ==========================================================================
+  // Per-stream allocation and parking credit
+  // ==========================================================================
+
+  logic [7:0]  allocation [16];
+  logic [4:0]  occupancy [16];
+  logic [15:0] stream_transfer;
+  logic [15:0] stream_departure;
+
+  always_comb begin
+    for (int stream = 0; stream < 16; stream++) begin
+      stream_transfer[stream]  = request_transfer && (req_data[51:48] == stream[3:0]);
+      stream_departure[stream] = departure_valid && (departure_stream == stream[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 16; stream++) begin
+      if (!rst_n) begin
+        allocation[stream]       <= 8'hFF;
+        occupancy[stream]        <= 5'd0;
+        req_stream_ready[stream] <= 1'b0;
+      end else begin
+        if (stream_transfer[stream]) begin
+          allocation[stream] <= allocation[stream] + 8'd1;
+        end
+        case ({stream_transfer[stream], stream_departure[stream]})
+          2'b10:   occupancy[stream] <= occupancy[stream] + 5'd1;
+          2'b01:   occupancy[stream] <= occupancy[stream] - 5'd1;
+          default: occupancy[stream] <= occupancy[stream];
+        endcase
+        case ({stream_transfer[stream], stream_departure[stream]})
+          2'b10:   req_stream_ready[stream] <= (occupancy[stream] < 5'd15);
+          2'b01:   req_stream_ready[stream] <= 1'b1;
+          default: req_stream_ready[stream] <= (occupancy[stream] < 5'd16);
+        endcase
+      end
+    end
+  end
+
+  assign p1_entry = allocation[p1_word[51:48]][3:0];
+  assign p1_alone = (occupancy[p1_word[51:48]] == 5'd1);
+
+  always_comb begin
+    for (int stream = 0; stream < 16; stream++) begin
+      allocation_last[stream*8 +: 8] = allocation[stream];
+    end
+  end
+
+endmodule

@@ -1,0 +1,505 @@
+// ============================================================================
+// ptw_park.sv: parking buffer, order, faults and walk dispatch
+// ============================================================================
+
+module ptw_park
+  import ptw_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_enable,
+
+  // P5 slot
+  input  logic          p5_valid,
+  input  logic [3:0]    p5_kind,
+  input  logic          p5_kill,
+  input  logic [63:0]   p5_word,
+  input  logic [3:0]    p5_entry,
+  input  logic          p5_bypass,
+  input  logic          p5_s1_ok,
+  input  logic          p5_s2_hit,
+  input  logic [35:0]   p5_ipa,
+  input  logic [8:0]    p5_s1_attr,
+  input  logic [35:0]   p5_pa,
+  input  logic [9:0]    p5_s2_attr,
+
+  // Completion of the walk slot named in the P5 word
+  input  logic [63:0]   completion_request,
+  input  logic [3:0]    completion_entry,
+  input  logic [3:0]    completion_tag,
+  input  logic          completion_fault,
+  input  logic [63:0]   completion_result,
+
+  // Direct send
+  input  logic          egress_room,
+  output logic          direct_valid,
+  output logic [79:0]   direct_data,
+
+  // Replay
+  output logic [15:0]   head_ready,
+  output logic [15:0]   head_abort,
+  input  logic          replay_read_request,
+  input  logic [3:0]    replay_read_stream,
+  output logic          replay_read_grant,
+  output logic [63:0]   bank_request_word [2],
+  output logic [63:0]   bank_result_word [2],
+  input  logic          handoff_valid,
+  input  logic [3:0]    handoff_stream,
+
+  // Walk dispatch
+  input  logic          dispatch_slot_free,
+  output logic          dispatch_start,
+  output logic          dispatch_load,
+  output logic [3:0]    dispatch_stream,
+  output logic [3:0]    dispatch_entry,
+  output logic [3:0]    dispatch_tag,
+  output logic          dispatch_stage2_only,
+  output logic [63:0]   dispatch_request_word,
+  output logic [63:0]   dispatch_result_word,
+
+  // Commands and invalidate
+  input  logic          stream_command_valid,
+  input  logic [1:0]    stream_command_op,
+  input  logic [3:0]    stream_command_stream,
+  input  logic [3:0]    stream_command_entry,
+  input  logic [3:0]    stream_command_tag,
+  input  logic          invalidate_issue,
+  input  logic          sweep_busy,
+  input  logic [127:0]  allocation_last,
+  output logic [15:0]   faulted_streams,
+
+  // Fault report, with its fields from the walker
+  output logic          fault_valid
+);
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  // Allocation tag of an entry that is in use
+  function automatic logic [3:0] entry_tag(input logic [7:0] last, input logic [3:0] entry);
+    return (entry <= last[3:0]) ? last[7:4] : last[7:4] - 4'd1;
+  endfunction
+
+  // First set bit at or after start, else the first set bit
+  function automatic logic [4:0] first_from(input logic [15:0] vector, input logic [3:0] start);
+    logic [15:0] upper;
+    logic [4:0]  result;
+    upper  = vector & ~((16'd1 << start) - 16'd1);
+    result = 5'd0;
+    for (int index = 15; index >= 0; index--) begin
+      if (vector[index]) begin
+        result = {1'b1, index[3:0]};
+      end
+    end
+    if (|upper) begin
+      for (int index = 15; index >= 0; index--) begin
+        if (upper[index]) begin
+          result = {1'b1, index[3:0]};
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Translation word from a result word
+  function automatic logic [79:0] translation(input logic [63:0] request, input logic [63:0] result,
+                                               input logic abort);
+    return {1'b0, result[61:43], result[42:37], result[36], abort,
+            request[63:52], request[51:48], result[35:0]};
+  endfunction
+
+  logic [2:0] state [16][16];
+  logic [3:0] head [16];
+
+  // ==========================================================================
+  // P5 decision
+  // ==========================================================================
+
+  logic        p5_request;
+  logic        p5_completion;
+  logic [3:0]  p5_stream;
+  logic [3:0]  p5_target_entry;
+  logic        completion_accepted;
+  logic        result_ready;
+  logic        p5_direct;
+  logic        p5_update;
+  logic [2:0]  p5_new_state;
+  logic [63:0] p5_result_word;
+  logic [63:0] p5_request_word;
+  logic        p5_write_request;
+  logic        p5_write_result;
+
+  assign p5_request    = p5_valid && (p5_kind == KIND_REQUEST);
+  assign p5_completion = p5_valid && (p5_kind == KIND_COMPLETION);
+  assign p5_stream     = p5_completion ? completion_request[51:48] : p5_word[51:48];
+  assign p5_target_entry = p5_completion ? completion_entry : p5_entry;
+
+  // A completion is dropped when its entry is no longer walked with its tag
+  // A walked entry leaves only after its completion, so a live tag is enough
+  assign completion_accepted = p5_completion && !p5_kill &&
+                               (entry_tag(allocation_last[p5_stream*8 +: 8], p5_target_entry) == completion_tag);
+
+  assign result_ready = (p5_request && !p5_kill && p5_s2_hit) ||
+                        (completion_accepted && !completion_fault);
+  assign p5_direct    = result_ready && (p5_target_entry == head[p5_stream]) && egress_room;
+
+  always_comb begin
+    p5_result_word = '0;
+    if (p5_completion) begin
+      p5_result_word = completion_result;
+    end else begin
+      p5_result_word[RESULT_BYPASS] = p5_bypass;
+      p5_result_word[RESULT_S1_ATTR_LSB +: 9] = p5_s1_attr;
+      if (p5_s2_hit) begin
+        p5_result_word[RESULT_PAGE_LSB +: 36]    = p5_pa;
+        p5_result_word[RESULT_S2_ATTR_LSB +: 10] = p5_s2_attr;
+      end else begin
+        p5_result_word[RESULT_PAGE_LSB +: 36]    = p5_ipa;
+      end
+    end
+  end
+
+  assign p5_request_word = p5_completion ? completion_request : p5_word;
+
+  always_comb begin
+    p5_update    = 1'b0;
+    p5_new_state = ENTRY_EMPTY;
+    if (p5_request) begin
+      p5_update = 1'b1;
+      if (p5_direct) begin
+        p5_new_state = ENTRY_EMPTY;
+      end else if (p5_kill || !p5_s1_ok) begin
+        p5_new_state = ENTRY_NEED_FULL;
+      end else if (p5_s2_hit) begin
+        p5_new_state = ENTRY_DONE;
+      end else begin
+        p5_new_state = ENTRY_NEED_S2;
+      end
+    end else if (completion_accepted) begin
+      p5_update = 1'b1;
+      if (p5_direct) begin
+        p5_new_state = ENTRY_EMPTY;
+      end else if (completion_fault) begin
+        p5_new_state = ENTRY_FAULTED;
+      end else begin
+        p5_new_state = ENTRY_DONE;
+      end
+    end
+  end
+
+  assign p5_write_request = p5_request && !p5_direct;
+  assign p5_write_result  = (p5_request && !p5_direct && !p5_kill && p5_s1_ok) ||
+                            (completion_accepted && !p5_direct);
+
+  assign direct_valid = p5_direct;
+  assign direct_data  = translation(p5_request_word, p5_result_word, 1'b0);
+
+  assign fault_valid = completion_accepted && completion_fault;
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  // A stream is picked from a registered summary, and its oldest entry owing
+  // a walk is then found from the live states, so a stale summary costs a
+  // cycle but never dispatches an entry twice.
+  logic [15:0] need_any;
+  logic [3:0]  dispatch_pointer;
+  logic [4:0]  stream_choice;
+  logic        search_valid;
+  logic [3:0]  search_stream;
+  logic [15:0] search_needs;
+  logic [4:0]  search_choice;
+  logic        dispatch_pick;
+  logic [3:0]  pick_stream;
+  logic [3:0]  pick_entry;
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 16; stream++) begin
+      logic needs;
+      needs = 1'b0;
+      for (int entry = 0; entry < 16; entry++) begin
+        needs = needs || (state[stream][entry][0] && !state[stream][entry][2]);
+      end
+      if (!rst_n) begin
+        need_any[stream] <= 1'b0;
+      end else begin
+        need_any[stream] <= needs;
+      end
+    end
+  end
+
+  assign stream_choice = first_from(need_any, dispatch_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatch_pointer <= 4'd0;
+      search_valid     <= 1'b0;
+    end else begin
+      search_valid <= stream_choice[4] && !sweep_busy;
+      if (stream_choice[4]) begin
+        dispatch_pointer <= stream_choice[3:0] + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_stream <= stream_choice[3:0];
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      search_needs[entry] = state[search_stream][entry][0] && !state[search_stream][entry][2];
+    end
+  end
+
+  assign search_choice  = first_from(search_needs, head[search_stream]);
+  assign dispatch_pick  = search_valid && search_choice[4] && dispatch_slot_free && !sweep_busy && !invalidate_issue;
+  assign pick_stream    = search_stream;
+  assign pick_entry     = search_choice[3:0];
+  assign dispatch_start = dispatch_pick;
+
+  logic       d1_valid;
+  logic [3:0] d1_stream;
+  logic [3:0] d1_entry;
+  logic [3:0] d1_tag;
+  logic       d1_stage2_only;
+  logic       d2_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d2_valid <= 1'b0;
+    end else begin
+      d1_valid <= dispatch_pick;
+      d2_valid <= d1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d1_stream            <= pick_stream;
+    d1_entry             <= pick_entry;
+    d1_tag               <= entry_tag(allocation_last[pick_stream*8 +: 8], pick_entry);
+    d1_stage2_only       <= state[pick_stream][pick_entry][1];
+    dispatch_stream      <= d1_stream;
+    dispatch_entry       <= d1_entry;
+    dispatch_tag         <= d1_tag;
+    dispatch_stage2_only <= d1_stage2_only;
+  end
+
+  // ==========================================================================
+  // Parking macros
+  // ==========================================================================
+
+  logic [1:0] request_read_enable;
+  logic [1:0] result_read_enable;
+  logic [6:0] read_address [2];
+  logic [1:0] request_write_enable;
+  logic [1:0] result_write_enable;
+  logic [6:0] write_address;
+  logic       replay_bank;
+  logic [6:0] replay_address;
+  logic [6:0] dispatch_address;
+  logic       d2_bank;
+
+  assign replay_bank       = replay_read_stream[3];
+  assign replay_address    = {replay_read_stream[2:0], head[replay_read_stream]};
+  assign dispatch_address  = {d1_stream[2:0], d1_entry};
+  assign replay_read_grant = replay_read_request && !(d1_valid && (d1_stream[3] == replay_bank));
+  assign write_address     = {p5_stream[2:0], p5_target_entry};
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic dispatch_here;
+      logic replay_here;
+      dispatch_here = d1_valid && (d1_stream[3] == bank[0]);
+      replay_here   = replay_read_grant && (replay_bank == bank[0]);
+      request_read_enable[bank]  = dispatch_here || replay_here;
+      result_read_enable[bank]   = (dispatch_here && d1_stage2_only) || replay_here;
+      read_address[bank]         = dispatch_here ? dispatch_address : replay_address;
+      request_write_enable[bank] = p5_write_request && (p5_stream[3] == bank[0]);
+      result_write_enable[bank]  = p5_write_result && (p5_stream[3] == bank[0]);
+    end
+  end
+
+  ptw_sram_2p u_req_bank0 (
+    .clk           (clk),
+    .read_enable   (request_read_enable[0]),
+    .read_address  (read_address[0]),
+    .read_data     (bank_request_word[0]),
+    .write_enable  (request_write_enable[0]),
+    .write_address (write_address),
+    .write_data    (p5_request_word)
+  );
+
+  ptw_sram_2p u_rsp_bank0 (
+    .clk           (clk),
+    .read_enable   (result_read_enable[0]),
+    .read_address  (read_address[0]),
+    .read_data     (bank_result_word[0]),
+    .write_enable  (result_write_enable[0]),
+    .write_address (write_address),
+    .write_data    (p5_result_word)
+  );
+
+  ptw_sram_2p u_req_bank1 (
+    .clk           (clk),
+    .read_enable   (request_read_enable[1]),
+    .read_address  (read_address[1]),
+    .read_data     (bank_request_word[1]),
+    .write_enable  (request_write_enable[1]),
+    .write_address (write_address),
+    .write_data    (p5_request_word)
+  );
+
+  ptw_sram_2p u_rsp_bank1 (
+    .clk           (clk),
+    .read_enable   (result_read_enable[1]),
+    .read_address  (read_address[1]),
+    .read_data     (bank_result_word[1]),
+    .write_enable  (result_write_enable[1]),
+    .write_address (write_address),
+    .write_data    (p5_result_word)
+  );
+
+  assign d2_bank               = dispatch_stream[3];
+  assign dispatch_load         = d2_valid;
+  assign dispatch_request_word = bank_request_word[d2_bank];
+  assign dispatch_result_word  = bank_result_word[d2_bank];
+
+  // ==========================================================================
+  // Entry states, one clock group per stream
+  // ==========================================================================
+
+  logic [15:0] stream_enable;
+  logic [15:0] stream_clock;
+  logic        command_resume;
+  logic        command_terminate;
+
+  assign command_resume    = stream_command_valid && (stream_command_op == 2'd1);
+  assign command_terminate = stream_command_valid && (stream_command_op == 2'd2) &&
+                             (entry_tag(allocation_last[stream_command_stream*8 +: 8], stream_command_entry) ==
+                              stream_command_tag);
+
+  // Entry selects of the single-entry updates
+  logic [15:0] p5_select [16];
+  logic [15:0] dispatch_select [16];
+  logic [15:0] terminate_select [16];
+  logic [15:0] resume_select;
+
+  always_comb begin
+    for (int stream = 0; stream < 16; stream++) begin
+      resume_select[stream] = command_resume && (stream_command_stream == stream[3:0]);
+      for (int entry = 0; entry < 16; entry++) begin
+        p5_select[stream][entry]        = p5_update && (p5_stream == stream[3:0]) && (p5_target_entry == entry[3:0]);
+        dispatch_select[stream][entry]  = dispatch_pick && (pick_stream == stream[3:0]) && (pick_entry == entry[3:0]);
+        terminate_select[stream][entry] = command_terminate && (stream_command_stream == stream[3:0]) &&
+                                          (stream_command_entry == entry[3:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < 16; stream++) begin
+      stream_enable[stream] = !rst_n || invalidate_issue ||
+                              (p5_update && (p5_stream == stream[3:0])) ||
+                              (dispatch_pick && (pick_stream == stream[3:0])) ||
+                              (handoff_valid && (handoff_stream == stream[3:0])) ||
+                              (stream_command_valid && (stream_command_stream == stream[3:0]));
+    end
+  end
+
+  for (genvar stream = 0; stream < 16; stream++) begin : g_stream
+
+    ptw_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (stream_enable[stream]),
+      .test_enable (test_enable),
+      .gated_clk   (stream_clock[stream])
+    );
+
+    logic [2:0] row_state [16];
+    logic [3:0] row_head;
+
+    always_ff @(posedge stream_clock[stream]) begin
+      if (!rst_n) begin
+        row_head <= 4'd0;
+        for (int entry = 0; entry < 16; entry++) begin
+          row_state[entry] <= ENTRY_EMPTY;
+        end
+      end else begin
+        if ((p5_direct && p5_stream == stream) || (handoff_valid && handoff_stream == stream)) begin
+          row_head <= head[stream] + 4'd1;
+        end
+        for (int entry = 0; entry < 16; entry++) begin
+          logic [2:0] current;
+          logic       faulted;
+          logic       select_p5;
+          logic       select_dispatch;
+          logic       select_handoff;
+          logic       to_need;
+          logic       to_abort;
+          logic       hold;
+          current         = state[stream][entry];
+          faulted         = !current[2] && current[1] && !current[0];
+          select_p5       = p5_select[stream][entry];
+          select_dispatch = dispatch_select[stream][entry];
+          select_handoff  = handoff_valid && handoff_stream == stream && head[stream] == entry;
+          to_need         = (invalidate_issue && current[0]) || (resume_select[stream] && faulted);
+          to_abort        = terminate_select[stream][entry] && faulted;
+          hold            = !(select_p5 || select_dispatch || select_handoff || to_need || to_abort);
+          row_state[entry][0] <= (current[0] && hold) || (p5_new_state[0] && select_p5) || select_dispatch || to_need;
+          row_state[entry][1] <= (current[1] && hold) || (p5_new_state[1] && select_p5) || to_abort;
+          row_state[entry][2] <= (current[2] && hold) || (p5_new_state[2] && select_p5) || select_dispatch || to_abort;
+        end
+      end
+    end
+
+    for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+      assign state[stream][entry] = row_state[entry];
+    end
+    assign head[stream] = row_head;
+
+  end
+
+  // ==========================================================================
+  // Head and fault summaries
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 16; stream++) begin
+      logic [2:0] head_state;
+      logic       faulted;
+      head_state = state[stream][head[stream]];
+      faulted    = 1'b0;
+      for (int entry = 0; entry < 16; entry++) begin
+        faulted = faulted || (state[stream][entry][1] && !state[stream][entry][0]);
+      end
+      if (!rst_n) begin
+        head_ready[stream]      <= 1'b0;
+        faulted_streams[stream] <= 1'b0;
+      end else begin
+        head_ready[stream]      <= head_state[2] && head_state[1];
+        faulted_streams[stream] <= faulted;
+      end
+      head_abort[stream] <= (head_state == ENTRY_ABORT);
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      park_read_port_single: assert (!(d1_valid && replay_read_grant && d1_stream[3] == replay_bank))
+        else $error("ptw_park: dispatch and replay read one bank");
+      park_write_source_single: assert (!(p5_request && p5_completion))
+        else $error("ptw_park: two writers at P5");
+      park_direct_single: assert (!(p5_direct && handoff_valid))
+        else $error("ptw_park: two hand-offs in one cycle");
+    end
+  end
+
+endmodule
