@@ -23,14 +23,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ptw_tb",
-    "files": ["model/ptw_model_pkg.sv", "tb/ptw_tb.sv"],
+    "files": [
+      "model/ptw_model_pkg.sv",
+      "tb/ptw_tb_pkg.sv",
+      "tb/ptw_tests_pkg.sv",
+      "tb/ptw_axi_responder.sv",
+      "tb/ptw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -46,13 +70,28 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=full_queue"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ptw_model_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/ptw_top_func.sdc"]},
-  "goal": {"figure": "bench_hit_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/ptw_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -77,8 +77,11 @@ and req_ready are both high. req_ready is a register output and does not
 depend on req_valid. The sender may hold req_valid with a stable req_data
 while req_ready is low, as in AXI.
 
-req_stream_ready[s] is high in a cycle when stream s has at least one free
-parking entry after any transfer on the previous edge. A request of stream
+req_stream_ready[s] is a register output. It falls on the edge of the
+transfer that takes the last free parking entry of stream s, so it is
+never high while the stream has no free entry. It rises on the second
+edge after the departure on the east port that frees an entry, because
+the departure is registered before it reaches the west edge. A request of stream
 s may be transferred only in a cycle when req_stream_ready[s] is high. The
 block never lowers req_ready because one stream is full, so a stream whose
 parking entries are all taken stops only itself. Transferring a request of
@@ -158,8 +161,9 @@ Bits      Field              Content
 ========  =================  =======================================================
 
 A translation that is not an abort has pa, s1_attr (0 when bypassed) and
-s2_attr, and bits 59:54 at 0. An abort has pa, s1_attr and s2_attr at 0
-and the fault fields of the fault that stalled it.
+s2_attr, and bits 59:54 at 0. An abort has pa, s1_attr and s2_attr at 0,
+s1_bypass as the stream's bypass bit, and the fault fields of the fault
+that stalled it.
 
 2.2 Descriptors
 ---------------
@@ -207,7 +211,7 @@ Bits        Field              Content
 47:0        va                 VA of the request
 59:48       trans_id           of the request
 63:60       stream_id          of the request
-111:64      fault_address      VA for a stage-1 fault, the IPA being translated for a stage-2 fault
+111:64      fault_address      VA for a stage-1 fault, the full IPA being translated for a stage-2 fault
 115:112     entry              parking entry of the request
 119:116     tag                allocation tag of the entry
 120         stage              0 stage 1, 1 stage 2
@@ -217,6 +221,10 @@ Bits        Field              Content
 126         s1_bypass          the stream's bypass bit
 127         reserved           0
 ==========  =================  ====================================================
+
+For a stage-2 fault on a stage-1 table address the fault address is that
+descriptor's IPA (table base plus eight times the index), and for a
+stage-2 fault on the final IPA it is {IPA[47:12], VA[11:0]}.
 
 The k-th request of stream s accepted since the core reset (k from 0)
 takes entry k mod 16, and its allocation tag is (k div 16) mod 16.
@@ -322,7 +330,9 @@ A descriptor that is invalid gives a translation fault. A block or page
 with AF (bit 10) clear gives an access flag fault. A descriptor with any
 of bits [51:48] set gives an address size fault. A read answered with
 SLVERR or DECERR gives an external abort. The fault is taken at the stage
-and level of the lookup whose descriptor caused it. A stage-2 fault while
+and level of the lookup whose descriptor caused it. Where several apply
+to one read, the order is external abort, translation, address size,
+access flag. A stage-2 fault while
 translating a stage-1 table address has fault_s1_walk set.
 
 A stage-1 fault sets IRQ_STATUS.guest and a stage-2 fault sets

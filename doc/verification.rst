@@ -1,0 +1,205 @@
+.. ============================================================================
+.. verification.rst: top-level testbench and test plan
+.. ============================================================================
+
+==============================
+beachcomber-ptw test plan
+==============================
+
+The top-level testbench drives ptw_top at its ports only and checks every
+translation, syndrome record and register read against a reference model
+written from the interface description. It is built by Verilator with
+``--binary --timing`` and runs once for each run name below, with
+``+period_ns`` added last. A run ends with ``BENCH PASS``, or prints
+``BENCH FAIL`` with the cycle and the reason and stops with ``$fatal``.
+
+1 Structure
+===========
+
+1.1 Files
+---------
+
+The testbench consists of the files below.
+
+=============================  ===============================================================
+File                           Content
+=============================  ===============================================================
+model/ptw_model_pkg.sv         reference model: descriptor memory, walk, port words, table builder
+tb/ptw_tb_pkg.sv               port mirror, request driver, scoreboard, register host, address plan
+tb/ptw_tests_pkg.sv            the run sequences
+tb/ptw_axi_responder.sv        AXI4 read slave over the model memory
+tb/ptw_tb.sv                   clocks, the design as ``dut``, the responder, sampling
+=============================  ===============================================================
+
+The model, the bench state and the runs are static members of the classes
+ptw_model, ptw_bench and ptw_tests. Verilator copies a module or package
+task into every caller, and the bench calls the walk and the register
+handshake from a few hundred places, so the classes keep the build to about
+ten seconds.
+
+1.2 Clocks, drive and sampling
+------------------------------
+
+clk_core has the period given by ``+period_ns`` (1.111 ns by default).
+clk_reg has a period of 4.0 ns and starts 0.37 ns after time zero, so its
+edges never meet those of clk_core. Outputs are sampled and inputs driven
+0.2 of a period after each rising edge of their clock, which holds in a
+netlist without delays too. A transfer is counted on the edge at which the
+sampled ready and the driven valid were both high. Each reset is asserted
+between edges for at least 4 cycles of both clocks.
+
+The request driver keeps one queue per stream and offers the oldest request
+of the next stream in turn whose req_stream_ready bit is high. An offered
+request is held until it is transferred. The register host serves one access
+at a time and follows section 1.5 of the interface description, lowering
+reg_req one cycle after the cycle in which reg_ack is high.
+
+1.3 Reference model
+-------------------
+
+The model walks a sparse descriptor memory as sections 2.2, 2.3 and 4.3 of
+the interface description state: four levels per stage, every stage-1 table
+address and the final IPA translated by stage 2, blocks at levels 1 and 2
+taking their low bits from the input address, and faults in the order
+external abort, invalid descriptor, address size, access flag. Table
+descriptors carry set bits in their ignored and table-attribute fields, and
+leaves in their software fields, so a decode that reads them gives a wrong
+translation. Block descriptors in the mixed run carry set bits below the
+block size.
+
+The AXI responder reads the same memory when it accepts a read, and answers
+with the injected response of the address (OKAY, EXOKAY, SLVERR or DECERR)
+after a random latency plus any extra delay set for the address. It resets
+with rst_core_n and then drops every read.
+
+The expected translation of a request is computed when it is transferred,
+from the context that the bench last committed. Around a table change or a
+context commit the outcome is not fixed, so the request then carries both
+the old and the new outcome. A request accepted after the acknowledge of a
+commit carries only the new one, and from the first acceptance after an
+invalidate sweep so does every open request.
+
+1.4 Latency prediction
+----------------------
+
+Latency is counted from the edge of the west transfer to the edge of the
+east transfer. A request is expected to take exactly 6 cycles, with rsp_valid
+from the fifth edge, when both of its lookups are predicted to hit, every older request of its stream still in the block was
+itself expected to take 6 cycles, and the east port has been idle at least
+once since rsp_ready was last low. A cache entry is counted as present from
+20 cycles after a translation that needs it has left. Since the replacement
+policy is not part of the interface, no hit is predicted in a set that may
+have received more than two distinct tags since the last sweep. Tree PLRU
+never evicts one of two tags in a set, so the prediction holds for it.
+
+2 Checks in every run
+=====================
+
+The following checks apply in every cycle of every run.
+
+==================================  ==================================================================
+Check                               Rule
+==================================  ==================================================================
+translation content                 rsp_data equals the model word of the oldest open request of its
+                                    stream, as an abort only after a terminate of that entry
+order and uniqueness                per stream, translations leave in the order of acceptance, each
+                                    trans_id exactly once; nothing open at the end of a run
+east port                           rsp_data and rsp_valid hold while rsp_ready is low
+parking credit                      req_stream_ready[s] falls on the transfer that takes the last free
+                                    entry of s and rises on the second edge after a departure frees one
+latency                             exactly 6 cycles, rsp_valid from the fifth edge, where section 1.4
+                                    predicts it
+core reset                          req_ready, req_stream_ready, rsp_valid, axi_arvalid, irq_guest
+                                    and irq_hyp low from the third cycle of a core reset
+AXI address channel                 arlen 0, arsize 3, arburst 1, arcache 2, arprot 2, 8-byte address,
+                                    request held until arready, one read outstanding per arid
+AXI read data                       axi_rready high from 8 cycles after a core reset ends
+register port                       reg_ack for exactly one clk_reg cycle per access, never without
+                                    an access and never in a register reset
+syndrome record                     each record equals the model record of the faulting request
+==================================  ==================================================================
+
+3 Runs
+======
+
+The runs are listed below. Runs that use random numbers take ``+seed=N``
+(default 1). Run 12 is free for a case that the protocol models find.
+
+==  ==================  =============================================================  ==============  ===============================================================
+No  Run                 What it covers                                                 Finding, case   Pass criterion
+==  ==================  =============================================================  ==============  ===============================================================
+1   test=workload       16 streams, half bypassed, 4 pages each warmed, then 1,400     both goals      at least 100 translations per 100 cycles in a 1,000-cycle
+                        hits at one per cycle with register reads inside the window                    window; every hit exactly 6 cycles; both figures printed
+2   test=one_stream     200 back-to-back hits of bypass stream 1; 200 more with        R1              all 200 accepted and sent in 200 consecutive cycles, each
+                        rsp_ready low for one cycle                                                    exactly 6 cycles; after the low cycle all 200 leave once
+3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2              each parked result on the east port within 8 cycles of the
+                        hits behind a slow miss, three times                                           previous stream-15 translation leaving
+4   test=background     bypass stream 1 at full rate beside a miss of another stream   R3              all 1,100 stream-1 requests checked at exactly 6 cycles
+                        every 50 cycles
+5   test=mixed          cold misses, then 900 random requests over 16 streams with     two requests    cold misses make 24 and 4 reads; every translation matches
+                        4 KB pages and blocks of both stages, pairs on one page, AXI   of one page,    the model
+                        out of order at 1 to 60 cycles, 70% arready, 75% rsp_ready,    AXI out of
+                        an invalidate of unchanged tables                              order, east
+                                                                                       back-pressure
+6   test=faults         translation, access flag, address size and external abort      R6, AXI error,  each record and abort matches the model; older entries leave,
+                        faults of both stages and of a stage-1 table address at        terminate of    younger ones hold; slow walk leaves before the abort; entry 3
+                        levels 0 to 3, one leaf with two faults; resume after a fix,   an entry not    holds until its own resume, entry 5 leaves as an abort and
+                        resume without one, terminate; EXOKAY; terminate behind a      faulted or      is not walked again; interrupts follow IRQ_STATUS
+                        slow walk; entry 5 faulted and terminated, older entry 3       with a stale
+                        faulting later; stale tag, unfaulted entry and ops 0 and 3     tag
+                        ignored
+7   test=invalidate     remap of stage-1 table pages and stage-2 leaves, then two      R7, invalidate  every translation after the first acceptance following the
+                        invalidates with 28 slow misses parked or walking, walks       against walks   sweep matches the new tables; STATUS busy then done; stream 2
+                        whose old last read returns during and after the sweep, a      and parked      still faulted; the first request after the sweep misses;
+                        stalled stream with parked results                             results         repeated requests find no stale fill
+8   test=core_reset     core reset with 12 reads outstanding at 150 cycles, a          R8, R9          first request taken in the first cycle req_ready is high,
+                        register read made inside the reset, tables changed across                     misses and matches the new tables; no read before it; the
+                        the reset; a second reset with walks waiting, then an                          access is acknowledged after the reset with the ID; registers
+                        invalidate                                                                     at reset values
+9   test=reg_reset      register resets early and late in a write and while idle,      register reset  access in the first clk_reg cycle afterwards acknowledged;
+                        with hits and misses running and reg_req raised inside the                     cut writes take effect or not; the raised write is ignored;
+                        reset                                                                          all 1,500 hits checked at exactly 6 cycles
+10  test=registers      reset values, field widths, read-only and unlisted addresses,  context commit  every register read as stated; each walk sees the old or the
+                        commit of one context, a context update in two halves with     against walks,  new context; log holds 128 with overflow, records leave by
+                        walks between, IRQ_ENABLE masking and RW1C, 144 faults into    full syndrome   round, LOG_CONTROL pops and clears overflow, a resume records
+                        the log, SLVERR and DECERR                                     log             again once there is room
+11  test=full_queue     stream 3 faulted with 16 entries taken and a 17th held back,   full parking    req_stream_ready[3] low; 300 stream-5 requests accepted one a
+                        bypass stream 5 at full rate                                   queue           cycle, each exactly 6 cycles; stream 3 drains in order
+==  ==================  =============================================================  ==============  ===============================================================
+
+4 Figures
+=========
+
+The workload run prints the two figures below, which sign-off compares with
+the goals of the specification.
+
+==============================  ==================================================================
+Figure                          Measured as
+==============================  ==================================================================
+hit_throughput_pct              translations leaving in the 1,000 cycles from 100 cycles after
+                                the first sustained hit is accepted, per 100 cycles
+bypass_latency_cycles           longest latency, west transfer to east transfer, of a bypass
+                                request predicted to hit in both caches with nothing older
+                                outstanding, in that phase
+==============================  ==================================================================
+
+5 Limits
+========
+
+The interface description leaves some behaviour open, and the bench then
+accepts every allowed outcome or does not test the case. The table lists
+what is not checked.
+
+==============================================  ==========================================================
+Case                                            Treatment
+==============================================  ==========================================================
+replacement policy and cache contents           seen only through latency, and only in sets with at most
+                                                two tags
+time from the last read of a walk to the east   not measured, since the interface gives no bound
+port
+round-robin order among waiting streams         not checked, only the 8-cycle wait of a single stream
+translations in the egress at an invalidate     not separated from others; all that leave before the
+                                                sweep ends may carry the old or the new tables
+sweep length                                    assumed to be at least the time of two register accesses,
+                                                because 128 sets are cleared
+==============================================  ==========================================================

@@ -1,0 +1,1080 @@
+// ============================================================================
+// ptw_tests_pkg.sv: test sequences of the top-level testbench
+// ============================================================================
+
+// Delays follow the clock period given at run time
+/* verilator lint_off ZERODLY */
+
+`timescale 1ns/1ps
+
+package ptw_tests_pkg;
+
+  import ptw_model_pkg::*;
+  import ptw_tb_pkg::*;
+
+  class ptw_tests extends ptw_bench;
+
+    // ========================================================================
+    // Run: workload
+    // ========================================================================
+
+    static task test_workload();
+      int          first;
+      int          throughput;
+      int          figure;
+      logic [31:0] data;
+      start_up();
+      standard_setup();
+      warm_pages(16'hFFFF, 4);
+      latency_armed = 1'b1;
+
+      // Sustained hits on all streams, half of them bypassed
+      for (int index = 0; index < 1400; index++)
+        void'(send(index % 16, page_of(index % 16, (index / 16) % 4)));
+      first = next_id - 1400;
+      wait_accepted(first, 200, "workload");
+      window_start  = requests[first].accept_cycle + 100;
+      window_end    = window_start + 1000;
+      figure_window = 1'b1;
+
+      // Light register traffic inside the window
+      for (int index = 0; index < 4; index++) begin
+        reg_read_word(REG_STATUS, data);
+        if (data != 32'h2)
+          fail($sformatf("STATUS reads %h during traffic", data));
+        reg_expect(REG_CONTEXT + 8'(8 * index + 4), {7'd0, plan[index].bypass, plan[index].asid, plan[index].vmid},
+                   "context IDS");
+      end
+      reg_write_word(REG_IRQ_ENABLE, 32'h3);
+      while (cycle < window_end + 10)
+        core_wait(10);
+      wait_idle(3000, "workload");
+      figure_window = 1'b0;
+
+      throughput = window_count * 100 / (window_end - window_start);
+      figure = bypass_latency_max > 0 ? bypass_latency_max : bypass_latency_any;
+      $display("FIGURE hit_throughput_pct %0d", throughput);
+      $display("FIGURE bypass_latency_cycles %0d", figure);
+      if (throughput < 100)
+        fail($sformatf("%0d translations in %0d cycles with both caches hitting", window_count,
+                       window_end - window_start));
+      if (latency_checks < 1300)
+        fail($sformatf("only %0d requests had their latency checked", latency_checks));
+    endtask
+
+    // ========================================================================
+    // Run: one bypass stream at full rate
+    // ========================================================================
+
+    static task test_one_stream();
+      int first;
+      int checks;
+      int earlier;
+      start_up();
+      standard_setup();
+      warm_pages(16'h0002, 2);
+      latency_armed = 1'b1;
+
+      // 200 back-to-back hits, each on the east port after 6 cycles
+      log_accepts = 1'b1;
+      accept_log[1].delete();
+      checks = latency_checks;
+      for (int index = 0; index < 200; index++)
+        void'(send(1, page_of(1, index % 2)));
+      first = next_id - 200;
+      wait_idle(1000, "one stream");
+      if (latency_checks - checks != 200)
+        fail($sformatf("%0d of 200 requests had their latency checked", latency_checks - checks));
+      if (accept_log[1].size() != 200 || accept_log[1][199] - accept_log[1][0] != 199)
+        fail($sformatf("200 requests accepted over %0d cycles", accept_log[1][accept_log[1].size() - 1] - accept_log[1][0] + 1));
+      if (requests[first + 199].leave_cycle - requests[first].leave_cycle != 199)
+        fail($sformatf("200 translations left over %0d cycles",
+                       requests[first + 199].leave_cycle - requests[first].leave_cycle + 1));
+      $display("one stream: 200 translations in %0d cycles, latency %0d",
+               requests[first + 199].leave_cycle - requests[first].leave_cycle + 1,
+               requests[first].present_cycle - requests[first].accept_cycle);
+
+      // One cycle of east back-pressure in the middle of a burst
+      earlier = translations_total;
+      for (int index = 0; index < 200; index++)
+        void'(send(1, page_of(1, index % 2)));
+      rsp_low_cycle = cycle + 80;
+      wait_idle(1000, "one stream with back-pressure");
+      if (translations_total - earlier != 200)
+        fail($sformatf("%0d of 200 translations left", translations_total - earlier));
+      rsp_low_cycle = -1;
+      log_accepts = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Run: parked results against a stream of hits
+    // ========================================================================
+
+    static task test_starve();
+      int          held;
+      int          first_wait;
+      int          second_wait;
+      int          worst;
+      logic [35:0] fresh;
+      start_up();
+      standard_setup();
+      warm_pages(16'hFFFF, 2);
+      latency_armed = 1'b1;
+      worst = 0;
+      for (int round = 0; round < 3; round++) begin
+        fresh = page_of(15, 'h106 + 'h80 * round);
+        map_page(15, fresh, 0);
+        ptw_model::set_delay(s2_leaf_address(15, fresh, 0), 120);
+        for (int index = 0; index < 600; index++)
+          void'(send(index % 15, page_of(index % 15, (index / 15) % 2)));
+        core_wait(60);
+
+        // A misses, B and C hit and park behind it
+        held = send(15, fresh);
+        void'(send(15, page_of(15, 0)));
+        void'(send(15, page_of(15, 1)));
+        wait_done(held + 2, 3000, "stream 15");
+        first_wait  = requests[held + 1].present_cycle - requests[held].leave_cycle;
+        second_wait = requests[held + 2].present_cycle - requests[held + 1].leave_cycle;
+        if (first_wait > worst)
+          worst = first_wait;
+        if (second_wait > worst)
+          worst = second_wait;
+        if (first_wait > 8 || second_wait > 8)
+          fail($sformatf("stream 15 results waited %0d and %0d cycles behind the previous translation",
+                         first_wait, second_wait));
+        if (pending[0].size() == 0)
+          fail("stream 15 was tested after the hit traffic had stopped");
+        wait_idle(3000, "starve");
+      end
+      $display("starve: longest wait of a parked stream 15 result %0d cycles after the previous one", worst);
+    endtask
+
+    // ========================================================================
+    // Run: background misses beside a bypass stream
+    // ========================================================================
+
+    static task test_background();
+      int          checks;
+      int          misses;
+      int          stream;
+      logic [35:0] page;
+      int          miss_streams [6] = '{0, 2, 3, 4, 5, 6};
+      start_up();
+      standard_setup();
+      warm_pages(16'h0002, 4);
+      latency_armed = 1'b1;
+      axi_latency_min = 8;
+      axi_latency_max = 30;
+      checks = latency_checks;
+      for (int index = 0; index < 1100; index++)
+        void'(send(1, page_of(1, index % 4)));
+
+      // A miss every 50 cycles, in sets that stream 1 does not use
+      misses = 0;
+      for (int slot = 0; slot < 4; slot++)
+        for (int index = 0; index < 6; index++) begin
+          stream = miss_streams[index];
+          page = page_of(stream, 'h100 + 'h80 * (slot / 2) + 6 + slot % 2);
+          map_page(stream, page, 0);
+          if (misses < 21)
+            void'(send(stream, page, 50 * misses));
+          misses++;
+        end
+      wait_idle(5000, "background");
+      if (latency_checks - checks != 1100)
+        fail($sformatf("%0d of 1100 stream 1 requests had their latency checked", latency_checks - checks));
+      $display("background: %0d bypass latencies checked beside 21 misses", latency_checks - checks);
+    endtask
+
+    // ========================================================================
+    // Run: random mixed traffic
+    // ========================================================================
+
+    static task test_mixed();
+      logic [35:0] pool [16][12];
+      logic [35:0] base;
+      logic [47:0] output_base;
+      int          id;
+      int          earlier;
+      int          stream;
+      logic [35:0] page;
+      start_up();
+      standard_setup();
+
+      // 4 KB pages, stage-1 level 2 blocks and stage-2 level 1 and 2 blocks
+      for (int s = 0; s < 16; s++) begin
+        for (int n = 0; n < 8; n++) begin
+          pool[s][n] = page_of(s, n);
+          map_page(s, pool[s][n], 0);
+        end
+        if (!plan[s].bypass) begin
+          base = 36'h0_0080_0000 + 36'(s * 'h200);
+          ptw_model::map_stage1(plan[s], {base, 12'h000}, 48'h0009_0000_0000 + 48'(s) * 48'h20_0000 + 48'h5000,
+                     s1_attr_of(base, 3), 2);
+          ptw_model::map_stage2(plan[s].s2_base, 48'h0009_0000_0000 + 48'(s) * 48'h20_0000,
+                     48'h000A_0000_0000 + 48'(s) * 48'h20_0000 + 48'h1B000, s2_attr_of(base, 3), 2);
+        end else begin
+          base = 36'h4_0000_0000 + 36'(s) * 36'h4_0000;
+          output_base = 48'h0080_0000_0000 + 48'(s) * 48'h4000_0000 + 48'h123_4000;
+          ptw_model::map_stage2(plan[s].s2_base, {base, 12'h000}, output_base, s2_attr_of(base, 4), 1);
+        end
+        for (int n = 8; n < 12; n++)
+          pool[s][n] = base + 36'(int'((n - 8) * 71 + s * 8 + 3));
+      end
+
+      // A cold two-stage miss costs 24 reads, a cold bypass miss 4
+      earlier = axi_reads;
+      id = send(0, pool[0][0]);
+      wait_done(id, 2000, "cold two-stage miss");
+      if (axi_reads - earlier != requests[id].expect_a.reads)
+        fail($sformatf("cold two-stage miss made %0d reads, expected %0d", axi_reads - earlier,
+                       requests[id].expect_a.reads));
+      earlier = axi_reads;
+      id = send(1, pool[1][0]);
+      wait_done(id, 2000, "cold bypass miss");
+      if (axi_reads - earlier != requests[id].expect_a.reads)
+        fail($sformatf("cold bypass miss made %0d reads, expected %0d", axi_reads - earlier,
+                       requests[id].expect_a.reads));
+      $display("mixed: cold misses made %0d and %0d reads", requests[id - 1].expect_a.reads,
+               requests[id].expect_a.reads);
+
+      // Random traffic in three parts, with an invalidate of unchanged tables
+      req_rate_pct    = 70;
+      rsp_ready_pct   = 75;
+      axi_arready_pct = 70;
+      axi_latency_min = 1;
+      axi_latency_max = 60;
+      latency_armed   = 1'b1;
+      for (int part = 0; part < 3; part++) begin
+        for (int index = 0; index < 300; index++) begin
+          stream = random_range(0, 15);
+          page = pool[stream][random_range(0, 11)];
+          void'(send(stream, page));
+          if (percent(6))
+            void'(send(stream, page));
+        end
+        if (part == 1) begin
+          core_wait(150);
+          invalidate_active = 1'b1;
+          caches_cleared();
+          reg_write_word(REG_COMMAND, 32'h1);
+          wait_sweep("mixed invalidate");
+          invalidate_active = 1'b0;
+        end
+        wait_idle(30000, "mixed");
+      end
+      $display("mixed: longest latency %0d cycles, %0d reads, %0d outstanding at most", latency_max, axi_reads,
+               axi_outstanding_max);
+    endtask
+
+    // ========================================================================
+    // Run: faults, resume and terminate
+    // ========================================================================
+
+    static task test_faults();
+      logic [35:0] bad [16];
+      int          faulting [16];
+      logic [63:0] saved;
+      logic [47:0] saved_address;
+      logic [47:0] slow_address;
+      int          id;
+      int          older;
+      int          held;
+      int          younger;
+      int          entries [6];
+      int          count;
+      bit          overflow;
+      start_up();
+      standard_setup();
+      warm_pages(16'hDFFF, 2);
+      map_page(13, page_of(13, 0), 0);
+      map_page(13, page_of(13, 1), 0);
+
+      // One fault of each kind, each on a stream of its own
+      for (int s = 0; s < 16; s++)
+        bad[s] = page_of(s, 'h40);
+      bad[6]  = 36'h0_0100_0000 + 36'(6 * 'h4_0000 + 6 * 8 + 6);
+      bad[10] = region_page(10, 10 * 8 + 6);
+      bad[12] = region_page(12, 12 * 8 + 6);
+      bad[14] = region_page(14, 14 * 8 + 6);
+      bad[15] = region_page(15, 15 * 8 + 6);
+      for (int s = 2; s < 15; s++)
+        if (s != 11 && s != 13)
+          map_page(s, bad[s], 0);
+      flip_bits(s1_leaf_address(2, bad[2]), 64'h400);
+      flip_bits(s2_leaf_address(3, bad[3], 0), 64'h400);
+      flip_bits(s1_leaf_address(4, bad[4]), 64'h2_0000_0000_0000);
+      flip_bits(s2_leaf_address(5, bad[5], 0), 64'h4_0000_0000_0000);
+      flip_bits(ptw_model::stage1_slot(plan[6], {bad[6], 12'h000}, 1), 64'h1_0000_0000_0000);
+      ptw_model::set_response(s2_leaf_address(7, bad[7], 0), RESP_DECERR);
+      ptw_model::set_response(s1_leaf_address(8, bad[8]), RESP_SLVERR);
+      ptw_model::set_response(s2_leaf_address(9, bad[9], 0), RESP_EXOKAY);
+      ptw_model::set_response(ptw_model::stage1_slot(plan[10], {bad[10], 12'h000}, 2), RESP_DECERR);
+      saved_address = ptw_model::stage2_slot(s2_root, ptw_model::stage1_table_of(plan[12], {bad[12], 12'h000}, 3), 3);
+      saved = ptw_model::read_word(saved_address);
+      ptw_model::write_word(saved_address, 64'd0);
+      ptw_model::set_response(ptw_model::stage2_slot(s2_root, ptw_model::stage1_table_of(plan[14], {bad[14], 12'h000}, 3), 3), RESP_SLVERR);
+
+      older = send(0, page_of(0, 0));
+      for (int s = 0; s < 16; s++)
+        if (s != 11 && s != 13) begin
+          faulting[s] = send(s, bad[s]);
+          void'(send(s, page_of(s, 1)));
+        end
+      wait_log(13, "first faults");
+      wait_done(older, 500, "entry older than a fault");
+      for (int s = 0; s < 16; s++)
+        if (s != 11 && s != 13 && requests[faulting[s]].done != (s == 9))
+          fail($sformatf("%s finished %0d with its stream stalled", describe(faulting[s]), requests[faulting[s]].done));
+      expect_faulted(16'hD5FF, "faulted streams");
+      expect_irq(2'b11, "both interrupts");
+      take_records(13, "first faults");
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+      expect_irq(2'b00, "interrupts cleared");
+
+      // Resume after a fix, terminate, and resume without a fix. A request of
+      // stream 0 in flight at the resume must leave after the walked entry.
+      map_page(0, bad[0], 0);
+      void'(send(0, page_of(0, 0)));
+      core_wait(2);
+      resume_stream(0);
+      terminate_request(faulting[1]);
+      flip_bits(s1_leaf_address(2, bad[2]), 64'h400);
+      resume_stream(2);
+      terminate_request(faulting[3]);
+      resume_stream(4);
+      flip_bits(s2_leaf_address(5, bad[5], 0), 64'h4_0000_0000_0000);
+      resume_stream(5);
+      terminate_request(faulting[6]);
+      ptw_model::set_response(s2_leaf_address(7, bad[7], 0), RESP_OKAY);
+      resume_stream(7);
+      terminate_request(faulting[8]);
+      ptw_model::set_response(ptw_model::stage1_slot(plan[10], {bad[10], 12'h000}, 2), RESP_OKAY);
+      resume_stream(10);
+      ptw_model::write_word(saved_address, saved);
+      resume_stream(12);
+      terminate_request(faulting[14]);
+      terminate_request(faulting[15]);
+      take_records(1, "fault walked again");
+      expect_irq(2'b01, "guest interrupt from the repeated fault");
+      flip_bits(s1_leaf_address(4, bad[4]), 64'h2_0000_0000_0000);
+      resume_stream(4);
+      wait_idle(4000, "faults resolved");
+      expect_faulted(16'h0000, "no stream faulted");
+      log_count(count, overflow);
+      if (count != 0 || overflow)
+        fail($sformatf("log holds %0d records, overflow %0d, after every fault was read", count, overflow));
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+
+      // A slow walk ahead of a fault that is terminated in mid-walk
+      map_page(11, region_page(11, 11 * 8 + 6), 0);
+      ptw_model::set_delay(s2_leaf_address(11, region_page(11, 11 * 8 + 6), 0), 1500);
+      held = send(11, region_page(11, 11 * 8 + 6));
+      id = send(11, bad[11]);
+      younger = send(11, page_of(11, 0));
+      wait_log(1, "fault behind a slow walk");
+      take_record(id);
+      if (id != held + 1)
+        fail("the record does not name the faulting request behind the slow walk");
+      terminate_request(held + 1);
+      if (requests[held].done)
+        fail("slow walk finished before the terminate, so the case was not covered");
+      wait_done(younger, 3000, "terminate behind a slow walk");
+      if (requests[held].leave_cycle >= requests[held + 1].leave_cycle)
+        fail("abort left ahead of the older walk");
+
+      // Entry 5 faults first, then the older entry 3; each needs its own command.
+      // Stream 13 is unused until here, so its requests take entries 0 to 5.
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+      entries[0] = send(13, page_of(13, 0));
+      entries[1] = send(13, page_of(13, 1));
+      entries[2] = send(13, page_of(13, 0));
+      slow_address = ptw_model::stage2_slot(s2_root, {region_page(13, 13 * 8 + 6), 12'h000}, 2);
+      ptw_model::set_delay(slow_address, 1200);
+      entries[3] = send(13, region_page(13, 13 * 8 + 6));
+      entries[4] = send(13, page_of(13, 1));
+      entries[5] = send(13, bad[13]);
+      wait_log(1, "entry 5 fault");
+      take_record(id);
+      if (id != entries[5] || requests[id].entry != 4'd5)
+        fail($sformatf("first record names %s, expected entry 5", describe(id)));
+      wait_log(1, "entry 3 fault");
+      take_record(id);
+      if (id != entries[3] || requests[id].entry != 4'd3)
+        fail($sformatf("second record names %s, expected entry 3", describe(id)));
+      terminate_request(entries[5]);
+      core_wait(150);
+      stream_command(2, 13, 3, int'(requests[entries[3]].tag) + 1);
+      stream_command(2, 13, 4, int'(requests[entries[4]].tag));
+      stream_command(0, 13, 3, int'(requests[entries[3]].tag));
+      stream_command(3, 13, 3, int'(requests[entries[3]].tag));
+      core_wait(150);
+      for (int index = 0; index < 6; index++)
+        if (requests[entries[index]].done != (index < 3))
+          fail($sformatf("%s finished %0d while entry 3 waits for its command", describe(entries[index]),
+                         requests[entries[index]].done));
+      expect_faulted(16'h2000, "entry 3 still faulted");
+      map_page(13, region_page(13, 13 * 8 + 6), 0);
+      ptw_model::set_delay(slow_address, 0);
+      resume_stream(13);
+      wait_done(entries[5], 3000, "entries 3 to 5");
+      core_wait(50);
+      log_count(count, overflow);
+      if (count != 0)
+        fail($sformatf("%0d records after the resume of entry 3; entry 5 must not walk again", count));
+
+      // Level 0 faults of both stages and a stage-2 fault on the final IPA
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+      ptw_model::map_stage1(plan[0], {page_of(0, 'h42), 12'h000}, {ipa_of(page_of(0, 'h42), 0), 12'h000},
+                 s1_attr_of(page_of(0, 'h42), 0), 3);
+      faulting[0] = send(0, page_of(0, 'h42));
+      faulting[2] = send(2, 36'h8_0000_0016);
+      faulting[3] = send(3, 36'h8_0000_0017);
+      map_page(5, page_of(5, 'h43), 0);
+      flip_bits(s2_leaf_address(5, page_of(5, 'h43), 0), 64'h1_0000_0000_0400);
+      faulting[5] = send(5, page_of(5, 'h43));
+      take_records(4, "level 0, final IPA and two-fault descriptor");
+      expect_irq(2'b11, "both interrupts again");
+      terminate_request(faulting[0]);
+      map_page(2, 36'h8_0000_0016, 0);
+      resume_stream(2);
+      terminate_request(faulting[3]);
+      terminate_request(faulting[5]);
+      wait_idle(4000, "last faults");
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+      expect_irq(2'b00, "interrupts cleared at the end");
+      expect_faulted(16'h0000, "no stream faulted at the end");
+      $display("faults: %0d records checked, %0d aborts", records_checked, aborts_total);
+    endtask
+
+    // ========================================================================
+    // Run: invalidate against walks, parked results and a stalled stream
+    // ========================================================================
+
+    static task test_invalidate();
+      int          stalled;
+      int          earlier;
+      int          waited;
+      int          first_after;
+      logic [35:0] page;
+      logic [47:0] slot;
+      logic [47:0] leaf [6];
+      int          late [6];
+      int          miss_streams [7] = '{3, 4, 5, 6, 7, 8, 10};
+      start_up();
+      standard_setup();
+      warm_pages(16'h0007, 4);
+      latency_armed = 1'b1;
+
+      // Stream 2 stalls with results of younger hits parked behind the fault
+      stalled = send(2, page_of(2, 'h40));
+      void'(send(2, page_of(2, 0)));
+      void'(send(2, page_of(2, 1)));
+      take_records(1, "stalled stream");
+      core_wait(50);
+
+      // Walks whose last read returns old data after the invalidate, some
+      // during the sweep and some after it
+      axi_latency_min = 10;
+      axi_latency_max = 10;
+      for (int index = 0; index < 6; index++) begin
+        page = page_of(9 + 2 * (index % 3), 'h106 + index / 3);
+        map_page(9 + 2 * (index % 3), page, 0);
+        leaf[index] = s2_leaf_address(9 + 2 * (index % 3), page, 0);
+        ptw_model::set_delay(leaf[index], 60 + 110 * index);
+        late[index] = send(9 + 2 * (index % 3), page);
+      end
+      waited = 0;
+      while (waited < 400) begin
+        bit all_read;
+        all_read = 1'b1;
+        for (int index = 0; index < 6; index++)
+          if (!axi_read_cycle.exists(leaf[index]) || axi_read_cycle[leaf[index]] < requests[late[index]].accept_cycle)
+            all_read = 1'b0;
+        if (all_read)
+          break;
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 400)
+        fail("slow leaf reads were not issued before the invalidate");
+
+      // Slow misses: some walk during the sweep, others wait undispatched
+      axi_latency_min = 150;
+      axi_latency_max = 200;
+      for (int index = 0; index < 7; index++)
+        for (int k = 0; k < 4; k++) begin
+          page = page_of(miss_streams[index], 'h100 + 'h80 * (k / 2) + 6 + k % 2);
+          map_page(miss_streams[index], page, 0);
+          void'(send(miss_streams[index], page));
+        end
+      for (int index = 0; index < 240; index++)
+        void'(send(index % 2, page_of(index % 2, (index / 2) % 4), 2 * index));
+      core_wait(20);
+
+      // Remap: new level-3 tables for streams 0 and 2, new stage-2 leaves elsewhere
+      tables_change_begin();
+      for (int s = 0; s < 3; s += 2) begin
+        slot = ptw_model::stage1_slot(plan[s], {page_of(s, 0), 12'h000}, 2);
+        ptw_model::write_word(slot, ptw_model::table_descriptor(ptw_model::new_stage1_table(s2_root)));
+        for (int n = 0; n < 4; n++)
+          map_page(s, page_of(s, n), 1);
+      end
+      map_page(2, page_of(2, 'h40), 0);
+      for (int n = 0; n < 4; n++)
+        map_page(1, page_of(1, n), 1);
+      for (int index = 0; index < 7; index++)
+        for (int k = 0; k < 4; k++)
+          map_page(miss_streams[index], page_of(miss_streams[index], 'h100 + 'h80 * (k / 2) + 6 + k % 2), 1);
+      for (int index = 0; index < 6; index++)
+        map_page(9 + 2 * (index % 3), page_of(9 + 2 * (index % 3), 'h106 + index / 3), 1);
+      tables_changed();
+
+      // Two invalidates, the second restarting the sweep
+      invalidate_active = 1'b1;
+      caches_cleared();
+      reg_write_word(REG_COMMAND, 32'h1);
+      reg_expect(REG_STATUS, 32'h1, "sweep busy after the invalidate");
+      reg_write_word(REG_COMMAND, 32'h1);
+      earlier = accepted_total;
+      reg_expect(REG_STATUS, 32'h1, "sweep busy after the second invalidate");
+
+      // The sweep ends when req_ready rises again
+      waited = 0;
+      while (accepted_total == earlier && waited < 3000) begin
+        core_wait(1);
+        waited++;
+      end
+      first_after = last_accepted;
+      tables_settled();
+      invalidate_active = 1'b0;
+      requests[first_after].expect_miss = 1'b1;
+      reg_expect(REG_STATUS, 32'h2, "sweep done once requests are accepted");
+      axi_latency_min = 4;
+      axi_latency_max = 12;
+      expect_faulted(16'h0004, "stalled stream still faulted after the sweep");
+      resume_stream(2);
+      wait_idle(10000, "invalidate");
+      if (!requests[stalled].done)
+        fail("stalled request did not leave after the resume");
+
+      // A walk that filled with old data after the sweep would show here
+      for (int index = 0; index < 6; index++)
+        void'(send(9 + 2 * (index % 3), page_of(9 + 2 * (index % 3), 'h106 + index / 3)));
+      for (int index = 0; index < 8; index++)
+        void'(send(index % 2, page_of(index % 2, index % 4)));
+      wait_idle(2000, "after the invalidate");
+      $display("invalidate: first request after the sweep took %0d cycles, %0d reads in all",
+               requests[first_after].present_cycle - requests[first_after].accept_cycle, axi_reads);
+    endtask
+
+    // ========================================================================
+    // Run: core reset alone
+    // ========================================================================
+
+    static task test_core_reset();
+      logic [35:0] old_page;
+      logic [35:0] page;
+      logic [31:0] data;
+      bit          acked;
+      int          first;
+      int          release_cycle;
+      int          ack_cycle;
+      int          waited;
+      bit          access_done;
+      start_up();
+      build_tables();
+
+      // Stream 6 keeps the cleared context, with tables at IPA 0 and PA 0
+      plan[6] = '{default: '0};
+      ptw_model::map_stage2(48'd0, 48'd0, ptw_model::new_pa_page(), 10'h0C5, 3);
+      old_page = page_of(6, 2);
+      map_page(6, old_page, 0);
+      program_plan(16'h0040);
+      first = send(6, old_page);
+      wait_done(first, 2000, "cleared context");
+
+      // Twelve slow reads outstanding
+      axi_latency_min = 150;
+      axi_latency_max = 150;
+      for (int s = 0; s < 12; s++)
+        if (s != 6)
+          for (int k = 0; k < 2; k++) begin
+            page = page_of(s, 'h106 + k);
+            map_page(s, page, 0);
+            void'(send(s, page));
+          end
+      waited = 0;
+      while (axi_outstanding < 12 && waited < 400) begin
+        core_wait(1);
+        waited++;
+      end
+      $display("core reset: %0d reads outstanding at the reset", axi_outstanding);
+      if (axi_outstanding < 8)
+        fail($sformatf("only %0d reads outstanding before the reset", axi_outstanding));
+
+      // Tables change across the reset, so a stale cache would show
+      map_page(6, old_page, 1);
+
+      // Reset with a register access made inside it
+      drive_rst_core_n = 1'b0;
+      bench_core_reset();
+      for (int s = 0; s < 16; s++)
+        pending[s].delete();
+      first = send(6, old_page);
+      repeat (2) reg_tick();
+      access_done = 1'b0;
+      fork
+        begin
+          reg_access(1'b0, REG_ID, 32'd0, data, acked);
+          ack_cycle = cycle;
+          access_done = 1'b1;
+        end
+      join_none
+      core_wait(80);
+      #(0.3 * core_period);
+      drive_rst_core_n = 1'b1;
+      release_cycle = cycle;
+      axi_latency_min = 20;
+      axi_latency_max = 40;
+      while (!access_done)
+        reg_tick();
+      if (!acked || data != ID_VALUE)
+        fail($sformatf("register read made in core reset: acked %0d data %h", acked, data));
+      else if (ack_cycle <= release_cycle)
+        fail("register access made in core reset was acknowledged before the reset ended");
+
+      // The first request goes in the first cycle port_req_ready is high, and misses
+      wait_accepted(first, 3000, "first request after the reset");
+      requests[first].expect_miss = 1'b1;
+      if (requests[first].accept_cycle != first_ready_tick + 1)
+        fail($sformatf("first request accepted at %0d, req_ready first high at %0d", requests[first].accept_cycle,
+                       first_ready_tick));
+      if (axi_last_ar_cycle >= release_cycle && axi_last_ar_cycle < requests[first].accept_cycle)
+        fail("read issued after the core reset before any request");
+      wait_done(first, 2000, "first request after the reset");
+
+      // Registers are back at their reset values
+      wait_sweep("after the core reset");
+      reg_expect(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE after the core reset");
+      reg_expect(REG_LOG_STATUS, 32'h0, "LOG_STATUS after the core reset");
+      reg_expect(REG_FAULTED_STREAMS, 32'h0, "FAULTED_STREAMS after the core reset");
+      reg_expect(REG_SHADOW_IDS, 32'h0, "SHADOW_IDS after the core reset");
+      reg_expect(REG_CONTEXT + 8'd4, 32'h0, "context of stream 0 after the core reset");
+
+      // Traffic again, then a reset with every slot waiting and one access in flight
+      program_plan(16'h0040);
+      axi_latency_min = 100;
+      axi_latency_max = 120;
+      for (int s = 0; s < 12; s++)
+        if (s != 6)
+          for (int k = 0; k < 2; k++)
+            void'(send(s, page_of(s, 'h106 + k)));
+      core_wait(200);
+      access_done = 1'b0;
+      fork
+        begin
+          reg_access(1'b0, REG_STATUS, 32'd0, data, acked);
+          access_done = 1'b1;
+        end
+      join_none
+      repeat (2) reg_tick();
+      drive_rst_core_n = 1'b0;
+      bench_core_reset();
+      for (int s = 0; s < 16; s++)
+        pending[s].delete();
+      core_wait(40);
+      drive_rst_core_n = 1'b1;
+      while (!access_done)
+        reg_tick();
+      if (!acked)
+        fail("register access in flight at the core reset was not acknowledged");
+
+      // An invalidate after the reset completes, and traffic runs
+      axi_latency_min = 4;
+      axi_latency_max = 12;
+      wait_sweep("after the second core reset");
+      program_plan(16'h0040);
+      reg_write_word(REG_COMMAND, 32'h1);
+      wait_sweep("invalidate after the core reset");
+      for (int s = 0; s < 12; s++)
+        if (s != 6)
+          void'(send(s, page_of(s, 'h106)));
+      void'(send(6, old_page));
+      wait_idle(4000, "after the core reset");
+    endtask
+
+    // ========================================================================
+    // Run: register reset alone
+    // ========================================================================
+
+    // Starts an access and cuts it by a register reset after some cycles
+    static task cut_access(bit write, logic [7:0] address, logic [31:0] data, int cycles, output bit acked);
+      acked = 1'b0;
+      reg_tick();
+      drive_reg_write   = write;
+      drive_reg_addr    = address;
+      drive_reg_wdata   = data;
+      drive_reg_req     = 1'b1;
+      reg_pending = 1'b1;
+      reg_acked   = 1'b0;
+      for (int index = 0; index < cycles; index++) begin
+        reg_tick();
+        if (port_reg_ack) begin
+          acked = 1'b1;
+          break;
+        end
+      end
+      #(1.3);
+      drive_rst_reg_n = 1'b0;
+      reg_tick();
+      drive_reg_req     = 1'b0;
+      reg_pending = 1'b0;
+      reg_acked   = 1'b0;
+    endtask
+
+    static task reg_reset_release();
+      repeat (5) reg_tick();
+      #(1.1);
+      drive_rst_reg_n = 1'b1;
+    endtask
+
+    static task test_reg_reset();
+      int          checks;
+      bit          acked;
+      logic [31:0] data;
+      logic [31:0] old_value;
+      start_up();
+      standard_setup();
+      warm_pages(16'h00FF, 2);
+      latency_armed = 1'b1;
+      checks = latency_checks;
+      for (int index = 0; index < 1500; index++)
+        void'(send(index % 8, page_of(index % 8, (index / 8) % 2), index));
+      for (int index = 0; index < 12; index++) begin
+        map_page(8 + index % 4, page_of(8 + index % 4, 'h106 + index / 4), 0);
+        void'(send(8 + index % 4, page_of(8 + index % 4, 'h106 + index / 4), 100 * index));
+      end
+      core_wait(100);
+
+      // Reset early in a write, with a request raised inside the reset
+      old_value = shadow_mirror[4];
+      cut_access(1'b1, REG_SHADOW_IDS, 32'h00AB_CDEF, 2, acked);
+      reg_tick();
+      drive_reg_write = 1'b1;
+      drive_reg_addr  = REG_IRQ_ENABLE;
+      drive_reg_wdata = 32'h0;
+      drive_reg_req   = 1'b1;
+      repeat (3) reg_tick();
+      drive_reg_req = 1'b0;
+      reg_reset_release();
+
+      // An access in the first clk_reg cycle after the reset
+      reg_access(1'b0, REG_ID, 32'd0, data, acked);
+      if (!acked || data != ID_VALUE)
+        fail($sformatf("first access after the register reset: acked %0d data %h", acked, data));
+      reg_read_word(REG_SHADOW_IDS, data);
+      if (data != old_value && data != 32'h00AB_CDEF)
+        fail($sformatf("SHADOW_IDS reads %h after a write cut by the register reset", data));
+      shadow_mirror[4] = data;
+      reg_expect(REG_IRQ_ENABLE, 32'h3, "write raised in the register reset was taken");
+
+      // Reset late in a write, then while idle
+      old_value = shadow_mirror[3];
+      cut_access(1'b1, REG_SHADOW_S2_BASE_HI, 32'h5, 7, acked);
+      reg_reset_release();
+      reg_read_word(REG_SHADOW_S2_BASE_HI, data);
+      if (data != old_value && data != 32'h5)
+        fail($sformatf("SHADOW_S2_BASE_HI reads %h after a write cut by the register reset", data));
+      shadow_mirror[3] = data;
+      repeat (3) reg_tick();
+      #(1.7);
+      drive_rst_reg_n = 1'b0;
+      reg_reset_release();
+      reg_access(1'b0, REG_STATUS, 32'd0, data, acked);
+      if (!acked || data != 32'h2)
+        fail($sformatf("STATUS after an idle register reset: acked %0d data %h", acked, data));
+
+      // Core state is untouched
+      for (int s = 0; s < 16; s += 5)
+        reg_expect(REG_CONTEXT + 8'(8 * s + 4), {7'd0, plan[s].bypass, plan[s].asid, plan[s].vmid},
+                   "context after the register resets");
+      wait_idle(4000, "register reset");
+      if (latency_checks - checks != 1500)
+        fail($sformatf("%0d of 1500 hits had their latency checked across the register resets",
+                       latency_checks - checks));
+    endtask
+
+    // ========================================================================
+    // Run: register map, contexts, syndrome log and interrupts
+    // ========================================================================
+
+    static task test_registers();
+      logic [31:0]  data;
+      logic [7:0]   address;
+      logic [7:0]   silent [13] = '{8'h00, 8'h01, 8'h03, 8'h0B, 8'h10, 8'h11, 8'h40, 8'h0F, 8'h15, 8'h3F, 8'h45, 8'hC0, 8'hFF};
+      logic [31:0]  quiet  [13] = '{ID_VALUE, 32'h2, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      logic [127:0] record;
+      context_t     next;
+      logic [35:0]  page;
+      int           faulting [16];
+      int           id;
+      int           count;
+      bit           overflow;
+      int           seen [16];
+      start_up();
+      build_tables();
+
+      // Reset values
+      reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS");
+      for (int index = 0; index < 5; index++)
+        reg_expect(REG_SHADOW_S1_BASE_LO + 8'(index), 32'h0, "shadow reset value");
+      reg_expect(REG_FAULTED_STREAMS, 32'h0, "FAULTED_STREAMS reset value");
+      reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+      reg_expect(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE reset value");
+      reg_expect(REG_LOG_STATUS, 32'h0, "LOG_STATUS reset value");
+      for (int index = 0; index < 4; index++)
+        reg_expect(REG_LOG_DATA0 + 8'(index), 32'h0, "LOG_DATA reset value");
+      for (int k = 0; k < 5; k++)
+        reg_expect(REG_CONTEXT + 8'(8 * 15 + k), 32'h0, "context reset value");
+
+      // Field widths of the read-write registers
+      reg_write_word(REG_SHADOW_S1_BASE_LO, 32'hFFFF_FFFF);
+      reg_write_word(REG_SHADOW_S1_BASE_HI, 32'hFFFF_FFFF);
+      reg_write_word(REG_SHADOW_S2_BASE_LO, 32'hA5A5_A5A5);
+      reg_write_word(REG_SHADOW_S2_BASE_HI, 32'hFFFF_FFFA);
+      reg_write_word(REG_SHADOW_IDS, 32'hFFFF_FFFF);
+      reg_expect(REG_SHADOW_S1_BASE_LO, 32'hFFFF_FFFF, "SHADOW_S1_BASE_LO");
+      reg_expect(REG_SHADOW_S1_BASE_HI, 32'h0000_000F, "SHADOW_S1_BASE_HI");
+      reg_expect(REG_SHADOW_S2_BASE_LO, 32'hA5A5_A5A5, "SHADOW_S2_BASE_LO");
+      reg_expect(REG_SHADOW_S2_BASE_HI, 32'h0000_000A, "SHADOW_S2_BASE_HI");
+      reg_expect(REG_SHADOW_IDS, 32'h01FF_FFFF, "SHADOW_IDS");
+      shadow_mirror = '{32'hFFFF_FFFF, 32'hF, 32'hA5A5_A5A5, 32'hA, 32'h01FF_FFFF};
+      reg_write_word(REG_IRQ_ENABLE, 32'hFFFF_FFFE);
+      reg_expect(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE");
+      reg_write_word(REG_IRQ_ENABLE, 32'h3);
+
+      // Read-only and unlisted addresses ignore writes
+      foreach (silent[index])
+        reg_write_word(silent[index], 32'h1234_5678);
+      foreach (silent[index])
+        reg_expect(silent[index], quiet[index], "write to a read-only or unlisted address");
+
+      // Commit copies the shadow registers into one context only
+      program_context(9, plan[9]);
+      reg_expect(REG_CONTEXT + 8'(8 * 9 + 0), plan[9].s1_base[43:12], "context 9 S1_BASE_LO");
+      reg_expect(REG_CONTEXT + 8'(8 * 9 + 1), {28'd0, plan[9].s1_base[47:44]}, "context 9 S1_BASE_HI");
+      reg_expect(REG_CONTEXT + 8'(8 * 9 + 2), plan[9].s2_base[43:12], "context 9 S2_BASE_LO");
+      reg_expect(REG_CONTEXT + 8'(8 * 9 + 3), {28'd0, plan[9].s2_base[47:44]}, "context 9 S2_BASE_HI");
+      reg_expect(REG_CONTEXT + 8'(8 * 9 + 4), {7'd0, plan[9].bypass, plan[9].asid, plan[9].vmid}, "context 9 IDS");
+      reg_expect(REG_CONTEXT + 8'(8 * 8 + 4), 32'h0, "context 8 untouched");
+      reg_expect(REG_SHADOW_IDS, shadow_mirror[4], "SHADOW_IDS kept after the commit");
+      reg_expect(REG_SHADOW_S2_BASE_LO, shadow_mirror[2], "SHADOW_S2_BASE_LO kept after the commit");
+      reg_expect(REG_CONTEXT + 8'(8 * 10 + 0), 32'h0, "context 10 untouched");
+      program_plan(16'h0200);
+      warm_pages(16'hFFFF, 1);
+
+      // A context update in two halves with walks between them
+      next.s2_base = ptw_model::new_pa_page();
+      next.s1_base = ptw_model::new_stage1_table(next.s2_base);
+      next.vmid    = 8'd9;
+      next.asid    = 16'h0208;
+      next.bypass  = 1'b0;
+      for (int n = 0; n < 5; n++) begin
+        page = n < 4 ? page_of(8, n) : page_of(8, 'h106);
+        map_page(8, page, 0);
+        plan[8] = next;
+        map_page(8, page, 2);
+        plan[8] = standard_context(8);
+      end
+      for (int index = 0; index < 300; index++)
+        void'(send(8, page_of(8, index % 4), 3 * index));
+      core_wait(100);
+      reg_write_word(REG_SHADOW_S1_BASE_LO, next.s1_base[43:12]);
+      reg_write_word(REG_SHADOW_S1_BASE_HI, {28'd0, next.s1_base[47:44]});
+      id = send(8, page_of(8, 'h106));
+      wait_done(id, 2000, "walk between the halves of a context update");
+      reg_write_word(REG_SHADOW_S2_BASE_LO, next.s2_base[43:12]);
+      reg_write_word(REG_SHADOW_S2_BASE_HI, {28'd0, next.s2_base[47:44]});
+      reg_write_word(REG_SHADOW_IDS, {7'd0, next.bypass, next.asid, next.vmid});
+      shadow_mirror = '{next.s1_base[43:12], {28'd0, next.s1_base[47:44]}, next.s2_base[43:12],
+                        {28'd0, next.s2_base[47:44]}, {7'd0, next.bypass, next.asid, next.vmid}};
+      commit_begin(8, next);
+      reg_write_word(REG_CONTEXT_COMMIT, 32'd8);
+      contexts[8] = next;
+      commit_window[8] = 1'b0;
+      plan[8] = next;
+      wait_idle(4000, "context update");
+      reg_expect(REG_CONTEXT + 8'(8 * 8 + 0), next.s1_base[43:12], "context 8 after the update");
+      reg_expect(REG_CONTEXT + 8'(8 * 8 + 4), {7'd0, next.bypass, next.asid, next.vmid}, "context 8 IDS after the update");
+
+      // Interrupt enable masks the pin, not the status
+      reg_write_word(REG_IRQ_ENABLE, 32'h0);
+      faulting[0] = send(0, page_of(0, 'h40));
+      wait_log(1, "masked fault");
+      reg_expect(REG_IRQ_STATUS, 32'h1, "status set with the pins masked");
+      if (port_irq_guest || port_irq_hyp)
+        fail("interrupt pin high with IRQ_ENABLE clear");
+      reg_write_word(REG_IRQ_ENABLE, 32'h3);
+      core_wait(4);
+      if (!port_irq_guest || port_irq_hyp)
+        fail($sformatf("irq_hyp irq_guest %b%b after enabling", port_irq_hyp, port_irq_guest));
+      reg_write_word(REG_IRQ_STATUS, 32'h2);
+      expect_irq(2'b01, "write of 1 to the clear hyp bit");
+      reg_write_word(REG_IRQ_STATUS, 32'h1);
+      expect_irq(2'b00, "guest status cleared");
+      take_records(1, "masked fault");
+
+      // Fill the log: one fault per stream, walked again eight times
+      for (int s = 1; s < 16; s++) begin
+        page = page_of(s, 'h40);
+        if (s >= 4 && s < 8) begin
+          map_page(s, page, 0);
+          if (plan[s].bypass)
+            ptw_model::set_response(s2_leaf_address(s, page, 0), s < 6 ? RESP_SLVERR : RESP_DECERR);
+          else
+            ptw_model::set_response(s1_leaf_address(s, page), s < 6 ? RESP_SLVERR : RESP_DECERR);
+        end
+        faulting[s] = send(s, page);
+      end
+      resume_stream(0);
+      wait_log(16, "log round 0");
+      for (int round = 1; round < 9; round++) begin
+        if (round == 8) begin
+          reg_write_word(REG_IRQ_STATUS, 32'h3);
+          expect_irq(2'b00, "interrupts cleared before the full log");
+        end
+        for (int s = 0; s < 16; s++)
+          resume_stream(s);
+        if (round < 8)
+          wait_log(16 * (round + 1), "log rounds");
+        else
+          core_wait(800);
+      end
+      log_count(count, overflow);
+      if (count != 128 || !overflow)
+        fail($sformatf("full log holds %0d records, overflow %0d", count, overflow));
+      expect_irq(2'b11, "interrupts from faults dropped by the full log");
+
+      // Records leave oldest first, each round naming every stream once
+      for (int s = 0; s < 16; s++)
+        seen[s] = 0;
+      for (int index = 0; index < 128; index++) begin
+        if (index % 16 == 0)
+          for (int s = 0; s < 16; s++)
+            seen[s] = index / 16;
+        if (index < 16 || index >= 112) begin
+          read_record(record);
+          id = check_record(record);
+          if (id >= 0) begin
+            seen[requests[id].stream]++;
+            if (seen[requests[id].stream] != index / 16 + 1)
+              fail($sformatf("record %0d names stream %0d out of its round", index, requests[id].stream));
+          end
+        end
+        pop_record();
+      end
+      log_count(count, overflow);
+      if (count != 0 || !overflow)
+        fail($sformatf("emptied log holds %0d records, overflow %0d", count, overflow));
+      reg_write_word(REG_LOG_CONTROL, 32'h2);
+      log_count(count, overflow);
+      if (overflow)
+        fail("LOG_CONTROL did not clear the overflow");
+      pop_record();
+      log_count(count, overflow);
+      if (count != 0)
+        fail("pop of an empty log changed the count");
+
+      // With room again, a resume records the fault again
+      resume_stream(5);
+      take_records(1, "record after the log emptied");
+
+      // Fix every fault and let the streams drain
+      for (int s = 0; s < 16; s++) begin
+        page = page_of(s, 'h40);
+        ptw_model::set_response(s2_leaf_address(s, page, 0), RESP_OKAY);
+        if (!plan[s].bypass)
+          ptw_model::set_response(s1_leaf_address(s, page), RESP_OKAY);
+        map_page(s, page, 0);
+        resume_stream(s);
+      end
+      wait_idle(4000, "registers");
+      expect_faulted(16'h0000, "no stream faulted after the fixes");
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+    endtask
+
+    // ========================================================================
+    // Run: one stream with its parking queue full
+    // ========================================================================
+
+    static task test_full_queue();
+      int stalled;
+      int extra;
+      int first;
+      int checks;
+      start_up();
+      standard_setup();
+      warm_pages(16'h0028, 2);
+      latency_armed = 1'b1;
+
+      // Stream 3 faults and fills its 16 entries
+      stalled = send(3, page_of(3, 'h40));
+      for (int index = 0; index < 15; index++)
+        void'(send(3, page_of(3, index % 2)));
+      extra = send(3, page_of(3, 0));
+      take_records(1, "stream 3 fault");
+      core_wait(20);
+      if (outstanding[3].size() != 16 || requests[extra].accept_cycle >= 0)
+        fail($sformatf("stream 3 holds %0d entries; its 17th request accepted %0d", outstanding[3].size(),
+                       requests[extra].accept_cycle >= 0));
+      if (port_stream_ready[3])
+        fail("req_stream_ready[3] high with the queue full");
+
+      // Stream 5 goes on at full rate and fixed latency
+      log_accepts = 1'b1;
+      accept_log[5].delete();
+      checks = latency_checks;
+      for (int index = 0; index < 300; index++)
+        void'(send(5, page_of(5, index % 2)));
+      first = next_id - 300;
+      wait_done(first + 299, 1000, "stream 5 beside a full queue");
+      if (latency_checks - checks != 300)
+        fail($sformatf("%0d of 300 stream 5 requests had their latency checked", latency_checks - checks));
+      if (accept_log[5].size() != 300 || accept_log[5][299] - accept_log[5][0] != 299)
+        fail("stream 5 requests were not accepted one a cycle beside the full queue");
+      log_accepts = 1'b0;
+
+      // Resume drains stream 3 in order
+      map_page(3, page_of(3, 'h40), 0);
+      resume_stream(3);
+      wait_idle(2000, "full queue drain");
+      if (requests[extra].accept_cycle < requests[stalled].leave_cycle)
+        fail("17th request of stream 3 accepted before an entry was freed");
+    endtask
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    static task run(string test_name);
+      case (test_name)
+        "workload":   test_workload();
+        "one_stream": test_one_stream();
+        "starve":     test_starve();
+        "background": test_background();
+        "mixed":      test_mixed();
+        "faults":     test_faults();
+        "invalidate": test_invalidate();
+        "core_reset": test_core_reset();
+        "reg_reset":  test_reg_reset();
+        "registers":  test_registers();
+        "full_queue": test_full_queue();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
