@@ -103,22 +103,18 @@ module ptw_axi_read #(
 
   logic [3:0]  skid_id;
   logic [47:0] skid_address;
-  logic        output_free;
 
-  // axi_arready steers only these registers
-  assign output_free = ~axi_arvalid | axi_arready;
-
+  // axi_arready steers only these registers, and like every input it is read
+  // only inside clocked blocks, because Verilator may leave a net between an
+  // input and a register stale when a testbench method drives the pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
       skid_valid  <= 1'b0;
     end else begin
-      if (output_free) begin
+      if (!axi_arvalid || axi_arready) begin
         axi_arvalid <= skid_valid | push;
-      end
-
-      if (output_free) begin
-        skid_valid <= 1'b0;
+        skid_valid  <= 1'b0;
       end else if (push) begin
         skid_valid <= 1'b1;
       end
@@ -126,14 +122,14 @@ module ptw_axi_read #(
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
+    if (!axi_arvalid || axi_arready) begin
       axi_arid   <= skid_valid ? skid_id : winner_slot;
       axi_araddr <= skid_valid ? skid_address : winner_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push && !output_free) begin
+    if (push && axi_arvalid && !axi_arready) begin
       skid_id      <= winner_slot;
       skid_address <= winner_address;
     end

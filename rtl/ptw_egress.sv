@@ -26,80 +26,66 @@ module ptw_egress (
 );
 
   // ==========================================================================
-  // P6 register
+  // Item from P5
   // ==========================================================================
 
-  logic        p6_valid;
-  logic [79:0] p6_data;
+  logic        item_valid;
+  logic [79:0] item_data;
   logic [1:0]  held;
 
-  // Room counts the output register, the skid and P6, since the P5 decision
-  // cannot see rsp_ready.
-  assign room        = ({1'b0, held} + {2'b00, p6_valid}) <= 3'd2;
+  // The P5 decision cannot see rsp_ready, so room is kept for an item that
+  // arrives while nothing leaves.
+  assign room        = (held != 2'd3);
   assign replay_take = !direct_valid && replay_offer && room && !invalidate_issue;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p6_valid <= 1'b0;
-    end else begin
-      p6_valid <= direct_valid || replay_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    p6_data <= direct_valid ? direct_data : replay_data;
-  end
+  assign item_valid  = direct_valid || replay_take;
+  assign item_data   = direct_valid ? direct_data : replay_data;
 
   // ==========================================================================
-  // Output register and skid
+  // Output register (P6) and skid
   // ==========================================================================
 
   logic [79:0] skid [2];
-  logic        leave;
 
-  assign leave = rsp_valid && rsp_ready;
-
-  logic [1:0] held_next;
-
-  assign held_next = held + {1'b0, p6_valid} - {1'b0, leave};
-
+  // rsp_ready is read only inside clocked blocks. Verilator does not update a
+  // net between an input and a register when the sender writes the pin from
+  // a class method, so such a net would lag by a cycle.
   always_ff @(posedge clk) begin
+    logic       leave;
+    logic [1:0] held_next;
+    leave     = rsp_valid && rsp_ready;
+    held_next = held + {1'b0, item_valid} - {1'b0, leave};
     if (!rst_n) begin
-      held      <= 2'd0;
-      rsp_valid <= 1'b0;
+      held            <= 2'd0;
+      rsp_valid       <= 1'b0;
+      departure_valid <= 1'b0;
     end else begin
-      held      <= held_next;
-      rsp_valid <= (held_next != 2'd0);
+      held            <= held_next;
+      rsp_valid       <= (held_next != 2'd0);
+      departure_valid <= leave;
     end
   end
 
   always_ff @(posedge clk) begin
+    logic leave;
+    leave = rsp_valid && rsp_ready;
     case ({leave, held})
-      {1'b0, 2'd0}: rsp_data <= p6_data;
-      {1'b1, 2'd1}: rsp_data <= p6_data;
+      {1'b0, 2'd0}: rsp_data <= item_data;
+      {1'b1, 2'd1}: rsp_data <= item_data;
       {1'b1, 2'd2}: rsp_data <= skid[0];
       {1'b1, 2'd3}: rsp_data <= skid[0];
       default:      rsp_data <= rsp_data;
     endcase
     case ({leave, held})
-      {1'b0, 2'd1}: skid[0] <= p6_data;
-      {1'b1, 2'd2}: skid[0] <= p6_data;
+      {1'b0, 2'd1}: skid[0] <= item_data;
+      {1'b1, 2'd2}: skid[0] <= item_data;
       {1'b1, 2'd3}: skid[0] <= skid[1];
       default:      skid[0] <= skid[0];
     endcase
     case ({leave, held})
-      {1'b0, 2'd2}: skid[1] <= p6_data;
-      {1'b1, 2'd3}: skid[1] <= p6_data;
+      {1'b0, 2'd2}: skid[1] <= item_data;
+      {1'b1, 2'd3}: skid[1] <= item_data;
       default:      skid[1] <= skid[1];
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      departure_valid <= 1'b0;
-    end else begin
-      departure_valid <= leave;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -112,7 +98,7 @@ module ptw_egress (
 
   always @(posedge clk) begin
     if (rst_n) begin
-      egress_no_overflow: assert (!(p6_valid && held == 2'd3 && !leave))
+      egress_no_overflow: assert (!(item_valid && held == 2'd3 && !(rsp_valid && rsp_ready)))
         else $error("ptw_egress: item arrives with the skid full");
     end
   end

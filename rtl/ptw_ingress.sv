@@ -167,10 +167,9 @@ module ptw_ingress
   // Request port and P1 register
   // ==========================================================================
 
-  logic request_transfer;
-
-  assign request_transfer = req_valid && req_ready;
-
+  // req_valid and req_data are read only inside clocked blocks. Verilator does
+  // not update a net between an input and a register when the sender writes
+  // the pin from a class method, so such a net would lag by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
@@ -179,8 +178,8 @@ module ptw_ingress
       p1_kill   <= 1'b0;
     end else begin
       req_ready <= !sweep_busy_next && !any_grant;
-      p1_valid  <= reserve_valid || request_transfer;
-      p1_kind   <= reserve_valid ? reserve_kind : (request_transfer ? KIND_REQUEST : KIND_NONE);
+      p1_valid  <= reserve_valid || (req_valid && req_ready);
+      p1_kind   <= reserve_valid ? reserve_kind : ((req_valid && req_ready) ? KIND_REQUEST : KIND_NONE);
       p1_kill   <= sweep_busy || invalidate_issue;
     end
   end
@@ -196,32 +195,38 @@ module ptw_ingress
 
   logic [7:0]  allocation [16];
   logic [4:0]  occupancy [16];
-  logic [15:0] stream_transfer;
   logic [15:0] stream_departure;
 
-  always_comb begin
+  // A departure frees its entry two edges after it leaves, once registered
+  // at the east edge and once here.
+  always_ff @(posedge clk) begin
     for (int stream = 0; stream < 16; stream++) begin
-      stream_transfer[stream]  = request_transfer && (req_data[51:48] == stream[3:0]);
-      stream_departure[stream] = departure_valid && (departure_stream == stream[3:0]);
+      if (!rst_n) begin
+        stream_departure[stream] <= 1'b0;
+      end else begin
+        stream_departure[stream] <= departure_valid && (departure_stream == stream[3:0]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 16; stream++) begin
+      logic transfer;
+      transfer = req_valid && req_ready && (req_data[51:48] == stream[3:0]);
       if (!rst_n) begin
         allocation[stream]       <= 8'hFF;
         occupancy[stream]        <= 5'd0;
         req_stream_ready[stream] <= 1'b0;
       end else begin
-        if (stream_transfer[stream]) begin
+        if (transfer) begin
           allocation[stream] <= allocation[stream] + 8'd1;
         end
-        case ({stream_transfer[stream], stream_departure[stream]})
+        case ({transfer, stream_departure[stream]})
           2'b10:   occupancy[stream] <= occupancy[stream] + 5'd1;
           2'b01:   occupancy[stream] <= occupancy[stream] - 5'd1;
           default: occupancy[stream] <= occupancy[stream];
         endcase
-        case ({stream_transfer[stream], stream_departure[stream]})
+        case ({transfer, stream_departure[stream]})
           2'b10:   req_stream_ready[stream] <= (occupancy[stream] < 5'd15);
           2'b01:   req_stream_ready[stream] <= 1'b1;
           default: req_stream_ready[stream] <= (occupancy[stream] < 5'd16);

@@ -676,8 +676,10 @@ module ptw_top
     alone_trans_id[3] <= alone_trans_id[2];
   end
 
+  // The reset pin also guards the check, because the synchronizer output is
+  // unknown until the first edge that sees the reset.
   always @(posedge clk_core) begin
-    if (core_rst_n && alone_valid[3]) begin
+    if (rst_core_n && core_rst_n && alone_valid[3]) begin
       bypass_latency_fixed: assert (p5_valid && p5_kind == KIND_REQUEST && p5_word[63:52] == alone_trans_id[3])
         else $error("ptw_top: request %0h is not at P5 four cycles after P1", alone_trans_id[3]);
       bypass_latency_direct: assert (!(p5_s2_hit && !p5_kill && egress_room) || direct_valid)
