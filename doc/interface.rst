@@ -111,7 +111,7 @@ cycles, and nothing is lost or repeated.
 The block issues single-beat reads (arlen 0, arsize 3, arburst INCR) of
 8-byte descriptors. axi_arid is the walk slot number, and each walk slot
 has at most one read outstanding, so at most WALK_SLOTS reads are
-outstanding. WALK_SLOTS is 12 in this design and lies within 8 to 16. axi_rready is high whenever the core domain is out of reset.
+outstanding. WALK_SLOTS is 8 in this design, within the accepted 8 to 16. axi_rready is high whenever the core domain is out of reset.
 Beats of different IDs may return in any order. axi_rresp of SLVERR or
 DECERR is an external abort (section 4.3), and EXOKAY is taken as OKAY.
 rst_core_n is also the reset of this port, so the interconnect drops the

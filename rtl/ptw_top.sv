@@ -5,7 +5,7 @@
 module ptw_top
   import ptw_pkg::*;
 #(
-  parameter int WALK_SLOTS = 12
+  parameter int WALK_SLOTS = 8
 ) (
   // Clocks and resets
   input  logic        clk_core,
