@@ -292,8 +292,15 @@ stream that is not marked for abort is walked again. With op 2 it
 terminates the entry named by entry and tag: if that entry of stream s is
 faulted and holds that allocation tag, it is marked for abort, and it
 leaves as an abort when it becomes the stream's head. Otherwise the
-command is ignored. Other faulted entries of the stream keep waiting for
-a command of their own. Ops 0 and 3 are ignored.
+command is ignored. An entry marked for abort is no longer faulted, so a
+later resume or invalidate leaves it as it is. Other faulted entries of
+the stream keep waiting for a command of their own. Ops 0 and 3 are
+ignored.
+
+A syndrome record names its entry and tag exactly only until the
+stream's next resume, because the entry can be allocated again sixteen
+times after that and take the same tag. Software must therefore build a
+terminate from a record logged after the stream's last resume.
 
 LOG_CONTROL bit 0 removes the oldest record when the log holds one, and
 bit 1 clears LOG_STATUS.overflow. IRQ_STATUS bits are set by the fault
@@ -354,13 +361,15 @@ sweep has
 cleared all 128 sets of both caches, no request is accepted, no walk is
 dispatched, every cache lookup is treated as a miss (lookups of requests
 already in the pipeline included) and no fill is made. Walks in flight at
-issue finish their reads without a fill, and their entries are walked
-again after the sweep. Every parked result that was computed before issue
+issue finish their reads without a fill and without a fault or syndrome
+record, and their entries are walked again after the sweep. Every parked result that was computed before issue
 and is not yet handed to the egress is walked again instead of being
 sent. Faulted entries stay faulted. Translations already in the egress
-register or its two-entry skid at issue leave as they are. Every other
-translation that leaves after STATUS.sweep_busy falls was computed from
-the tables as they were after issue. A second invalidate during a sweep
+register, its two-entry skid or the replay read register at issue leave
+as they are, and the sweep does not end (STATUS.sweep_busy stays set)
+until all of them have left on the east port. Every translation that
+leaves after STATUS.sweep_busy falls was therefore computed from the
+tables as they were after issue. A second invalidate during a sweep
 restarts the sweep.
 
 5.2 Core reset alone

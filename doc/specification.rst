@@ -221,7 +221,9 @@ its walk slot instead of the east port.
 Each port of each parking macro has one user per cycle by construction.
 Both write ports are written only in P5, by park writes and by walk
 completions, which travel in a slot of their own. The read port of the
-request words serves walk dispatch first and the replay arbiter second.
+request words serves a replay launch into a reserved slot first, walk
+dispatch second and any other replay launch third, and a dispatch that
+loses waits one cycle.
 The read port of the result words serves the replay arbiter. While a
 request waits for a stage-2 walk, its IPA is kept in its result word.
 
@@ -346,9 +348,12 @@ A register command invalidates both caches by a sweep of all 128 sets.
 From its issue until the sweep ends, no request is accepted, no walk is
 dispatched, every lookup is treated as a miss (lookups already in the
 pipeline included) and no fill is made. Walks in flight at issue finish
-their reads without a fill, and their entries are walked again after the
-sweep. Every parked result that was computed before issue and is not yet
-handed to the egress is walked again instead of being sent. A sweep step
+their reads without a fill or a fault record, and their entries are
+walked again after the sweep. Every parked result that was computed
+before issue and is not yet handed to the egress is walked again instead
+of being sent. The sweep ends only when every translation that was in
+the egress register, the skid or the replay read register at issue has
+left on the east port. A sweep step
 writes one set of every tag macro, so a sweep takes at least 128 core
 cycles. A second invalidate during a sweep restarts it.
 
@@ -639,7 +644,67 @@ frozen database. The RTL change is a patch in eco/ that make applies to
 a copy, and the ECO is a script on the routed database with a sign-off
 configuration of its own, with the same limits and a [frozen] table.
 
-13 RTL freeze
+13 Protocol models
+==================
+
+13.1 Models and results
+-----------------------
+
+The ordering, stall and replay rules of the parking buffer are checked
+by two Murphi models, run by ``make model`` with Rumur 2025.02.02 (the
+generated C compiled with -O2 -mcx16, four threads). Both pass with the
+rules stated in this document. The models and their sizes are given in
+the following table.
+
+======================  ==================================================  ==========  =======
+Model                   Size                                                States      Time
+======================  ==================================================  ==========  =======
+formal/ptw_messages.m   2 streams of 3 entries, 2 walk slots                3,077,491   186 s
+formal/ptw_pipeline.m   2 streams of 2 entries, 2 walk slots, other hits    5,782,920   159 s
+======================  ==================================================  ==========  =======
+
+The message model covers accept, park, walk done, fault, resume,
+terminate, invalidate and leave, and treats a message that a state does
+not expect as an error. It checks ownership of entries and walk slots,
+that no parked result predates the last invalidate, per-stream order,
+and that every request can always leave. The pipeline model runs P5, the
+parking state, the egress and the replay arbiter cycle by cycle. It
+checks one access per macro port per cycle, no loss or duplication in
+the egress, east order, and a bound of 10 cycles on a ready head's wait
+with rsp_ready high. Seven seeded faults, one at a time, each made a
+check fail.
+
+13.2 Rules decided by the models
+--------------------------------
+
+The message model found that a hit waiting in the egress under
+back-pressure could leave after the end of an invalidate sweep with a
+translation from the old tables. The sweep therefore ends only after
+such translations have left. The pipeline model found that walk
+dispatch could take the request-word read port in the cycles that a
+stream's reserved replay needed, so a ready head waited 13 cycles, and
+without bound under a steady stream of misses. A launch into a reserved
+slot therefore goes ahead of dispatch. The models also fixed these
+readings: a walk in flight at an invalidate writes nothing when it
+completes, an entry marked for abort is no longer faulted, and a
+stream's order place is released when its replay launches. By reasoning
+alone, a terminate built from a record logged before the stream's last
+resume can name a reallocated entry, so the interface description
+requires terminates to come from newer records. Each counterexample is
+a bench scenario, listed in the test plan.
+
+13.3 Limits of the models
+-------------------------
+
+The message model leaves out cycle timing, egress capacity, the
+allocation tag, the syndrome log, walker lookups, fills and reset. The
+pipeline model merges P1 to P4 into one stage and leaves out the second
+parking bank, the parked results and reservations of the other 14
+streams, invalidate, fills, walker lookups, sweep steps, macro data,
+AXI and reset. Its wait bound of 10 cycles therefore does not carry over
+to the RTL, where the bench measures it.
+
+14 RTL freeze
 =============
 
 RTL freeze has not been declared yet. At freeze the core area of
