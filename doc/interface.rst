@@ -355,11 +355,12 @@ again. A terminate acts as stated in section 3.3.
 5.1 Invalidate
 --------------
 
-From the clk_core cycle in which the register write that issues an
-invalidate takes effect (before that write is acknowledged) until the
-sweep has
-cleared all 128 sets of both caches, no request is accepted, no walk is
-dispatched, every cache lookup is treated as a miss (lookups of requests
+From the clk_core cycle after the one in which the register write that
+issues an invalidate takes effect (before that write is acknowledged)
+until the sweep has cleared all 128 sets of both caches, no request is
+accepted. A request accepted on the edge at which the write takes effect
+is treated as a request in the pipeline at issue. From that edge no walk
+is dispatched, every cache lookup is treated as a miss (lookups of requests
 already in the pipeline included) and no fill is made. Walks in flight at
 issue finish their reads without a fill and without a fault or syndrome
 record, and their entries are walked again after the sweep. Every parked result that was computed before issue

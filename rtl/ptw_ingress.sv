@@ -41,6 +41,7 @@ module ptw_ingress
   // Invalidate and sweep
   input  logic          invalidate_issue,
   input  logic          sweep_last_step,
+  input  logic          east_drained,
   output logic          sweep_busy,
   output logic          sweep_done,
 
@@ -63,26 +64,38 @@ module ptw_ingress
   logic [7:0] sweep_next_set;
   logic       post_sweep;
   logic       grant_sweep;
+  logic       sweep_steps_done;
+  logic       sweep_steps_ending;
   logic       sweep_ending;
   logic       sweep_busy_next;
 
-  assign post_sweep      = sweep_busy && !sweep_next_set[7];
-  assign sweep_ending    = sweep_busy && sweep_last_step && sweep_next_set[7] && !invalidate_issue;
-  assign sweep_busy_next = (sweep_busy && !sweep_ending) || invalidate_issue;
+  // Translations that were in the egress or the replay read path at the
+  // issue still leave during the sweep, and nothing enters behind them, so
+  // the sweep ends only once both are empty.
+  assign post_sweep         = sweep_busy && !sweep_next_set[7];
+  assign sweep_steps_ending = sweep_last_step && sweep_next_set[7];
+  assign sweep_ending       = sweep_busy && (sweep_steps_done || sweep_steps_ending) && east_drained &&
+                              !invalidate_issue;
+  assign sweep_busy_next    = (sweep_busy && !sweep_ending) || invalidate_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_busy     <= 1'b1;
-      sweep_done     <= 1'b0;
-      sweep_next_set <= 8'd0;
+      sweep_busy       <= 1'b1;
+      sweep_done       <= 1'b0;
+      sweep_steps_done <= 1'b0;
+      sweep_next_set   <= 8'd0;
     end else begin
       sweep_busy <= sweep_busy_next;
       if (invalidate_issue) begin
-        sweep_done     <= 1'b0;
-        sweep_next_set <= 8'd0;
+        sweep_done       <= 1'b0;
+        sweep_steps_done <= 1'b0;
+        sweep_next_set   <= 8'd0;
       end else begin
         if (sweep_ending) begin
-          sweep_done <= 1'b1;
+          sweep_done       <= 1'b1;
+          sweep_steps_done <= 1'b0;
+        end else if (sweep_busy && sweep_steps_ending) begin
+          sweep_steps_done <= 1'b1;
         end
         if (grant_sweep) begin
           sweep_next_set <= sweep_next_set + 8'd1;

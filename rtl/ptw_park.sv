@@ -40,11 +40,13 @@ module ptw_park
   output logic [15:0]   head_abort,
   input  logic          replay_read_request,
   input  logic [3:0]    replay_read_stream,
+  input  logic          replay_read_first,
   output logic          replay_read_grant,
   output logic [63:0]   bank_request_word [2],
   output logic [63:0]   bank_result_word [2],
   input  logic          handoff_valid,
   input  logic [3:0]    handoff_stream,
+  input  logic [15:0]   replay_launched,
 
   // Walk dispatch
   input  logic          dispatch_slot_free,
@@ -254,34 +256,50 @@ module ptw_park
     end
   end
 
-  assign search_choice  = first_from(search_needs, head[search_stream]);
-  assign dispatch_pick  = search_valid && search_choice[4] && dispatch_slot_free && !sweep_busy && !invalidate_issue;
-  assign pick_stream    = search_stream;
-  assign pick_entry     = search_choice[3:0];
-  assign dispatch_start = dispatch_pick;
-
+  // A dispatch read that meets a replay read for a reserved slot on its bank
+  // waits one cycle in d1, and no new dispatch is picked in that cycle. A
+  // read that has waited once goes first, so replays that keep every reserved
+  // slot busy cannot hold dispatch off.
   logic       d1_valid;
   logic [3:0] d1_stream;
   logic [3:0] d1_entry;
   logic [3:0] d1_tag;
   logic       d1_stage2_only;
+  logic       d1_waited;
   logic       d2_valid;
+  logic       dispatch_wait;
+
+  assign search_choice  = first_from(search_needs, head[search_stream]);
+  assign dispatch_wait  = d1_valid && !d1_waited && replay_read_first &&
+                          (d1_stream[3] == replay_read_stream[3]);
+  assign dispatch_pick  = search_valid && search_choice[4] && dispatch_slot_free && !sweep_busy &&
+                          !invalidate_issue && !dispatch_wait;
+  assign pick_stream    = search_stream;
+  assign pick_entry     = search_choice[3:0];
+  assign dispatch_start = dispatch_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d1_valid <= 1'b0;
-      d2_valid <= 1'b0;
+      d1_valid  <= 1'b0;
+      d1_waited <= 1'b0;
+      d2_valid  <= 1'b0;
     end else begin
-      d1_valid <= dispatch_pick;
-      d2_valid <= d1_valid;
+      d1_valid  <= dispatch_pick || dispatch_wait;
+      d1_waited <= dispatch_wait;
+      d2_valid  <= d1_valid && !dispatch_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    d1_stream            <= pick_stream;
-    d1_entry             <= pick_entry;
-    d1_tag               <= entry_tag(allocation_last[pick_stream*8 +: 8], pick_entry);
-    d1_stage2_only       <= state[pick_stream][pick_entry][1];
+    if (dispatch_pick) begin
+      d1_stream      <= pick_stream;
+      d1_entry       <= pick_entry;
+      d1_tag         <= entry_tag(allocation_last[pick_stream*8 +: 8], pick_entry);
+      d1_stage2_only <= state[pick_stream][pick_entry][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     dispatch_stream      <= d1_stream;
     dispatch_entry       <= d1_entry;
     dispatch_tag         <= d1_tag;
@@ -301,19 +319,23 @@ module ptw_park
   logic       replay_bank;
   logic [6:0] replay_address;
   logic [6:0] dispatch_address;
+  logic       dispatch_read;
   logic       d2_bank;
 
+  // Request-word read port: a replay read for a reserved slot, then walk
+  // dispatch, then any other replay read
   assign replay_bank       = replay_read_stream[3];
   assign replay_address    = {replay_read_stream[2:0], head[replay_read_stream]};
   assign dispatch_address  = {d1_stream[2:0], d1_entry};
-  assign replay_read_grant = replay_read_request && !(d1_valid && (d1_stream[3] == replay_bank));
+  assign dispatch_read     = d1_valid && !dispatch_wait;
+  assign replay_read_grant = replay_read_request && !(dispatch_read && (d1_stream[3] == replay_bank));
   assign write_address     = {p5_stream[2:0], p5_target_entry};
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic dispatch_here;
       logic replay_here;
-      dispatch_here = d1_valid && (d1_stream[3] == bank[0]);
+      dispatch_here = dispatch_read && (d1_stream[3] == bank[0]);
       replay_here   = replay_read_grant && (replay_bank == bank[0]);
       request_read_enable[bank]  = dispatch_here || replay_here;
       result_read_enable[bank]   = (dispatch_here && d1_stage2_only) || replay_here;
@@ -438,6 +460,7 @@ module ptw_park
           logic       select_p5;
           logic       select_dispatch;
           logic       select_handoff;
+          logic       launched_head;
           logic       to_need;
           logic       to_abort;
           logic       hold;
@@ -446,7 +469,8 @@ module ptw_park
           select_p5       = p5_select[stream][entry];
           select_dispatch = dispatch_select[stream][entry];
           select_handoff  = handoff_valid && handoff_stream == stream && head[stream] == entry;
-          to_need         = (invalidate_issue && current[0]) || (resume_select[stream] && faulted);
+          launched_head   = replay_launched[stream] && head[stream] == entry[3:0];
+          to_need         = (invalidate_issue && current[0] && !launched_head) || (resume_select[stream] && faulted);
           to_abort        = terminate_select[stream][entry] && faulted;
           hold            = !(select_p5 || select_dispatch || select_handoff || to_need || to_abort);
           row_state[entry][0] <= (current[0] && hold) || (p5_new_state[0] && select_p5) || select_dispatch || to_need;
@@ -474,7 +498,7 @@ module ptw_park
       head_state = state[stream][head[stream]];
       faulted    = 1'b0;
       for (int entry = 0; entry < 16; entry++) begin
-        faulted = faulted || (state[stream][entry][1] && !state[stream][entry][0]);
+        faulted = faulted || (state[stream][entry] == ENTRY_FAULTED);
       end
       if (!rst_n) begin
         head_ready[stream]      <= 1'b0;
@@ -493,7 +517,7 @@ module ptw_park
 
   always @(posedge clk) begin
     if (rst_n) begin
-      park_read_port_single: assert (!(d1_valid && replay_read_grant && d1_stream[3] == replay_bank))
+      park_read_port_single: assert (!(dispatch_read && replay_read_grant && d1_stream[3] == replay_bank))
         else $error("ptw_park: dispatch and replay read one bank");
       park_write_source_single: assert (!(p5_request && p5_completion))
         else $error("ptw_park: two writers at P5");

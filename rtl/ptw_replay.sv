@@ -11,6 +11,7 @@ module ptw_replay (
   input  logic [15:0]   head_abort,
   output logic          read_request,
   output logic [3:0]    read_stream,
+  output logic          read_first,
   input  logic          read_grant,
   input  logic [63:0]   bank_request_word [2],
   input  logic [63:0]   bank_result_word [2],
@@ -22,6 +23,8 @@ module ptw_replay (
   input  logic          egress_room,
   output logic          handoff_valid,
   output logic [3:0]    handoff_stream,
+  output logic [15:0]   launched,
+  output logic          pending,
 
   // Egress slot reservation
   input  logic [3:0]    egress_free_ahead,
@@ -91,7 +94,7 @@ module ptw_replay (
                          request_word[63:52], request_word[51:48], result_word[35:0]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || invalidate_issue) begin
+    if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= read_request && read_grant;
@@ -109,13 +112,16 @@ module ptw_replay (
 
   logic [79:0] queue [2];
 
+  // An invalidate leaves launched results in place, and they go on to the
+  // egress during the sweep.
   assign offer          = (queue_count != 2'd0);
   assign offer_data     = queue[0];
   assign handoff_valid  = take;
   assign handoff_stream = queue[0][39:36];
+  assign pending        = read_valid || (queue_count != 2'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || invalidate_issue) begin
+    if (!rst_n) begin
       queue_count <= 2'd0;
     end else begin
       queue_count <= queue_count + {1'b0, read_valid} - {1'b0, take};
@@ -144,7 +150,7 @@ module ptw_replay (
   logic [3:0] clear_stream;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || invalidate_issue) begin
+    if (!rst_n) begin
       in_flight   <= 16'd0;
       clear_valid <= 1'b0;
       pointer     <= 4'd0;
@@ -167,6 +173,13 @@ module ptw_replay (
     clear_stream <= handoff_stream;
   end
 
+  // Heads read from the macros and not yet handed to the egress
+  always_comb begin
+    for (int stream = 0; stream < 16; stream++) begin
+      launched[stream] = in_flight[stream] && !(clear_valid && clear_stream == stream[3:0]);
+    end
+  end
+
   // ==========================================================================
   // Egress slot reservation
   // ==========================================================================
@@ -174,15 +187,16 @@ module ptw_replay (
   // A bubble is reserved when the items waiting outnumber the egress cycles
   // already known to be free, so a waiting head never depends on gaps in the
   // direct traffic.
-  logic [1:0] recent_grants;
+  logic [3:0] recent_grants;
   logic [2:0] demand;
   logic [2:0] supply;
+  logic [2:0] reserved_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recent_grants <= 2'b00;
+      recent_grants <= 4'b0000;
     end else begin
-      recent_grants <= {recent_grants[0], grant_replay};
+      recent_grants <= {recent_grants[2:0], grant_replay};
     end
   end
 
@@ -192,5 +206,13 @@ module ptw_replay (
                   {2'b00, recent_grants[0]} + {2'b00, recent_grants[1]};
 
   assign post_replay = !blocked && egress_room && (demand > supply);
+
+  // Reserved slots between the grant and P3 can still take a result read
+  // now. While they outnumber the results already read, the read goes ahead
+  // of walk dispatch on the request-word port, because a dispatch every
+  // cycle would otherwise make every reserved slot pass unused.
+  assign reserved_ahead = {2'b00, recent_grants[0]} + {2'b00, recent_grants[1]} +
+                          {2'b00, recent_grants[2]} + {2'b00, recent_grants[3]};
+  assign read_first     = read_request && (reserved_ahead > ({1'b0, queue_count} + {2'b00, read_valid}));
 
 endmodule

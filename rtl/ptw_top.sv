@@ -191,6 +191,7 @@ module ptw_top
   logic          grant_completion;
   logic          grant_lookup;
   logic          sweep_last_step;
+  logic          east_drained;
   logic          p1_valid;
   logic [3:0]    p1_kind;
   logic          p1_kill;
@@ -228,6 +229,7 @@ module ptw_top
     .grant_lookup        (grant_lookup),
     .invalidate_issue    (invalidate_issue),
     .sweep_last_step     (sweep_last_step),
+    .east_drained        (east_drained),
     .sweep_busy          (sweep_busy),
     .sweep_done          (sweep_done),
     .p1_valid            (p1_valid),
@@ -552,11 +554,14 @@ module ptw_top
   logic [15:0]   head_abort;
   logic          replay_read_request;
   logic [3:0]    replay_read_stream;
+  logic          replay_read_first;
   logic          replay_read_grant;
   logic [63:0]   bank_request_word [2];
   logic [63:0]   bank_result_word [2];
   logic          handoff_valid;
   logic [3:0]    handoff_stream;
+  logic [15:0]   replay_launched;
+  logic          replay_pending;
   logic          replay_offer;
   logic [79:0]   replay_data;
   logic          replay_take;
@@ -589,11 +594,13 @@ module ptw_top
     .head_abort               (head_abort),
     .replay_read_request      (replay_read_request),
     .replay_read_stream       (replay_read_stream),
+    .replay_read_first        (replay_read_first),
     .replay_read_grant        (replay_read_grant),
     .bank_request_word        (bank_request_word),
     .bank_result_word         (bank_result_word),
     .handoff_valid            (handoff_valid),
     .handoff_stream           (handoff_stream),
+    .replay_launched          (replay_launched),
     .dispatch_slot_free       (dispatch_slot_free),
     .dispatch_start           (dispatch_start),
     .dispatch_load            (dispatch_load),
@@ -622,6 +629,7 @@ module ptw_top
     .head_abort        (head_abort),
     .read_request      (replay_read_request),
     .read_stream       (replay_read_stream),
+    .read_first        (replay_read_first),
     .read_grant        (replay_read_grant),
     .bank_request_word (bank_request_word),
     .bank_result_word  (bank_result_word),
@@ -631,12 +639,17 @@ module ptw_top
     .egress_room       (egress_room),
     .handoff_valid     (handoff_valid),
     .handoff_stream    (handoff_stream),
+    .launched          (replay_launched),
+    .pending           (replay_pending),
     .egress_free_ahead (egress_free_ahead),
     .post_replay       (post_replay),
     .grant_replay      (grant_replay),
     .invalidate_issue  (invalidate_issue),
     .sweep_busy        (sweep_busy)
   );
+
+  // rsp_valid is high exactly while the egress holds a translation
+  assign east_drained = !rsp_valid && !replay_pending;
 
   ptw_egress u_egress (
     .clk              (clk_core),
@@ -684,6 +697,15 @@ module ptw_top
         else $error("ptw_top: request %0h is not at P5 four cycles after P1", alone_trans_id[3]);
       bypass_latency_direct: assert (!(p5_s2_hit && !p5_kill && egress_room) || direct_valid)
         else $error("ptw_top: request %0h alone in its stream is not sent direct", alone_trans_id[3]);
+    end
+  end
+
+  // No direct send reaches the egress during a sweep, so only results
+  // launched before the issue can still enter it.
+  always @(posedge clk_core) begin
+    if (rst_core_n && core_rst_n) begin
+      sweep_no_direct: assert (!(sweep_busy && direct_valid))
+        else $error("ptw_top: direct send during the sweep");
     end
   end
 

@@ -176,8 +176,11 @@ module ptw_walker
   assign free_choice        = lowest(~busy);
   assign dispatch_slot_free = |free_choice;
 
+  // The park may hold a dispatch read for a cycle, and picks nothing then
   always_ff @(posedge clk) begin
-    d1_slot <= free_choice;
+    if (dispatch_start) begin
+      d1_slot <= free_choice;
+    end
     d2_slot <= d1_slot;
   end
 
