@@ -28,7 +28,7 @@ model/ptw_model_pkg.sv         reference model: descriptor memory, walk, port wo
 tb/ptw_tb_pkg.sv               port mirror, request driver, scoreboard, register host, address plan
 tb/ptw_tests_pkg.sv            the run sequences
 tb/ptw_axi_responder.sv        AXI4 read slave over the model memory
-tb/ptw_tb.sv                   clocks, the design as ``dut``, the responder, sampling
+tb/ptw_tb.sv                   clocks, the design as ``dut``, the responder, pin drive, sampling
 =============================  ===============================================================
 
 The model, the bench state and the runs are static members of the classes
@@ -47,6 +47,13 @@ edges never meet those of clk_core. Outputs are sampled and inputs driven
 netlist without delays too. A transfer is counted on the edge at which the
 sampled ready and the driven valid were both high. Each reset is asserted
 between edges for at least 4 cycles of both clocks.
+
+The classes never write a pin. They set drive values and then fire an
+event, and an ``always`` block of ptw_tb copies every drive value to its pin.
+Verilator 5.046 does not re-evaluate a net that depends on a variable
+written by a class method until the next clock edge, so a netlist, which
+has gates between the pins and the flip-flops, would otherwise see each
+input one cycle late.
 
 The request driver keeps one queue per stream and offers the oldest request
 of the next stream in turn whose req_stream_ready bit is high. An offered
@@ -70,7 +77,9 @@ block size.
 The AXI responder reads the same memory when it accepts a read, and answers
 with the injected response of the address (OKAY, EXOKAY, SLVERR or DECERR)
 after a random latency plus any extra delay set for the address. It resets
-with rst_core_n and then drops every read.
+with rst_core_n and then drops every read. Output pages of leaf descriptors
+are never read, so the address plan spreads them over all 36 bits of the
+page number.
 
 The expected translation of a request is computed when it is transferred,
 from the context that the bench last committed. Around a table change or a
@@ -87,10 +96,47 @@ east transfer. A request is expected to take exactly 6 cycles, with rsp_valid
 from the fifth edge, when both of its lookups are predicted to hit, every older request of its stream still in the block was
 itself expected to take 6 cycles, and the east port has been idle at least
 once since rsp_ready was last low. A cache entry is counted as present from
-20 cycles after a translation that needs it has left. Since the replacement
-policy is not part of the interface, no hit is predicted in a set that may
-have received more than two distinct tags since the last sweep. Tree PLRU
-never evicts one of two tags in a set, so the prediction holds for it.
+20 cycles after a translation that needs it has left. The interface
+description does not state the replacement policy, so this prediction makes
+no hit in a set that may have received more than two distinct tags since the
+last sweep. Tree PLRU never evicts one of two tags in a set, so the
+prediction holds for it.
+
+1.5 Replacement sequence
+------------------------
+
+The specification (section 7.1) names tree PLRU as the replacement policy of
+both caches. The invalidate run checks it in full sets with the sequence
+below, which every set of a round goes through step by step, each step
+ending when its translations have left and 40 cycles have passed. Tags are
+pages that share the set. Each hit must take exactly 6 cycles and each miss
+more than 6. The victim of step 3 is the same whether the four fills into
+the empty set took the ways in order or in tree PLRU order, and after step 5
+the ways of tags 1 and 2 are not touched again, so every later victim is
+fixed by tree PLRU alone. True LRU evicts the same tags in steps 3 and 5.
+
+====  ===============  =======  ================================
+Step  Tags             Outcome  Tag evicted by the step
+====  ===============  =======  ================================
+1     0, 1, 2, 3       miss     none
+2     1, 2, 0          hit
+3     4                miss     3
+4     0, 1, 2, 4       hit
+5     3                miss     0
+6     3, 4             hit
+7     5                miss     1 or 2, the one in way 1
+8     3, 4, 5          hit
+9     6                miss     2 or 1, the one in way 2
+10    4, 5             hit
+11    7                miss     6
+12    3, 5, 4, 7       hit
+13    6                miss
+====  ===============  =======  ================================
+
+The first round uses the 8 bypass streams and covers all 128 sets of the
+stage-2 cache. The second uses the 8 two-stage streams and covers the 64
+sets of both caches that hold no stage-1 table address (the address plan
+places those in sets 4 to 7 of each group of eight).
 
 2 Checks in every run
 =====================
@@ -112,7 +158,8 @@ latency                             exactly 6 cycles, rsp_valid from the fifth e
 core reset                          req_ready, req_stream_ready, rsp_valid, axi_arvalid, irq_guest
                                     and irq_hyp low from the third cycle of a core reset
 AXI address channel                 arlen 0, arsize 3, arburst 1, arcache 2, arprot 2, 8-byte address,
-                                    request held until arready, one read outstanding per arid
+                                    request held until arready, one read outstanding per arid, arid
+                                    below WALK_SLOTS (8)
 AXI read data                       axi_rready high from 8 cycles after a core reset ends
 register port                       reg_ack for exactly one clk_reg cycle per access, never without
                                     an access and never in a register reset
@@ -130,39 +177,45 @@ No  Run                 What it covers                                          
 ==  ==================  =============================================================  ==============  ===============================================================
 1   test=workload       16 streams, half bypassed, 4 pages each warmed, then 1,400     both goals      at least 100 translations per 100 cycles in a 1,000-cycle
                         hits at one per cycle with register reads inside the window                    window; every hit exactly 6 cycles; both figures printed
-2   test=one_stream     200 back-to-back hits of bypass stream 1; 200 more with        R1              all 200 accepted and sent in 200 consecutive cycles, each
-                        rsp_ready low for one cycle                                                    exactly 6 cycles; after the low cycle all 200 leave once
+2   test=one_stream     200 back-to-back hits of bypass stream 1; 200 more with        R1, east        all 200 accepted and sent in 200 consecutive cycles, each
+                        rsp_ready low for one cycle; three bursts of 100 with          back-pressure   exactly 6 cycles; after each low period every translation
+                        rsp_ready low for 2, 7 and 12 cycles                                           leaves once
 3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2              each parked result on the east port within 8 cycles of the
                         hits behind a slow miss, three times                                           previous stream-15 translation leaving
 4   test=background     bypass stream 1 at full rate beside a miss of another stream   R3              all 1,100 stream-1 requests checked at exactly 6 cycles
                         every 50 cycles
-5   test=mixed          cold misses, then 900 random requests over 16 streams with     two requests    cold misses make 24 and 4 reads; every translation matches
-                        4 KB pages and blocks of both stages, pairs on one page, AXI   of one page,    the model
+5   test=mixed          cold misses, then 900 random requests over 16 streams with     two requests    cold misses make 24 and 4 reads; every translation matches the
+                        4 KB pages and blocks of both stages, pairs on one page, AXI   of one page,    model
                         out of order at 1 to 60 cycles, 70% arready, 75% rsp_ready,    AXI out of
-                        an invalidate of unchanged tables                              order, east
-                                                                                       back-pressure
+                        an invalidate of unchanged tables in each of three parts, 40,  order, east
+                        150 and 260 cycles after the part's traffic was queued         back-pressure
 6   test=faults         translation, access flag, address size and external abort      R6, AXI error,  each record and abort matches the model; older entries leave,
                         faults of both stages and of a stage-1 table address at        terminate of    younger ones hold; slow walk leaves before the abort; entry 3
-                        levels 0 to 3, one leaf with two faults; resume after a fix,   an entry not    holds until its own resume, entry 5 leaves as an abort and
-                        resume without one, terminate; EXOKAY; terminate behind a      faulted or      is not walked again; interrupts follow IRQ_STATUS
-                        slow walk; entry 5 faulted and terminated, older entry 3       with a stale
+                        levels 0 to 3, one leaf with two faults; resume after a fix,   an entry not    holds until its own resume, entry 5 leaves as an abort and is
+                        resume without one, terminate; EXOKAY; terminate behind a      faulted or      not walked again; interrupts follow IRQ_STATUS; no fault
+                        slow walk; entry 5 faulted and terminated, older entry 3       with a stale    outlives its walk slot
                         faulting later; stale tag, unfaulted entry and ops 0 and 3     tag
-                        ignored
+                        ignored; a fault on all 8 walk slots at once, then 16 clean
+                        walks
 7   test=invalidate     remap of stage-1 table pages and stage-2 leaves, then two      R7, invalidate  every translation after the first acceptance following the
                         invalidates with 28 slow misses parked or walking, walks       against walks   sweep matches the new tables; STATUS busy then done; stream 2
                         whose old last read returns during and after the sweep, a      and parked      still faulted; the first request after the sweep misses;
-                        stalled stream with parked results                             results         repeated requests find no stale fill
-8   test=core_reset     core reset with 12 reads outstanding at 150 cycles, a          R8, R9          first request taken in the first cycle req_ready is high,
-                        register read made inside the reset, tables changed across                     misses and matches the new tables; no read before it; the
-                        the reset; a second reset with walks waiting, then an                          access is acknowledged after the reset with the ID; registers
-                        invalidate                                                                     at reset values
-9   test=reg_reset      register resets early and late in a write and while idle,      register reset  access in the first clk_reg cycle afterwards acknowledged;
-                        with hits and misses running and reg_req raised inside the                     cut writes take effect or not; the raised write is ignored;
-                        reset                                                                          all 1,500 hits checked at exactly 6 cycles
-10  test=registers      reset values, field widths, read-only and unlisted addresses,  context commit  every register read as stated; each walk sees the old or the
-                        commit of one context, a context update in two halves with     against walks,  new context; log holds 128 with overflow, records leave by
-                        walks between, IRQ_ENABLE masking and RW1C, 144 faults into    full syndrome   round, LOG_CONTROL pops and clears overflow, a resume records
-                        the log, SLVERR and DECERR                                     log             again once there is room
+                        stalled stream with parked results; an invalidate with         results, full   repeated requests find no stale fill; STATUS busy until the
+                        rsp_ready held low for 400 cycles; the replacement sequence    sets            translations held at issue have left; every hit and miss of
+                        of section 1.5 in two rounds                                                   section 1.5 as listed
+8   test=core_reset     core reset with a read outstanding on each of the 8 walk       R8, R9          8 reads outstanding at the reset; first request taken in the
+                        slots at 150 cycles, a register read made inside the reset,                    first cycle req_ready is high, misses and matches the new
+                        tables changed across the reset; a second reset with walks                     tables; no read before it; the access is acknowledged after the
+                        waiting, then an invalidate                                                    reset with the ID; registers and all 16 contexts at reset
+                                                                                                       values
+9   test=reg_reset      register resets early and late in a write and while idle,      register reset  access in the first clk_reg cycle afterwards acknowledged; cut
+                        with hits and misses running and reg_req raised inside the                     writes take effect or not; the raised write is ignored; all
+                        reset                                                                          1,500 hits checked at exactly 6 cycles
+10  test=registers      reset values, field widths, read-only and unlisted addresses,  context commit  every register read as stated, every context bit read at 0 and
+                        commit of one context, all 16 contexts committed twice with    against walks,  at 1; each walk sees the old or the new context; log holds 128
+                        complementary random values, a context update in two halves    full syndrome   with overflow, records leave by round, LOG_CONTROL pops and
+                        with walks between, IRQ_ENABLE masking and RW1C, 144 faults    log             clears overflow, a resume records again once there is room
+                        into the log, SLVERR and DECERR
 11  test=full_queue     stream 3 faulted with 16 entries taken and a 17th held back,   full parking    req_stream_ready[3] low; 300 stream-5 requests accepted one a
                         bypass stream 5 at full rate                                   queue           cycle, each exactly 6 cycles; stream 3 drains in order
 ==  ==================  =============================================================  ==============  ===============================================================
@@ -193,8 +246,10 @@ what is not checked.
 ==============================================  ==========================================================
 Case                                            Treatment
 ==============================================  ==========================================================
-replacement policy and cache contents           seen only through latency, and only in sets with at most
-                                                two tags
+replacement policy and cache contents           seen only through latency; outside the sequence of
+                                                section 1.5, only in sets with at most two tags
+order in which parked misses of different       not checked; misses of all streams are only required to
+streams are dispatched to walk slots            finish
 time from the last read of a walk to the east   not measured, since the interface gives no bound
 port
 round-robin order among waiting streams         not checked, only the 8-cycle wait of a single stream

@@ -102,6 +102,8 @@ module ptw_axi_responder (
     if (last_arvalid && arready) begin
       if (busy[last_arid])
         fail($sformatf("second read outstanding on arid %0d", last_arid));
+      if (last_arid >= WALK_SLOTS)
+        fail($sformatf("read on arid %0d, beyond the %0d walk slots", last_arid, WALK_SLOTS));
       busy[last_arid]   = 1'b1;
       due[last_arid]    = cycle + random_range(axi_latency_min, axi_latency_max) + ptw_model::read_delay(last_araddr);
       word[last_arid]   = ptw_model::read_word(last_araddr);

@@ -24,8 +24,6 @@ module ptw_tb;
 
   logic clk_core;
   logic clk_reg;
-  logic rst_core_n;
-  logic rst_reg_n;
 
   initial begin
     real period;
@@ -47,12 +45,14 @@ module ptw_tb;
   // Design
   // ==========================================================================
 
-  logic        req_valid;
+  logic        rst_core_n = 1'b0;
+  logic        rst_reg_n  = 1'b0;
+  logic        req_valid  = 1'b0;
   logic        req_ready;
   logic [15:0] req_stream_ready;
-  logic [63:0] req_data;
+  logic [63:0] req_data   = '0;
   logic        rsp_valid;
-  logic        rsp_ready;
+  logic        rsp_ready  = 1'b0;
   logic [79:0] rsp_data;
   logic        axi_arvalid;
   logic        axi_arready;
@@ -69,11 +69,11 @@ module ptw_tb;
   logic [63:0] axi_rdata;
   logic [1:0]  axi_rresp;
   logic        axi_rlast;
-  logic        reg_req;
+  logic        reg_req    = 1'b0;
   logic        reg_ack;
-  logic        reg_write;
-  logic [7:0]  reg_addr;
-  logic [31:0] reg_wdata;
+  logic        reg_write  = 1'b0;
+  logic [7:0]  reg_addr   = '0;
+  logic [31:0] reg_wdata  = '0;
   logic [31:0] reg_rdata;
   logic        irq_guest;
   logic        irq_hyp;
@@ -85,15 +85,19 @@ module ptw_tb;
   assign test_mode  = 1'b0;
   assign scan_en    = 1'b0;
   assign scan_in    = 8'd0;
-  assign rst_core_n = drive_rst_core_n;
-  assign rst_reg_n  = drive_rst_reg_n;
-  assign req_valid  = drive_req_valid;
-  assign req_data   = drive_req_data;
-  assign rsp_ready  = drive_rsp_ready;
-  assign reg_req    = drive_reg_req;
-  assign reg_write  = drive_reg_write;
-  assign reg_addr   = drive_reg_addr;
-  assign reg_wdata  = drive_reg_wdata;
+
+  // Pins written here only, never from a class method
+  always @(drive_event) begin
+    rst_core_n = drive_rst_core_n;
+    rst_reg_n  = drive_rst_reg_n;
+    req_valid  = drive_req_valid;
+    req_data   = drive_req_data;
+    rsp_ready  = drive_rsp_ready;
+    reg_req    = drive_reg_req;
+    reg_write  = drive_reg_write;
+    reg_addr   = drive_reg_addr;
+    reg_wdata  = drive_reg_wdata;
+  end
 
   ptw_top dut (
     .req_valid        (req_valid),

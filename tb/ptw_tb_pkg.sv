@@ -33,9 +33,15 @@ package ptw_tb_pkg;
   // ==========================================================================
 
   // Outputs of the design sampled after each rising edge, and the inputs
-  // that the bench drives. Both events fire once the samples are taken.
+  // that the bench drives. Both tick events fire once the samples are taken.
   event core_tick_event;
   event reg_tick_event;
+
+  // Every change of a drive value is followed by drive_event, and ptw_tb
+  // copies the values to the pins in its own process. Verilator 5 does not
+  // re-evaluate logic between a pin and a register when a class method
+  // writes the pin, so a gate netlist would see the previous value.
+  event drive_event;
 
   logic        port_req_ready;
   logic [15:0] port_stream_ready;
@@ -60,6 +66,9 @@ package ptw_tb_pkg;
   // ==========================================================================
   // AXI read responder settings and counts
   // ==========================================================================
+
+  // Walk slots of the design, each with at most one read outstanding
+  localparam int WALK_SLOTS = 8;
 
   int axi_latency_min     = 4;
   int axi_latency_max     = 12;
@@ -487,6 +496,7 @@ package ptw_tb_pkg;
         drive_req_valid         = 1'b0;
         drive_req_data          = {random32(), random32()};
         drive_rsp_ready         = 1'b0;
+        -> drive_event;
         last_ready_low    = cycle;
         return;
       end
@@ -561,6 +571,7 @@ package ptw_tb_pkg;
 
       // East port
       drive_rsp_ready = !rsp_hold_low && cycle != rsp_low_cycle && percent(rsp_ready_pct);
+      -> drive_event;
       if (!drive_rsp_ready)
         last_ready_low = cycle;
     endfunction
@@ -639,6 +650,7 @@ package ptw_tb_pkg;
       drive_reg_addr    = command.address;
       drive_reg_wdata   = command.data;
       drive_reg_req     = 1'b1;
+      -> drive_event;
       reg_pending = 1'b1;
       reg_acked   = 1'b0;
       reg_access_count++;
@@ -646,6 +658,7 @@ package ptw_tb_pkg;
         reg_tick();
         if (!drive_rst_reg_n) begin
           drive_reg_req     = 1'b0;
+          -> drive_event;
           reg_pending = 1'b0;
           return;
         end
@@ -658,6 +671,7 @@ package ptw_tb_pkg;
         if (waited > 600) begin
           fail($sformatf("register access to %h not acknowledged", command.address));
           drive_reg_req     = 1'b0;
+          -> drive_event;
           reg_pending = 1'b0;
           return;
         end
@@ -669,6 +683,7 @@ package ptw_tb_pkg;
       reg_pending = 1'b0;
       reg_acked   = 1'b0;
       drive_reg_wdata   = 32'(random32());
+      -> drive_event;
     endtask
 
     static task reg_host();
@@ -803,8 +818,9 @@ package ptw_tb_pkg;
       return page + 36'h0_0010_0000 + 36'(salt * 'h80);
     endfunction
 
+    // Output pages are never read, so they spread over all 36 bits
     static function logic [35:0] pa_of(logic [35:0] page, int salt);
-      return 36'h0_9000_0000 + 36'(page[23:0]) * 36'd7 + 36'(salt) * 36'h100_0000;
+      return ((36'(page[23:0]) * 36'h0_9E37_79B1) ^ 36'h0_9000_0000) + 36'(salt) * 36'h100_0000;
     endfunction
 
     static function logic [8:0] s1_attr_of(logic [35:0] page, int salt);
@@ -902,6 +918,18 @@ package ptw_tb_pkg;
           program_context(stream, plan[stream]);
     endtask
 
+    // Reads the five CONTEXT words of a stream
+    static task expect_context(int stream, context_t value, string what);
+      logic [31:0] words [5];
+      words[0] = value.s1_base[43:12];
+      words[1] = {28'd0, value.s1_base[47:44]};
+      words[2] = value.s2_base[43:12];
+      words[3] = {28'd0, value.s2_base[47:44]};
+      words[4] = {7'd0, value.bypass, value.asid, value.vmid};
+      for (int k = 0; k < 5; k++)
+        reg_expect(REG_CONTEXT + 8'(8 * stream + k), words[k], $sformatf("%s, stream %0d word %0d", what, stream, k));
+    endtask
+
     static task wait_sweep(string what);
       logic [31:0] status;
       for (int poll = 0; poll < 60; poll++) begin
@@ -919,12 +947,15 @@ package ptw_tb_pkg;
     static task start_up();
       drive_rst_core_n = 1'b0;
       drive_rst_reg_n  = 1'b0;
+      -> drive_event;
       repeat (12) @(reg_tick_event);
       #(1.1);
       drive_rst_reg_n = 1'b1;
+      -> drive_event;
       repeat (4) @(core_tick_event);
       #(0.25 * core_period);
       drive_rst_core_n = 1'b1;
+      -> drive_event;
       wait_sweep("start");
       reg_expect(REG_ID, ID_VALUE, "ID");
     endtask

@@ -103,6 +103,23 @@ package ptw_tests_pkg;
       if (translations_total - earlier != 200)
         fail($sformatf("%0d of 200 translations left", translations_total - earlier));
       rsp_low_cycle = -1;
+
+      // Longer east back-pressure, which fills the egress skid and parks the
+      // rest. Requests behind parked results have no latency bound.
+      latency_armed = 1'b0;
+      for (int hold = 2; hold <= 12; hold += 5) begin
+        earlier = translations_total;
+        for (int index = 0; index < 100; index++)
+          void'(send(1, page_of(1, index % 2)));
+        core_wait(40);
+        rsp_hold_low = 1'b1;
+        core_wait(hold);
+        rsp_hold_low = 1'b0;
+        wait_idle(1000, "one stream with longer back-pressure");
+        if (translations_total - earlier != 100)
+          fail($sformatf("%0d of 100 translations left after %0d cycles of back-pressure",
+                         translations_total - earlier, hold));
+      end
       log_accepts = 1'b0;
     endtask
 
@@ -239,7 +256,8 @@ package ptw_tests_pkg;
       $display("mixed: cold misses made %0d and %0d reads", requests[id - 1].expect_a.reads,
                requests[id].expect_a.reads);
 
-      // Random traffic in three parts, with an invalidate of unchanged tables
+      // Random traffic in three parts, each with an invalidate of unchanged
+      // tables at a different point, so walks are cut in different states
       req_rate_pct    = 70;
       rsp_ready_pct   = 75;
       axi_arready_pct = 70;
@@ -254,14 +272,12 @@ package ptw_tests_pkg;
           if (percent(6))
             void'(send(stream, page));
         end
-        if (part == 1) begin
-          core_wait(150);
-          invalidate_active = 1'b1;
-          caches_cleared();
-          reg_write_word(REG_COMMAND, 32'h1);
-          wait_sweep("mixed invalidate");
-          invalidate_active = 1'b0;
-        end
+        core_wait(40 + 110 * part);
+        invalidate_active = 1'b1;
+        caches_cleared();
+        reg_write_word(REG_COMMAND, 32'h1);
+        wait_sweep("mixed invalidate");
+        invalidate_active = 1'b0;
         wait_idle(30000, "mixed");
       end
       $display("mixed: longest latency %0d cycles, %0d reads, %0d outstanding at most", latency_max, axi_reads,
@@ -442,6 +458,24 @@ package ptw_tests_pkg;
       terminate_request(faulting[3]);
       terminate_request(faulting[5]);
       wait_idle(4000, "last faults");
+
+      // A fault on every walk slot at once, then clean walks on every slot
+      for (int s = 1; s < 16; s += 2) begin
+        map_page(s, page_of(s, 'h44), 0);
+        flip_bits(s2_leaf_address(s, page_of(s, 'h44), 0), 64'h400);
+        ptw_model::set_delay(s2_leaf_address(s, page_of(s, 'h44), 0), 60);
+        faulting[s] = send(s, page_of(s, 'h44));
+      end
+      take_records(WALK_SLOTS, "a fault on every walk slot");
+      for (int s = 1; s < 16; s += 2)
+        terminate_request(faulting[s]);
+      wait_idle(2000, "faults on every walk slot");
+      for (int k = 0; k < 2; k++)
+        for (int s = 1; s < 16; s += 2) begin
+          map_page(s, page_of(s, 'h45 + k), 0);
+          void'(send(s, page_of(s, 'h45 + k)));
+        end
+      wait_idle(2000, "clean walks after faults on every slot");
       reg_write_word(REG_IRQ_STATUS, 32'h3);
       expect_irq(2'b00, "interrupts cleared at the end");
       expect_faulted(16'h0000, "no stream faulted at the end");
@@ -567,6 +601,81 @@ package ptw_tests_pkg;
       wait_idle(2000, "after the invalidate");
       $display("invalidate: first request after the sweep took %0d cycles, %0d reads in all",
                requests[first_after].present_cycle - requests[first_after].accept_cycle, axi_reads);
+
+      // An invalidate while the east port is held off for longer than the
+      // sweep steps take. The sweep ends only after the held translations.
+      for (int index = 0; index < 60; index++)
+        void'(send(1, page_of(1, index % 4)));
+      core_wait(20);
+      rsp_hold_low = 1'b1;
+      core_wait(10);
+      invalidate_active = 1'b1;
+      caches_cleared();
+      reg_write_word(REG_COMMAND, 32'h1);
+      core_wait(400);
+      reg_expect(REG_STATUS, 32'h1, "sweep busy while translations at issue are held");
+      rsp_hold_low = 1'b0;
+      wait_sweep("invalidate with the egress held");
+      invalidate_active = 1'b0;
+      wait_idle(2000, "invalidate with the egress held");
+
+      // Replacement in full sets, stage 2 alone and then both stages
+      replacement_round(1'b1);
+      replacement_round(1'b0);
+    endtask
+
+    // ========================================================================
+    // Replacement in full sets
+    // ========================================================================
+
+    // Sends tag number tag of every set in the round, and checks each latency
+    static task replacement_step(bit bypass_round, int tag, int expect_hit, string what);
+      int ids [$];
+      int id;
+      int latency;
+      for (int s = bypass_round ? 1 : 0; s < 16; s += 2)
+        for (int n = 0; n < 16; n++)
+          if (bypass_round || n % 8 < 4) begin
+            id = send(s, page_of(s, n + 128 * tag));
+            ids.push_back(id);
+          end
+      wait_idle(6000, what);
+      core_wait(40);
+      foreach (ids[index]) begin
+        id = ids[index];
+        latency = requests[id].leave_cycle - requests[id].accept_cycle;
+        if (expect_hit && latency != 6)
+          fail($sformatf("%s: %s took %0d cycles, expected a hit in both caches", what, describe(id), latency));
+        else if (!expect_hit && latency <= 6)
+          fail($sformatf("%s: %s took %0d cycles, expected a miss", what, describe(id), latency));
+      end
+    endtask
+
+    // Every set of the round takes the sequence below, one step at a time.
+    // The first fill that evicts takes the way of tag 3 whether the four
+    // fills into the empty set took the ways in order or in tree PLRU order.
+    // The ways of tags 1 and 2 are not touched after the second eviction, so
+    // each later victim is named by tree PLRU alone. Bypass streams load the
+    // stage-2 cache alone, in every set. Two-stage streams load both caches,
+    // in the sets that no stage-1 table address uses (4 to 7 of each group
+    // of eight hold those).
+    static task replacement_round(bit bypass_round);
+      string what;
+      int    tags [28] = '{0, 1, 2, 3, 1, 2, 0, 4, 0, 1, 2, 4, 3, 3, 4, 5, 3, 4, 5, 6, 4, 5, 7, 3, 5, 4, 7, 6};
+      bit    hits [28] = '{0, 0, 0, 0, 1, 1, 1, 0, 1, 1, 1, 1, 0, 1, 1, 0, 1, 1, 1, 0, 1, 1, 0, 1, 1, 1, 1, 0};
+      what = bypass_round ? "stage-2 replacement" : "two-stage replacement";
+      for (int s = bypass_round ? 1 : 0; s < 16; s += 2)
+        for (int n = 0; n < 16; n++)
+          for (int tag = 0; tag < 8; tag++)
+            map_page(s, page_of(s, n + 128 * tag), 0);
+      invalidate_active = 1'b1;
+      caches_cleared();
+      reg_write_word(REG_COMMAND, 32'h1);
+      wait_sweep(what);
+      invalidate_active = 1'b0;
+      foreach (tags[index])
+        replacement_step(bypass_round, tags[index], hits[index],
+                         $sformatf("%s step %0d, %s of tag %0d", what, index, hits[index] ? "hit" : "miss", tags[index]));
     endtask
 
     // ========================================================================
@@ -595,7 +704,8 @@ package ptw_tests_pkg;
       first = send(6, old_page);
       wait_done(first, 2000, "cleared context");
 
-      // Twelve slow reads outstanding
+      // A slow read outstanding on every walk slot. The bypass walks go first,
+      // because two-stage walks of one VMID wait on one stage-1 base walk.
       axi_latency_min = 150;
       axi_latency_max = 150;
       for (int s = 0; s < 12; s++)
@@ -603,15 +713,15 @@ package ptw_tests_pkg;
           for (int k = 0; k < 2; k++) begin
             page = page_of(s, 'h106 + k);
             map_page(s, page, 0);
-            void'(send(s, page));
+            void'(send(s, page, plan[s].bypass ? 0 : 40));
           end
       waited = 0;
-      while (axi_outstanding < 12 && waited < 400) begin
+      while (axi_outstanding < WALK_SLOTS && waited < 400) begin
         core_wait(1);
         waited++;
       end
       $display("core reset: %0d reads outstanding at the reset", axi_outstanding);
-      if (axi_outstanding < 8)
+      if (axi_outstanding < WALK_SLOTS)
         fail($sformatf("only %0d reads outstanding before the reset", axi_outstanding));
 
       // Tables change across the reset, so a stale cache would show
@@ -619,6 +729,7 @@ package ptw_tests_pkg;
 
       // Reset with a register access made inside it
       drive_rst_core_n = 1'b0;
+      -> drive_event;
       bench_core_reset();
       for (int s = 0; s < 16; s++)
         pending[s].delete();
@@ -635,6 +746,7 @@ package ptw_tests_pkg;
       core_wait(80);
       #(0.3 * core_period);
       drive_rst_core_n = 1'b1;
+      -> drive_event;
       release_cycle = cycle;
       axi_latency_min = 20;
       axi_latency_max = 40;
@@ -661,7 +773,8 @@ package ptw_tests_pkg;
       reg_expect(REG_LOG_STATUS, 32'h0, "LOG_STATUS after the core reset");
       reg_expect(REG_FAULTED_STREAMS, 32'h0, "FAULTED_STREAMS after the core reset");
       reg_expect(REG_SHADOW_IDS, 32'h0, "SHADOW_IDS after the core reset");
-      reg_expect(REG_CONTEXT + 8'd4, 32'h0, "context of stream 0 after the core reset");
+      for (int s = 0; s < 16; s++)
+        expect_context(s, '{default: '0}, "context after the core reset");
 
       // Traffic again, then a reset with every slot waiting and one access in flight
       program_plan(16'h0040);
@@ -681,11 +794,13 @@ package ptw_tests_pkg;
       join_none
       repeat (2) reg_tick();
       drive_rst_core_n = 1'b0;
+      -> drive_event;
       bench_core_reset();
       for (int s = 0; s < 16; s++)
         pending[s].delete();
       core_wait(40);
       drive_rst_core_n = 1'b1;
+      -> drive_event;
       while (!access_done)
         reg_tick();
       if (!acked)
@@ -717,6 +832,7 @@ package ptw_tests_pkg;
       drive_reg_addr    = address;
       drive_reg_wdata   = data;
       drive_reg_req     = 1'b1;
+      -> drive_event;
       reg_pending = 1'b1;
       reg_acked   = 1'b0;
       for (int index = 0; index < cycles; index++) begin
@@ -728,8 +844,10 @@ package ptw_tests_pkg;
       end
       #(1.3);
       drive_rst_reg_n = 1'b0;
+      -> drive_event;
       reg_tick();
       drive_reg_req     = 1'b0;
+      -> drive_event;
       reg_pending = 1'b0;
       reg_acked   = 1'b0;
     endtask
@@ -738,6 +856,7 @@ package ptw_tests_pkg;
       repeat (5) reg_tick();
       #(1.1);
       drive_rst_reg_n = 1'b1;
+      -> drive_event;
     endtask
 
     static task test_reg_reset();
@@ -766,8 +885,10 @@ package ptw_tests_pkg;
       drive_reg_addr  = REG_IRQ_ENABLE;
       drive_reg_wdata = 32'h0;
       drive_reg_req   = 1'b1;
+      -> drive_event;
       repeat (3) reg_tick();
       drive_reg_req = 1'b0;
+      -> drive_event;
       reg_reset_release();
 
       // An access in the first clk_reg cycle after the reset
@@ -791,6 +912,7 @@ package ptw_tests_pkg;
       repeat (3) reg_tick();
       #(1.7);
       drive_rst_reg_n = 1'b0;
+      -> drive_event;
       reg_reset_release();
       reg_access(1'b0, REG_STATUS, 32'd0, data, acked);
       if (!acked || data != 32'h2)
@@ -872,7 +994,30 @@ package ptw_tests_pkg;
       reg_expect(REG_SHADOW_IDS, shadow_mirror[4], "SHADOW_IDS kept after the commit");
       reg_expect(REG_SHADOW_S2_BASE_LO, shadow_mirror[2], "SHADOW_S2_BASE_LO kept after the commit");
       reg_expect(REG_CONTEXT + 8'(8 * 10 + 0), 32'h0, "context 10 untouched");
-      program_plan(16'h0200);
+
+      // Every bit of every context at both values, read back after all commits
+      for (int round = 0; round < 2; round++) begin
+        for (int s = 0; s < 16; s++) begin
+          next.s1_base = {random32(), random32()};
+          next.s2_base = {random32(), random32()};
+          next.vmid    = 8'(random32());
+          next.asid    = 16'(random32());
+          next.bypass  = random32() % 2 == 1;
+          if (round == 1) begin
+            next.s1_base = ~contexts[s].s1_base;
+            next.s2_base = ~contexts[s].s2_base;
+            next.vmid    = ~contexts[s].vmid;
+            next.asid    = ~contexts[s].asid;
+            next.bypass  = ~contexts[s].bypass;
+          end
+          next.s1_base[11:0] = 12'h000;
+          next.s2_base[11:0] = 12'h000;
+          program_context(s, next);
+        end
+        for (int s = 0; s < 16; s++)
+          expect_context(s, contexts[s], $sformatf("context pattern %0d", round));
+      end
+      program_plan(16'h0000);
       warm_pages(16'hFFFF, 1);
 
       // A context update in two halves with walks between them
