@@ -300,8 +300,8 @@ register writes.
 A fill must never leave two valid copies of one tag in a set. The walker
 merges stage-2 walks of one {VMID, IPA page} and checks a returning miss
 against the last four fills of its cache. Every fill also reads its set
-first, and it writes the way that already holds a valid equal tag, or
-else the way that the tree PLRU names. RTL assertions check after every
+first, and it writes the way that already holds a valid equal tag, else
+the lowest invalid way, else the way that the tree PLRU names. RTL assertions check after every
 fill that no set holds two valid equal tags.
 
 7.2 Parking and order
