@@ -95,6 +95,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
+# While over 2,000 endpoints fail setup, repairing each took longer than the
+# rest of the flow; the worst fifth are repaired.
+export TNS_END_PERCENT        = 20
+
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------

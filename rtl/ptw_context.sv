@@ -25,6 +25,7 @@ module ptw_context (
   input  logic              sweep_done,
   input  logic [15:0]       faulted_streams,
 
+  output logic              invalidate_next,
   output logic              invalidate_issue,
   output logic              stream_command_valid,
   output logic [1:0]        stream_command_op,
@@ -118,13 +119,16 @@ module ptw_context (
 
   assign stream_op_valid = (access_wdata[1:0] == 2'd1) || (access_wdata[1:0] == 2'd2);
 
+  // The issue a cycle ahead, for users that register their own copy
+  assign invalidate_next = rst_n && write_strobe && (access_address == ADDRESS_COMMAND) && access_wdata[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       invalidate_issue     <= 1'b0;
       stream_command_valid <= 1'b0;
       commit_pending       <= 1'b0;
     end else begin
-      invalidate_issue     <= write_strobe && (access_address == ADDRESS_COMMAND) && access_wdata[0];
+      invalidate_issue     <= invalidate_next;
       stream_command_valid <= write_strobe && (access_address == ADDRESS_STREAM_COMMAND) && stream_op_valid;
       commit_pending       <= write_strobe && (access_address == ADDRESS_CONTEXT_COMMIT);
     end

@@ -21,6 +21,7 @@ module ptw_lookup
   input  logic [15:0]             context_s1_bypass,
 
   // Invalidate
+  input  logic                    invalidate_next,
   input  logic                    invalidate_issue,
   input  logic                    sweep_busy,
   output logic                    sweep_last_step,
@@ -43,16 +44,19 @@ module ptw_lookup
   input  logic                    s2_result_hit,
   input  logic [S2_DATA_BITS-1:0] s2_result_data,
 
-  // Walk slot completing at P4
+  // Walk slot completing at P3 and P4, P4 slot
+  output logic                    p3_completion,
+  output logic [3:0]              p3_slot,
   output logic                    p4_completion,
   output logic [3:0]              p4_slot,
+  output logic [3:0]              p4_stream,
+  output logic [3:0]              p4_entry,
 
   // P5 slot
   output logic                    p5_valid,
   output logic [3:0]              p5_kind,
   output logic                    p5_kill,
   output logic [63:0]             p5_word,
-  output logic [3:0]              p5_entry,
   output logic                    p5_bypass,
   output logic                    p5_s1_ok,
   output logic                    p5_s2_hit,
@@ -61,8 +65,8 @@ module ptw_lookup
   output logic [35:0]             p5_pa,
   output logic [9:0]              p5_s2_attr,
 
-  // Slots at P1 to P4 that cannot send direct
-  output logic [3:0]              egress_free_ahead
+  // Slots at P1 to P3 that cannot send direct
+  output logic [2:0]              egress_free_ahead
 );
 
   logic kill_now;
@@ -220,6 +224,9 @@ module ptw_lookup
 
   assign sweep_last_step = p3_valid && (p3_kind == KIND_SWEEP) && (p3_word[18:12] == 7'd127);
 
+  assign p3_completion = p3_valid && (p3_kind == KIND_COMPLETION);
+  assign p3_slot       = p3_word[59:56];
+
   // ==========================================================================
   // P4: stage-2 compare inside the cache
   // ==========================================================================
@@ -228,7 +235,6 @@ module ptw_lookup
   logic [3:0]  p4_kind;
   logic        p4_kill;
   logic [63:0] p4_word;
-  logic [3:0]  p4_entry;
   logic        p4_bypass;
   logic        p4_s1_ok;
   logic [35:0] p4_ipa;
@@ -236,9 +242,11 @@ module ptw_lookup
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p4_valid <= 1'b0;
+      p4_valid      <= 1'b0;
+      p4_completion <= 1'b0;
     end else begin
-      p4_valid <= p3_valid;
+      p4_valid      <= p3_valid;
+      p4_completion <= p3_completion;
     end
   end
 
@@ -253,14 +261,12 @@ module ptw_lookup
     p4_s1_attr <= p3_s1_attr;
   end
 
-  assign p4_completion = p4_valid && (p4_kind == KIND_COMPLETION);
   assign p4_slot       = p4_word[59:56];
+  assign p4_stream     = p4_word[51:48];
 
   // ==========================================================================
   // P5: decision in the parking buffer
   // ==========================================================================
-
-  logic p5_kill_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,18 +276,18 @@ module ptw_lookup
     end
   end
 
+  // A slot in P5 in the cycle of the issue is killed too. The issue is
+  // taken a cycle early, so that the kill is a register of its own.
   always_ff @(posedge clk) begin
     p5_kind    <= p4_kind;
-    p5_kill_q  <= p4_kill || kill_now;
+    p5_kill    <= p4_kill || kill_now || invalidate_next;
     p5_word    <= p4_word;
-    p5_entry   <= p4_entry;
     p5_bypass  <= p4_bypass;
     p5_s1_ok   <= p4_s1_ok;
     p5_ipa     <= p4_ipa;
     p5_s1_attr <= p4_s1_attr;
   end
 
-  assign p5_kill    = p5_kill_q || invalidate_issue;
   assign p5_s2_hit  = s2_result_hit && p5_s1_ok;
   assign p5_pa      = s2_result_data[35:0];
   assign p5_s2_attr = s2_result_data[45:36];
@@ -297,6 +303,5 @@ module ptw_lookup
   assign egress_free_ahead[0] = !may_send(p1_valid, p1_kind);
   assign egress_free_ahead[1] = !may_send(p2_valid, p2_kind);
   assign egress_free_ahead[2] = !may_send(p3_valid, p3_kind);
-  assign egress_free_ahead[3] = !may_send(p4_valid, p4_kind);
 
 endmodule

@@ -9,12 +9,19 @@ module ptw_park
   input  logic          rst_n,
   input  logic          test_enable,
 
+  // P4 slot, a cycle ahead of the decision
+  input  logic          p4_completion,
+  input  logic [3:0]    p4_stream,
+  input  logic [3:0]    p4_entry,
+  input  logic [3:0]    p4_completion_stream,
+  input  logic [3:0]    p4_completion_entry,
+  input  logic [3:0]    p4_completion_tag,
+
   // P5 slot
   input  logic          p5_valid,
   input  logic [3:0]    p5_kind,
   input  logic          p5_kill,
   input  logic [63:0]   p5_word,
-  input  logic [3:0]    p5_entry,
   input  logic          p5_bypass,
   input  logic          p5_s1_ok,
   input  logic          p5_s2_hit,
@@ -25,8 +32,6 @@ module ptw_park
 
   // Completion of the walk slot named in the P5 word
   input  logic [63:0]   completion_request,
-  input  logic [3:0]    completion_entry,
-  input  logic [3:0]    completion_tag,
   input  logic          completion_fault,
   input  logic [63:0]   completion_result,
 
@@ -51,8 +56,8 @@ module ptw_park
   // Walk dispatch
   input  logic          dispatch_slot_free,
   output logic          dispatch_start,
+  output logic [3:0]    dispatch_early_stream,
   output logic          dispatch_load,
-  output logic [3:0]    dispatch_stream,
   output logic [3:0]    dispatch_entry,
   output logic [3:0]    dispatch_tag,
   output logic          dispatch_stage2_only,
@@ -115,16 +120,52 @@ module ptw_park
   logic [3:0] head [16];
 
   // ==========================================================================
+  // P4 look-ahead
+  // ==========================================================================
+
+  // The stream, entry, order place and tag check of the slot entering P5
+  // are found in P4 and registered. The head can move on the edge between,
+  // by a direct send or a hand-off of that stream, so both places are
+  // compared and the move picks one.
+  logic [3:0]  p4_target_stream;
+  logic [3:0]  p4_target_entry;
+  logic [3:0]  p4_head;
+  logic        p4_advance;
+  logic [3:0]  p5_stream;
+  logic [3:0]  p5_target_entry;
+  logic [15:0] p5_stream_select;
+  logic [15:0] p5_entry_select;
+  logic        p5_head;
+  logic        p5_tag_live;
+  logic        p5_direct;
+
+  assign p4_target_stream = p4_completion ? p4_completion_stream : p4_stream;
+  assign p4_target_entry  = p4_completion ? p4_completion_entry : p4_entry;
+  assign p4_head          = head[p4_target_stream];
+  assign p4_advance       = (p5_direct && (p5_stream == p4_target_stream)) ||
+                            (handoff_valid && (handoff_stream == p4_target_stream));
+
+  // A walked entry stays allocated until its completion, so its tag does
+  // not change when a request of its stream is accepted in between.
+  always_ff @(posedge clk) begin
+    p5_stream       <= p4_target_stream;
+    p5_target_entry <= p4_target_entry;
+    p5_head         <= p4_advance ? (p4_head + 4'd1 == p4_target_entry) : (p4_head == p4_target_entry);
+    p5_tag_live     <= (entry_tag(allocation_last[p4_target_stream*8 +: 8], p4_target_entry) == p4_completion_tag);
+    for (int index = 0; index < 16; index++) begin
+      p5_stream_select[index] <= (p4_target_stream == index[3:0]);
+      p5_entry_select[index]  <= (p4_target_entry == index[3:0]);
+    end
+  end
+
+  // ==========================================================================
   // P5 decision
   // ==========================================================================
 
   logic        p5_request;
   logic        p5_completion;
-  logic [3:0]  p5_stream;
-  logic [3:0]  p5_target_entry;
   logic        completion_accepted;
   logic        result_ready;
-  logic        p5_direct;
   logic        p5_update;
   logic [2:0]  p5_new_state;
   logic [63:0] p5_result_word;
@@ -134,17 +175,14 @@ module ptw_park
 
   assign p5_request    = p5_valid && (p5_kind == KIND_REQUEST);
   assign p5_completion = p5_valid && (p5_kind == KIND_COMPLETION);
-  assign p5_stream     = p5_completion ? completion_request[51:48] : p5_word[51:48];
-  assign p5_target_entry = p5_completion ? completion_entry : p5_entry;
 
   // A completion is dropped when its entry is no longer walked with its tag
   // A walked entry leaves only after its completion, so a live tag is enough
-  assign completion_accepted = p5_completion && !p5_kill &&
-                               (entry_tag(allocation_last[p5_stream*8 +: 8], p5_target_entry) == completion_tag);
+  assign completion_accepted = p5_completion && !p5_kill && p5_tag_live;
 
   assign result_ready = (p5_request && !p5_kill && p5_s2_hit) ||
                         (completion_accepted && !completion_fault);
-  assign p5_direct    = result_ready && (p5_target_entry == head[p5_stream]) && egress_room;
+  assign p5_direct    = result_ready && p5_head && egress_room;
 
   always_comb begin
     p5_result_word = '0;
@@ -203,19 +241,28 @@ module ptw_park
   // Dispatch
   // ==========================================================================
 
-  // A stream is picked from a registered summary, and its oldest entry owing
-  // a walk is then found from the live states, so a stale summary costs a
-  // cycle but never dispatches an entry twice.
+  // A stream is picked from a registered summary, and the entries of the
+  // chosen stream are then read from the live states and registered with
+  // it. Only a dispatch takes an entry out of the needs, and the one made in
+  // the cycle of that read is masked, so no entry is dispatched twice. An
+  // entry that comes to need a walk in between waits for the next search.
   logic [15:0] need_any;
   logic [3:0]  dispatch_pointer;
   logic [4:0]  stream_choice;
   logic        search_valid;
   logic [3:0]  search_stream;
   logic [15:0] search_needs;
+  logic [15:0] search_stage2;
+  logic [3:0]  search_head;
+  logic [7:0]  search_allocation;
+  logic [15:0] search_open;
   logic [4:0]  search_choice;
   logic        dispatch_pick;
   logic [3:0]  pick_stream;
   logic [3:0]  pick_entry;
+  logic        last_pick_valid;
+  logic [3:0]  last_pick_stream;
+  logic [3:0]  last_pick_entry;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 16; stream++) begin
@@ -238,21 +285,33 @@ module ptw_park
     if (!rst_n) begin
       dispatch_pointer <= 4'd0;
       search_valid     <= 1'b0;
+      last_pick_valid  <= 1'b0;
     end else begin
-      search_valid <= stream_choice[4] && !sweep_busy;
+      search_valid    <= stream_choice[4] && !sweep_busy;
+      last_pick_valid <= dispatch_pick;
       if (stream_choice[4]) begin
         dispatch_pointer <= stream_choice[3:0] + 4'd1;
       end
     end
   end
 
+  // Entries of the chosen stream
   always_ff @(posedge clk) begin
-    search_stream <= stream_choice[3:0];
+    search_stream     <= stream_choice[3:0];
+    search_head       <= head[stream_choice[3:0]];
+    search_allocation <= allocation_last[stream_choice[3:0]*8 +: 8];
+    for (int entry = 0; entry < 16; entry++) begin
+      search_needs[entry]  <= state[stream_choice[3:0]][entry][0] && !state[stream_choice[3:0]][entry][2];
+      search_stage2[entry] <= state[stream_choice[3:0]][entry][1];
+    end
+    last_pick_stream <= pick_stream;
+    last_pick_entry  <= pick_entry;
   end
 
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
-      search_needs[entry] = state[search_stream][entry][0] && !state[search_stream][entry][2];
+      search_open[entry] = search_needs[entry] &&
+                           !(last_pick_valid && last_pick_stream == search_stream && last_pick_entry == entry[3:0]);
     end
   end
 
@@ -262,6 +321,7 @@ module ptw_park
   // slot busy cannot hold dispatch off.
   logic       d1_valid;
   logic [3:0] d1_stream;
+  logic       dispatch_bank;
   logic [3:0] d1_entry;
   logic [3:0] d1_tag;
   logic       d1_stage2_only;
@@ -269,7 +329,7 @@ module ptw_park
   logic       d2_valid;
   logic       dispatch_wait;
 
-  assign search_choice  = first_from(search_needs, head[search_stream]);
+  assign search_choice  = first_from(search_open, search_head);
   assign dispatch_wait  = d1_valid && !d1_waited && replay_read_first &&
                           (d1_stream[3] == replay_read_stream[3]);
   assign dispatch_pick  = search_valid && search_choice[4] && dispatch_slot_free && !sweep_busy &&
@@ -294,13 +354,13 @@ module ptw_park
     if (dispatch_pick) begin
       d1_stream      <= pick_stream;
       d1_entry       <= pick_entry;
-      d1_tag         <= entry_tag(allocation_last[pick_stream*8 +: 8], pick_entry);
-      d1_stage2_only <= state[pick_stream][pick_entry][1];
+      d1_tag         <= entry_tag(search_allocation, pick_entry);
+      d1_stage2_only <= search_stage2[pick_entry];
     end
   end
 
   always_ff @(posedge clk) begin
-    dispatch_stream      <= d1_stream;
+    dispatch_bank        <= d1_stream[3];
     dispatch_entry       <= d1_entry;
     dispatch_tag         <= d1_tag;
     dispatch_stage2_only <= d1_stage2_only;
@@ -320,7 +380,6 @@ module ptw_park
   logic [6:0] replay_address;
   logic [6:0] dispatch_address;
   logic       dispatch_read;
-  logic       d2_bank;
 
   // Request-word read port: a replay read for a reserved slot, then walk
   // dispatch, then any other replay read
@@ -385,10 +444,10 @@ module ptw_park
     .write_data    (p5_result_word)
   );
 
-  assign d2_bank               = dispatch_stream[3];
+  assign dispatch_early_stream = d1_stream;
   assign dispatch_load         = d2_valid;
-  assign dispatch_request_word = bank_request_word[d2_bank];
-  assign dispatch_result_word  = bank_result_word[d2_bank];
+  assign dispatch_request_word = bank_request_word[dispatch_bank];
+  assign dispatch_result_word  = bank_result_word[dispatch_bank];
 
   // ==========================================================================
   // Entry states, one clock group per stream
@@ -398,11 +457,24 @@ module ptw_park
   logic [15:0] stream_clock;
   logic        command_resume;
   logic        command_terminate;
+  logic [15:0] command_stream_select;
+  logic [15:0] command_entry_select;
+  logic        command_tag_live;
+
+  // The command fields are held from the register access, a cycle before
+  // the command pulse, so their decodes and the tag check are registered.
+  // Only a faulted entry is terminated, and its tag holds while it waits.
+  always_ff @(posedge clk) begin
+    command_tag_live <= (entry_tag(allocation_last[stream_command_stream*8 +: 8], stream_command_entry) ==
+                         stream_command_tag);
+    for (int index = 0; index < 16; index++) begin
+      command_stream_select[index] <= (stream_command_stream == index[3:0]);
+      command_entry_select[index]  <= (stream_command_entry == index[3:0]);
+    end
+  end
 
   assign command_resume    = stream_command_valid && (stream_command_op == 2'd1);
-  assign command_terminate = stream_command_valid && (stream_command_op == 2'd2) &&
-                             (entry_tag(allocation_last[stream_command_stream*8 +: 8], stream_command_entry) ==
-                              stream_command_tag);
+  assign command_terminate = stream_command_valid && (stream_command_op == 2'd2) && command_tag_live;
 
   // Entry selects of the single-entry updates
   logic [15:0] p5_select [16];
@@ -412,12 +484,12 @@ module ptw_park
 
   always_comb begin
     for (int stream = 0; stream < 16; stream++) begin
-      resume_select[stream] = command_resume && (stream_command_stream == stream[3:0]);
+      resume_select[stream] = command_resume && command_stream_select[stream];
       for (int entry = 0; entry < 16; entry++) begin
-        p5_select[stream][entry]        = p5_update && (p5_stream == stream[3:0]) && (p5_target_entry == entry[3:0]);
+        p5_select[stream][entry]        = p5_update && p5_stream_select[stream] && p5_entry_select[entry];
         dispatch_select[stream][entry]  = dispatch_pick && (pick_stream == stream[3:0]) && (pick_entry == entry[3:0]);
-        terminate_select[stream][entry] = command_terminate && (stream_command_stream == stream[3:0]) &&
-                                          (stream_command_entry == entry[3:0]);
+        terminate_select[stream][entry] = command_terminate && command_stream_select[stream] &&
+                                          command_entry_select[entry];
       end
     end
   end
@@ -425,10 +497,10 @@ module ptw_park
   always_comb begin
     for (int stream = 0; stream < 16; stream++) begin
       stream_enable[stream] = !rst_n || invalidate_issue ||
-                              (p5_update && (p5_stream == stream[3:0])) ||
+                              (p5_update && p5_stream_select[stream]) ||
                               (dispatch_pick && (pick_stream == stream[3:0])) ||
                               (handoff_valid && (handoff_stream == stream[3:0])) ||
-                              (stream_command_valid && (stream_command_stream == stream[3:0]));
+                              (stream_command_valid && command_stream_select[stream]);
     end
   end
 
@@ -451,7 +523,7 @@ module ptw_park
           row_state[entry] <= ENTRY_EMPTY;
         end
       end else begin
-        if ((p5_direct && p5_stream == stream) || (handoff_valid && handoff_stream == stream)) begin
+        if ((p5_direct && p5_stream_select[stream]) || (handoff_valid && handoff_stream == stream)) begin
           row_head <= head[stream] + 4'd1;
         end
         for (int entry = 0; entry < 16; entry++) begin
@@ -523,6 +595,18 @@ module ptw_park
         else $error("ptw_park: two writers at P5");
       park_direct_single: assert (!(p5_direct && handoff_valid))
         else $error("ptw_park: two hand-offs in one cycle");
+      park_head_ahead: assert (!(p5_request || p5_completion) || p5_head == (p5_target_entry == head[p5_stream]))
+        else $error("ptw_park: order head found in P4 differs at P5");
+      park_pick_live: assert (!dispatch_pick ||
+                              (state[pick_stream][pick_entry][0] && !state[pick_stream][pick_entry][2] &&
+                               state[pick_stream][pick_entry][1] == search_stage2[pick_entry]))
+        else $error("ptw_park: dispatch of an entry that owes no walk");
+      park_command_held: assert (!stream_command_valid ||
+                                 (command_stream_select[stream_command_stream] && command_entry_select[stream_command_entry]))
+        else $error("ptw_park: command fields changed before the command");
+      park_pick_tag: assert (!dispatch_pick || entry_tag(search_allocation, pick_entry) ==
+                                               entry_tag(allocation_last[pick_stream*8 +: 8], pick_entry))
+        else $error("ptw_park: dispatch tag differs from the live tag");
     end
   end
 

@@ -27,7 +27,7 @@ module ptw_replay (
   output logic          pending,
 
   // Egress slot reservation
-  input  logic [3:0]    egress_free_ahead,
+  input  logic [2:0]    egress_free_ahead,
   output logic          post_replay,
   input  logic          grant_replay,
 
@@ -187,23 +187,38 @@ module ptw_replay (
   // A bubble is reserved when the items waiting outnumber the egress cycles
   // already known to be free, so a waiting head never depends on gaps in the
   // direct traffic.
-  logic [3:0] recent_grants;
+  logic [2:0] recent_grants;
   logic [2:0] demand;
   logic [2:0] supply;
+  logic [2:0] supply_behind;
   logic [2:0] reserved_ahead;
+  logic [1:0] reserved_behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recent_grants <= 4'b0000;
+      recent_grants <= 3'b000;
     end else begin
-      recent_grants <= {recent_grants[2:0], grant_replay};
+      recent_grants <= {recent_grants[1:0], grant_replay};
+    end
+  end
+
+  // Slots move one stage a cycle and grants age by one, so the counts are
+  // registered a cycle early. The free slots in P1 to P3 are next cycle's
+  // free slots in P2 to P4, and only the new P1 slot and the newest grant
+  // are added live.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      supply_behind   <= 3'd3;
+      reserved_behind <= 2'd0;
+    end else begin
+      supply_behind   <= {2'b00, egress_free_ahead[0]} + {2'b00, egress_free_ahead[1]} +
+                         {2'b00, egress_free_ahead[2]} + {2'b00, recent_grants[0]};
+      reserved_behind <= {1'b0, recent_grants[0]} + {1'b0, recent_grants[1]} + {1'b0, recent_grants[2]};
     end
   end
 
   assign demand = {1'b0, queue_count} + {2'b00, read_valid} + {2'b00, (|candidates) && may_pick};
-  assign supply = {2'b00, egress_free_ahead[0]} + {2'b00, egress_free_ahead[1]} +
-                  {2'b00, egress_free_ahead[2]} + {2'b00, egress_free_ahead[3]} +
-                  {2'b00, recent_grants[0]} + {2'b00, recent_grants[1]};
+  assign supply = supply_behind + {2'b00, egress_free_ahead[0]} + {2'b00, recent_grants[0]};
 
   assign post_replay = !blocked && egress_room && (demand > supply);
 
@@ -211,8 +226,7 @@ module ptw_replay (
   // now. While they outnumber the results already read, the read goes ahead
   // of walk dispatch on the request-word port, because a dispatch every
   // cycle would otherwise make every reserved slot pass unused.
-  assign reserved_ahead = {2'b00, recent_grants[0]} + {2'b00, recent_grants[1]} +
-                          {2'b00, recent_grants[2]} + {2'b00, recent_grants[3]};
+  assign reserved_ahead = {1'b0, reserved_behind} + {2'b00, recent_grants[0]};
   assign read_first     = read_request && (reserved_ahead > ({1'b0, queue_count} + {2'b00, read_valid}));
 
 endmodule

@@ -103,6 +103,7 @@ module ptw_top
   logic          sweep_busy;
   logic          sweep_done;
   logic [15:0]   faulted_streams;
+  logic          invalidate_next;
   logic          invalidate_issue;
   logic          stream_command_valid;
   logic [1:0]    stream_command_op;
@@ -153,6 +154,7 @@ module ptw_top
     .sweep_busy            (sweep_busy),
     .sweep_done            (sweep_done),
     .faulted_streams       (faulted_streams),
+    .invalidate_next       (invalidate_next),
     .invalidate_issue      (invalidate_issue),
     .stream_command_valid  (stream_command_valid),
     .stream_command_op     (stream_command_op),
@@ -259,13 +261,16 @@ module ptw_top
   logic [S2_KEY_BITS-1:0]  s2_op_key;
   logic                    s2_result_hit;
   logic [S2_DATA_BITS-1:0] s2_result_data;
+  logic                    p3_completion;
+  logic [3:0]              p3_slot;
   logic                    p4_completion;
   logic [3:0]              p4_slot;
+  logic [3:0]              p4_stream;
+  logic [3:0]              p4_entry;
   logic                    p5_valid;
   logic [3:0]              p5_kind;
   logic                    p5_kill;
   logic [63:0]             p5_word;
-  logic [3:0]              p5_entry;
   logic                    p5_bypass;
   logic                    p5_s1_ok;
   logic                    p5_s2_hit;
@@ -273,7 +278,7 @@ module ptw_top
   logic [8:0]              p5_s1_attr;
   logic [35:0]             p5_pa;
   logic [9:0]              p5_s2_attr;
-  logic [3:0]              egress_free_ahead;
+  logic [2:0]              egress_free_ahead;
 
   ptw_lookup u_lookup (
     .clk               (clk_core),
@@ -286,6 +291,7 @@ module ptw_top
     .context_vmid      (context_vmid),
     .context_asid      (context_asid),
     .context_s1_bypass (context_s1_bypass),
+    .invalidate_next   (invalidate_next),
     .invalidate_issue  (invalidate_issue),
     .sweep_busy        (sweep_busy),
     .sweep_last_step   (sweep_last_step),
@@ -303,13 +309,16 @@ module ptw_top
     .s2_op_key         (s2_op_key),
     .s2_result_hit     (s2_result_hit),
     .s2_result_data    (s2_result_data),
+    .p3_completion     (p3_completion),
+    .p3_slot           (p3_slot),
     .p4_completion     (p4_completion),
     .p4_slot           (p4_slot),
+    .p4_stream         (p4_stream),
+    .p4_entry          (p4_entry),
     .p5_valid          (p5_valid),
     .p5_kind           (p5_kind),
     .p5_kill           (p5_kill),
     .p5_word           (p5_word),
-    .p5_entry          (p5_entry),
     .p5_bypass         (p5_bypass),
     .p5_s1_ok          (p5_s1_ok),
     .p5_s2_hit         (p5_s2_hit),
@@ -398,12 +407,15 @@ module ptw_top
   logic                    dispatch_slot_free;
   logic                    dispatch_start;
   logic                    dispatch_load;
-  logic [3:0]              dispatch_stream;
+  logic [3:0]              dispatch_early_stream;
   logic [3:0]              dispatch_entry;
   logic [3:0]              dispatch_tag;
   logic                    dispatch_stage2_only;
   logic [63:0]             dispatch_request_word;
   logic [63:0]             dispatch_result_word;
+  logic [3:0]              p4_completion_stream;
+  logic [3:0]              p4_completion_entry;
+  logic [3:0]              p4_completion_tag;
   logic [63:0]             completion_request;
   logic [3:0]              completion_entry;
   logic [3:0]              completion_tag;
@@ -426,8 +438,8 @@ module ptw_top
     .test_enable              (scan_en),
     .dispatch_slot_free       (dispatch_slot_free),
     .dispatch_start           (dispatch_start),
+    .dispatch_early_stream    (dispatch_early_stream),
     .dispatch_load            (dispatch_load),
-    .dispatch_stream          (dispatch_stream),
     .dispatch_entry           (dispatch_entry),
     .dispatch_tag             (dispatch_tag),
     .dispatch_stage2_only     (dispatch_stage2_only),
@@ -447,6 +459,8 @@ module ptw_top
     .post_completion          (post_completion),
     .completion_slot          (completion_slot),
     .grant_completion         (grant_completion),
+    .p3_completion            (p3_completion),
+    .p3_slot                  (p3_slot),
     .p4_completion            (p4_completion),
     .p4_slot                  (p4_slot),
     .p5_valid                 (p5_valid),
@@ -456,6 +470,9 @@ module ptw_top
     .p5_s2_hit                (p5_s2_hit),
     .p5_pa                    (p5_pa),
     .p5_s2_attr               (p5_s2_attr),
+    .p4_completion_stream     (p4_completion_stream),
+    .p4_completion_entry      (p4_completion_entry),
+    .p4_completion_tag        (p4_completion_tag),
     .completion_request       (completion_request),
     .completion_entry         (completion_entry),
     .completion_tag           (completion_tag),
@@ -570,11 +587,16 @@ module ptw_top
     .clk                      (clk_core),
     .rst_n                    (core_rst_n),
     .test_enable              (scan_en),
+    .p4_completion            (p4_completion),
+    .p4_stream                (p4_stream),
+    .p4_entry                 (p4_entry),
+    .p4_completion_stream     (p4_completion_stream),
+    .p4_completion_entry      (p4_completion_entry),
+    .p4_completion_tag        (p4_completion_tag),
     .p5_valid                 (p5_valid),
     .p5_kind                  (p5_kind),
     .p5_kill                  (p5_kill),
     .p5_word                  (p5_word),
-    .p5_entry                 (p5_entry),
     .p5_bypass                (p5_bypass),
     .p5_s1_ok                 (p5_s1_ok),
     .p5_s2_hit                (p5_s2_hit),
@@ -583,8 +605,6 @@ module ptw_top
     .p5_pa                    (p5_pa),
     .p5_s2_attr               (p5_s2_attr),
     .completion_request       (completion_request),
-    .completion_entry         (completion_entry),
-    .completion_tag           (completion_tag),
     .completion_fault         (completion_fault),
     .completion_result        (completion_result),
     .egress_room              (egress_room),
@@ -603,8 +623,8 @@ module ptw_top
     .replay_launched          (replay_launched),
     .dispatch_slot_free       (dispatch_slot_free),
     .dispatch_start           (dispatch_start),
+    .dispatch_early_stream    (dispatch_early_stream),
     .dispatch_load            (dispatch_load),
-    .dispatch_stream          (dispatch_stream),
     .dispatch_entry           (dispatch_entry),
     .dispatch_tag             (dispatch_tag),
     .dispatch_stage2_only     (dispatch_stage2_only),

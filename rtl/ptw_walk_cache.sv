@@ -87,19 +87,27 @@ module ptw_walk_cache
   end
 
   // Fill word registers
+  // Parity is taken from the registered word in the read gap, long before
+  // the write, to keep the XOR tree off the walker's fill select.
+  logic fill_parity_load;
+
+  assign fill_parity_load = (fill_state == FILL_READ_GAP);
+
   ptw_clock_gate u_fill_gate (
     .clk         (clk),
-    .enable      (fill_accept || fill_read_done || !rst_n),
+    .enable      (fill_accept || fill_read_done || fill_parity_load || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (fill_clock)
   );
 
   always_ff @(posedge fill_clock) begin
     if (fill_accept) begin
-      fill_set_q    <= fill_set;
-      fill_key_q    <= fill_key;
-      fill_data_q   <= fill_data;
-      fill_parity_q <= PARITY && ((^fill_key) ^ (^fill_data));
+      fill_set_q  <= fill_set;
+      fill_key_q  <= fill_key;
+      fill_data_q <= fill_data;
+    end
+    if (fill_parity_load) begin
+      fill_parity_q <= PARITY && ((^fill_key_q) ^ (^fill_data_q));
     end
     if (fill_read_done) begin
       fill_way_q <= fill_way_next;

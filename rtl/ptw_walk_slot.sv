@@ -170,8 +170,9 @@ module ptw_walk_slot
   // Walk state
   // ==========================================================================
 
-  // The read grant is registered and comes one cycle after the read won, so
-  // a slot made stale in between still waits for that read's data.
+  // Lookup and completion grants arrive one cycle after the slot won its
+  // pipeline slot. A grant is therefore taken ahead of stale, as a read
+  // grant is, so that a slot made stale in between waits for its return.
   logic merge_release;
   logic walk_enable;
   logic walk_clock;
@@ -197,8 +198,10 @@ module ptw_walk_slot
       retried <= 1'b0;
       fault   <= 1'b0;
     end else begin
+      // The reservation comes a cycle after the pick, so an invalidate in
+      // that cycle already makes the walk stale.
       if (reserve) begin
-        stale <= 1'b0;
+        stale <= invalidate_issue;
       end else if (invalidate_issue && busy) begin
         stale <= 1'b1;
       end
@@ -236,10 +239,10 @@ module ptw_walk_slot
         end
 
         SLOT_LOOKUP_POST: begin
-          if (stale) begin
-            state <= SLOT_IDLE;
-          end else if (lookup_grant) begin
+          if (lookup_grant) begin
             state <= SLOT_LOOKUP_WAIT;
+          end else if (stale) begin
+            state <= SLOT_IDLE;
           end
         end
 
@@ -348,10 +351,10 @@ module ptw_walk_slot
         end
 
         SLOT_COMPLETE_POST: begin
-          if (stale) begin
-            state <= SLOT_IDLE;
-          end else if (completion_grant) begin
+          if (completion_grant) begin
             state <= SLOT_COMPLETE_WAIT;
+          end else if (stale) begin
+            state <= SLOT_IDLE;
           end
         end
 

@@ -14,8 +14,8 @@ module ptw_walker
   // Dispatch from the parking buffer
   output logic                    dispatch_slot_free,
   input  logic                    dispatch_start,
+  input  logic [3:0]              dispatch_early_stream,
   input  logic                    dispatch_load,
-  input  logic [3:0]              dispatch_stream,
   input  logic [3:0]              dispatch_entry,
   input  logic [3:0]              dispatch_tag,
   input  logic                    dispatch_stage2_only,
@@ -42,7 +42,9 @@ module ptw_walker
   output logic [3:0]              completion_slot,
   input  logic                    grant_completion,
 
-  // P4 and P5 slots
+  // P3 to P5 slots
+  input  logic                    p3_completion,
+  input  logic [3:0]              p3_slot,
   input  logic                    p4_completion,
   input  logic [3:0]              p4_slot,
   input  logic                    p5_valid,
@@ -52,6 +54,11 @@ module ptw_walker
   input  logic                    p5_s2_hit,
   input  logic [35:0]             p5_pa,
   input  logic [9:0]              p5_s2_attr,
+
+  // Completion of the slot named in the P4 word, registered at P3
+  output logic [3:0]              p4_completion_stream,
+  output logic [3:0]              p4_completion_entry,
+  output logic [3:0]              p4_completion_tag,
 
   // Completion of the slot named in the P5 word
   output logic [63:0]             completion_request,
@@ -173,8 +180,18 @@ module ptw_walker
   logic [15:0]      load_asid;
   logic             load_s1_bypass;
 
-  assign free_choice        = lowest(~busy);
-  assign dispatch_slot_free = |free_choice;
+  // The reservation is registered before the slot acts on it, and the
+  // slot is still idle in the cycle after, so it is masked from the choice.
+  assign free_choice        = lowest(~busy & ~reserve);
+  assign dispatch_slot_free = |(~busy & ~reserve);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve <= '0;
+    end else begin
+      reserve <= dispatch_start ? free_choice : '0;
+    end
+  end
 
   // The park may hold a dispatch read for a cycle, and picks nothing then
   always_ff @(posedge clk) begin
@@ -184,41 +201,70 @@ module ptw_walker
     d2_slot <= d1_slot;
   end
 
-  assign reserve = dispatch_start ? free_choice : '0;
-  assign load    = dispatch_load ? d2_slot : '0;
+  assign load = dispatch_load ? d2_slot : '0;
 
   // Context copied at dispatch
+  // The park names the stream a cycle before the load, so the context is
+  // selected and registered then, away from the slots' load logic.
+  logic [35:0] early_s1_base;
+  logic [35:0] early_s2_base;
+  logic [7:0]  early_vmid;
+  logic [15:0] early_asid;
+  logic        early_s1_bypass;
+
   always_comb begin
-    load_s1_base   = '0;
-    load_s2_base   = '0;
-    load_vmid      = '0;
-    load_asid      = '0;
-    load_s1_bypass = 1'b0;
+    early_s1_base   = '0;
+    early_s2_base   = '0;
+    early_vmid      = '0;
+    early_asid      = '0;
+    early_s1_bypass = 1'b0;
     for (int stream = 0; stream < 16; stream++) begin
-      load_stream[stream] = (dispatch_stream == stream[3:0]);
-      load_s1_base   = load_s1_base   | (context_s1_base[stream*36 +: 36] & {36{load_stream[stream]}});
-      load_s2_base   = load_s2_base   | (context_s2_base[stream*36 +: 36] & {36{load_stream[stream]}});
-      load_vmid      = load_vmid      | (context_vmid[stream*8 +: 8]      & {8{load_stream[stream]}});
-      load_asid      = load_asid      | (context_asid[stream*16 +: 16]    & {16{load_stream[stream]}});
-      load_s1_bypass = load_s1_bypass | (context_s1_bypass[stream]        & load_stream[stream]);
+      load_stream[stream] = (dispatch_early_stream == stream[3:0]);
+      early_s1_base   = early_s1_base   | (context_s1_base[stream*36 +: 36] & {36{load_stream[stream]}});
+      early_s2_base   = early_s2_base   | (context_s2_base[stream*36 +: 36] & {36{load_stream[stream]}});
+      early_vmid      = early_vmid      | (context_vmid[stream*8 +: 8]      & {8{load_stream[stream]}});
+      early_asid      = early_asid      | (context_asid[stream*16 +: 16]    & {16{load_stream[stream]}});
+      early_s1_bypass = early_s1_bypass | (context_s1_bypass[stream]        & load_stream[stream]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    load_s1_base   <= early_s1_base;
+    load_s2_base   <= early_s2_base;
+    load_vmid      <= early_vmid;
+    load_asid      <= early_asid;
+    load_s1_bypass <= early_s1_bypass;
   end
 
   // ==========================================================================
   // Lookup and completion posts
   // ==========================================================================
 
+  logic [SLOTS-1:0] lookup_open;
+  logic [SLOTS-1:0] completion_open;
   logic [SLOTS-1:0] lookup_choice;
   logic [SLOTS-1:0] completion_choice;
 
-  assign lookup_choice     = lowest(lookup_posts);
-  assign post_lookup       = |lookup_posts;
+  // A grant is registered before its slot acts on it. The slot still posts
+  // in the cycle after its grant, so that post is masked.
+  assign lookup_open       = lookup_posts & ~lookup_grants;
+  assign completion_open   = completion_posts & ~completion_grants;
+  assign lookup_choice     = lowest(lookup_open);
+  assign post_lookup       = |lookup_open;
   assign lookup_slot       = encode(lookup_choice);
-  assign completion_choice = lowest(completion_posts);
-  assign post_completion   = |completion_posts;
+  assign completion_choice = lowest(completion_open);
+  assign post_completion   = |completion_open;
   assign completion_slot   = encode(completion_choice);
-  assign lookup_grants     = grant_lookup ? lookup_choice : '0;
-  assign completion_grants = grant_completion ? completion_choice : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_grants     <= '0;
+      completion_grants <= '0;
+    end else begin
+      lookup_grants     <= grant_lookup ? lookup_choice : '0;
+      completion_grants <= grant_completion ? completion_choice : '0;
+    end
+  end
 
   always_comb begin
     lookup_vmid = '0;
@@ -274,6 +320,29 @@ module ptw_walker
       selected_phase_final = selected_phase_final | (slot_phase_final[slot] & p4_select[slot]);
       selected_s1_level    = selected_s1_level    | (slot_s1_level[slot]    & {2{p4_select[slot]}});
     end
+  end
+
+  // The park needs the completing entry at P4 to look ahead to P5, so it
+  // is selected at P3. A slot's walk registers hold still while it waits.
+  logic [SLOTS-1:0] p3_select;
+
+  assign p3_select = p3_completion ? decode(p3_slot) : '0;
+
+  always_ff @(posedge clk) begin
+    logic [3:0] stream;
+    logic [3:0] entry;
+    logic [3:0] tag;
+    stream = '0;
+    entry  = '0;
+    tag    = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      stream = stream | (slot_request_word[slot][51:48] & {4{p3_select[slot]}});
+      entry  = entry  | (slot_entry[slot]               & {4{p3_select[slot]}});
+      tag    = tag    | (slot_tag[slot]                 & {4{p3_select[slot]}});
+    end
+    p4_completion_stream <= stream;
+    p4_completion_entry  <= entry;
+    p4_completion_tag    <= tag;
   end
 
   // The slot holds its result until P5, so the selection is registered at P4
@@ -519,12 +588,23 @@ module ptw_walker
   logic [SLOTS-1:0] s1_fill_choice;
   logic [SLOTS-1:0] s2_fill_choice;
 
-  assign s1_fill_choice  = lowest(s1_fill_posts);
-  assign s1_fill_request = |s1_fill_posts;
-  assign s2_fill_choice  = lowest(s2_fill_posts);
-  assign s2_fill_request = |s2_fill_posts;
-  assign s1_fill_accepts = s1_fill_accept ? s1_fill_choice : '0;
-  assign s2_fill_accepts = s2_fill_accept ? s2_fill_choice : '0;
+  // The choice is registered, so the fill word is selected by flops. A slot
+  // chosen in the cycle of its accept is no longer posting in the next one,
+  // which costs nothing because the cache is then busy with that fill.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_fill_choice <= '0;
+      s2_fill_choice <= '0;
+    end else begin
+      s1_fill_choice <= lowest(s1_fill_posts);
+      s2_fill_choice <= lowest(s2_fill_posts);
+    end
+  end
+
+  assign s1_fill_request = |(s1_fill_posts & s1_fill_choice);
+  assign s2_fill_request = |(s2_fill_posts & s2_fill_choice);
+  assign s1_fill_accepts = s1_fill_accept ? (s1_fill_posts & s1_fill_choice) : '0;
+  assign s2_fill_accepts = s2_fill_accept ? (s2_fill_posts & s2_fill_choice) : '0;
 
   always_comb begin
     s1_fill_key  = '0;
@@ -615,6 +695,17 @@ module ptw_walker
       .fault                  (slot_fault[slot]),
       .fault_field            (slot_fault_field[slot])
     );
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      walker_reserve_idle: assert ((reserve & busy) == '0)
+        else $error("ptw_walker: reservation of a busy walk slot");
+    end
   end
 
 endmodule
