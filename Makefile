@@ -13,7 +13,7 @@ all: place
 # ----------------------------------------------------------------------------
 # Checks that run on every landing
 # ----------------------------------------------------------------------------
-ci: function xcheck own-checks-fail place early floorplan-check
+ci: function xcheck own-checks-fail place early floorplan-check vt-share scan-shift
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
@@ -26,8 +26,10 @@ xcheck:
 	checks/reset_xcheck.sh
 
 # Each own check must fail on its bad input in tests/cases
-own-checks-fail:
+own-checks-fail: own-checks-bad
 	! checks/reset_xcheck.sh tests/cases/xcheck_unreset_top.sv > /dev/null 2>&1
+	! python3 checks/floorplan_check.py --def tests/cases/floorplan_check/pin_wrong_side.def \
+	    --settings flow/config.mk > /dev/null 2>&1
 
 # ----------------------------------------------------------------------------
 # Full sign-off of the routed block
@@ -39,4 +41,5 @@ clean:
 	rm -rf build/flow build/signoff
 
 include flow/flow.mk
+include checks/checks.mk
 include formal/model.mk

@@ -1,0 +1,54 @@
+# ============================================================================
+# checks.mk: scan shift, threshold share and clock skew checks
+# ============================================================================
+OWN_CHECKS_RESULTS ?= $(CURDIR)/build/flow/results/asap7/ptw_top/base
+OWN_CHECKS_OUT     ?= build/own_checks
+
+SCAN_SHIFT_INPUT   ?= $(OWN_CHECKS_RESULTS)/3_3_place_gp.odb
+VT_SHARE_INPUT     ?= $(OWN_CHECKS_RESULTS)/3_3_place_gp.odb
+CLOCK_SKEW_INPUT   ?= $(OWN_CHECKS_RESULTS)/4_cts.odb
+CLOCK_SKEW_SPEF    ?=
+
+.PHONY: scan-shift vt-share clock-skew own-checks-bad
+
+# ----------------------------------------------------------------------------
+# Checks on the built design
+# ----------------------------------------------------------------------------
+# Shift through all 8 chains of the stitched netlist (Icarus, about 3 min)
+scan-shift: $(SCAN_SHIFT_INPUT)
+	checks/scan_shift.sh $(SCAN_SHIFT_INPUT) $(OWN_CHECKS_OUT)/scan_shift/design
+
+# SLVT share of the standard cells, at most 28%
+vt-share: $(VT_SHARE_INPUT)
+	checks/vt_share.tcl $(VT_SHARE_INPUT)
+
+# Insertion delay and port register skew after the tree, slow and fast
+clock-skew: $(CLOCK_SKEW_INPUT)
+	checks/clock_skew.tcl $(CLOCK_SKEW_INPUT) $(CLOCK_SKEW_SPEF)
+
+# ----------------------------------------------------------------------------
+# Each check on its bad input
+# ----------------------------------------------------------------------------
+# A bad input counts only when its check exits non-zero and prints its own
+# failure line. The intact scan stand-in must pass, so that the faults and
+# not the stand-in are what the chain check rejects.
+OWN_CHECKS_BAD := $(OWN_CHECKS_OUT)/bad
+
+own-checks-bad:
+	@mkdir -p $(OWN_CHECKS_BAD)
+	checks/scan_shift.sh tests/cases/scan_shift/intact.v $(OWN_CHECKS_BAD)/intact > $(OWN_CHECKS_BAD)/intact.log 2>&1
+	@for case in chain_cut flops_swapped scan_enable_tied; do \
+	  if checks/scan_shift.sh tests/cases/scan_shift/$$case.v $(OWN_CHECKS_BAD)/$$case > $(OWN_CHECKS_BAD)/$$case.log 2>&1; then \
+	    echo "scan_shift.sh passed $$case"; exit 1; \
+	  fi; \
+	  grep -H "^SCAN FAIL" $(OWN_CHECKS_BAD)/$$case.log; \
+	done
+	@if checks/vt_share.tcl tests/cases/vt_share/slvt_30pct.def > $(OWN_CHECKS_BAD)/slvt_30pct.log 2>&1; then \
+	  echo "vt_share.tcl passed slvt_30pct"; exit 1; \
+	fi; \
+	grep -H "^VT FAIL" $(OWN_CHECKS_BAD)/slvt_30pct.log
+	@if CLOCK_SKEW_SDC=tests/cases/clock_skew/late_port_register.sdc \
+	    checks/clock_skew.tcl tests/cases/clock_skew/late_port_register.v > $(OWN_CHECKS_BAD)/late_port_register.log 2>&1; then \
+	  echo "clock_skew.tcl passed late_port_register"; exit 1; \
+	fi; \
+	grep -H "^CLOCK SKEW FAIL (" $(OWN_CHECKS_BAD)/late_port_register.log
