@@ -80,9 +80,11 @@ put_macro u_park/u_rsp_bank1 $park_east_x $park_top_y R0
 # Syndrome log
 # ----------------------------------------------------------------------------
 # North-west corner, pins facing each other across what is left west of
-# the stage-1 tag column
+# the stage-1 tag column. The halos of the east log macro and the tag
+# column overlap by 0.2 um: a sliver of rows between them would reach no
+# strap of the grid.
 set log_y       [expr {$core_height - $ram_height - 2.16}]
-set log_channel [expr {$s1_tag_x - 2 * $ram_width - 2 * $::env(MACRO_ROWS_HALO_X) - 0.5}]
+set log_channel [expr {$s1_tag_x - 2 * $ram_width - 2 * $::env(MACRO_ROWS_HALO_X) + 0.2}]
 put_macro u_fault/u_log_lo 0.0                                $log_y MY
 put_macro u_fault/u_log_hi [expr {$ram_width + $log_channel}] $log_y R0
 
