@@ -36,6 +36,42 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Port budgets that the locked limits leave open
+# ----------------------------------------------------------------------------
+# Scan ports in func: held by scan_en low, timed on the north edge's budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# Functional ports in shift: the tester's 2.0 ns on every pin
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# Clocks, resets and test pins in func: driver and load only
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the clk_reg flops to the clk_core flops"
+
+# ----------------------------------------------------------------------------
 # Scan, added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
