@@ -1,0 +1,27 @@
+.. ============================================================================
+.. runs.rst: table of the implementation runs of ptw_top
+.. ============================================================================
+
+=======================
+beachcomber-ptw runs
+=======================
+
+Each run that decided something has a record of its own in this folder.
+The table below gives the figures of each run at the stage it reached.
+Timing is at SS in the func mode (5% derates, 10% on the macros, 35 ps
+of uncertainty), with ideal clocks and placement parasitics before
+clock tree synthesis. Hold is at FF. Area is the standard-cell area
+without macros. A dash marks a figure that the run did not produce.
+
+=====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
+Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC    Area (um2)
+=====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
+001    first bench runs               RTL bench     --         --           --         --          --     --
+002    first synthesis, 12 slots      synthesis     --         --           --         --          --     7,731
+002    WALK_SLOTS 8                   synthesis     --         --           --         --          --     6,777
+003    first placement                global place  -170.6     -154.7       -11.9      --          --     7,563
+004    pipelined P5 and slot grant    global place  +5.1       0            -12.0      --          --     7,458
+=====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
+
+Runs 001 to 004 ran on the commits named in their records. No run has
+reached global routing, so overflow and DRC counts are not measured yet.
