@@ -180,8 +180,14 @@ No  Run                 What it covers                                          
 2   test=one_stream     200 back-to-back hits of bypass stream 1; 200 more with        R1, east        all 200 accepted and sent in 200 consecutive cycles, each
                         rsp_ready low for one cycle; three bursts of 100 with          back-pressure   exactly 6 cycles; after each low period every translation
                         rsp_ready low for 2, 7 and 12 cycles                                           leaves once
-3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2              each parked result on the east port within 8 cycles of the
-                        hits behind a slow miss, three times                                           previous stream-15 translation leaving
+3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2, C2, W1      each parked result on the east port within 8 cycles of the
+                        hits behind a slow miss, three times; 12 trials of two                         previous stream-15 translation leaving; in C2, each counted
+                        stream-15 results parked behind a full egress while stream                     result within 8 cycles of the later of the release of rsp_ready
+                        13, its head on a slow walk, sends a miss every 1, 2 or 3                      and the previous stream-15 departure, at least 12 counted; in
+                        cycles among hits of other streams (C2); 12 trials of a                        W1, the counted result within 8 cycles of the abort of stream
+                        stream-15 result parked while the faulted head of stream 13                    13 leaving, at least 6 counted
+                        is terminated near the end of 7 cycles with rsp_ready low
+                        (W1)
 4   test=background     bypass stream 1 at full rate beside a miss of another stream   R3              all 1,100 stream-1 requests checked at exactly 6 cycles
                         every 50 cycles
 5   test=mixed          cold misses, then 900 random requests over 16 streams with     two requests    cold misses make 24 and 4 reads; every translation matches the
@@ -197,12 +203,12 @@ No  Run                 What it covers                                          
                         faulting later; stale tag, unfaulted entry and ops 0 and 3     tag
                         ignored; a fault on all 8 walk slots at once, then 16 clean
                         walks
-7   test=invalidate     remap of stage-1 table pages and stage-2 leaves, then two      R7, invalidate  every translation after the first acceptance following the
-                        invalidates with 28 slow misses parked or walking, walks       against walks   sweep matches the new tables; STATUS busy then done; stream 2
-                        whose old last read returns during and after the sweep, a      and parked      still faulted; the first request after the sweep misses;
-                        stalled stream with parked results; an invalidate with         results, full   repeated requests find no stale fill; STATUS busy until the
-                        rsp_ready held low for 400 cycles; the replacement sequence    sets            translations held at issue have left; every hit and miss of
-                        of section 1.5 in two rounds                                                   section 1.5 as listed
+7   test=invalidate     remap of stage-1 table pages and stage-2 leaves, then two      R7, C1,         every translation after the first acceptance following the
+                        invalidates with 28 slow misses parked or walking, walks       invalidate      sweep matches the new tables; STATUS busy then done; stream 2
+                        whose old last read returns during and after the sweep, a      against walks   still faulted; the first request after the sweep misses;
+                        stalled stream with parked results; an invalidate with         and parked      repeated requests find no stale fill; STATUS busy until the
+                        rsp_ready held low for 400 cycles; the replacement sequence    results, full   translations held at issue have left; every hit and miss of
+                        of section 1.5 in two rounds                                   sets            section 1.5 as listed
 8   test=core_reset     core reset with a read outstanding on each of the 8 walk       R8, R9          8 reads outstanding at the reset; first request taken in the
                         slots at 150 cycles, a register read made inside the reset,                    first cycle req_ready is high, misses and matches the new
                         tables changed across the reset; a second reset with walks                     tables; no read before it; the access is acknowledged after the
@@ -219,6 +225,21 @@ No  Run                 What it covers                                          
 11  test=full_queue     stream 3 faulted with 16 entries taken and a 17th held back,   full parking    req_stream_ready[3] low; 300 stream-5 requests accepted one a
                         bypass stream 5 at full rate                                   queue           cycle, each exactly 6 cycles; stream 3 drains in order
 ==  ==================  =============================================================  ==============  ===============================================================
+
+C1 and C2 are the counterexamples of the protocol models given in section
+13.2 of the beachcomber-ptw specification, and W1 is the longest wait of a
+ready head that the pipeline model reaches. C1 is a translation held in the
+egress across an invalidate, C2 a stream of misses whose walk dispatch takes
+the replay slots of another stream's parked head, and W1 a parked head that
+waits while the head of another stream is terminated.
+
+A trial of C2 or W1 counts only when it creates the case at the ports. The
+egress is fed in order of acceptance, so a result is taken as parked when a
+later request of another stream leaves before it. A counted result must be
+parked, and no parked result of a third stream may leave during its wait.
+In W1 the abort of stream 13 must also leave during the wait. Stream 15 is
+then the only stream waiting, so the bound of section 4.2 of the interface
+description is applied from that departure.
 
 4 Figures
 =========

@@ -165,6 +165,263 @@ package ptw_tests_pkg;
         wait_idle(3000, "starve");
       end
       $display("starve: longest wait of a parked stream 15 result %0d cycles after the previous one", worst);
+      starve_against_misses();
+      starve_against_abort();
+    endtask
+
+    // Port evidence of parking: the egress is a FIFO fed in acceptance order,
+    // so a result overtaken by a later request of another stream was parked
+    static function bit overtaken(int id, int first_id);
+      for (int other = first_id; other < next_id; other++)
+        if (requests[other].stream != requests[id].stream && requests[other].accept_cycle > requests[id].accept_cycle &&
+            requests[other].leave_cycle >= 0 && requests[other].leave_cycle < requests[id].leave_cycle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A parked result of a third stream on hand between from_cycle and to_cycle
+    static function bit third_waiting(int first_id, int from_cycle, int to_cycle, int stream_a, int stream_b);
+      for (int other = first_id; other < next_id; other++)
+        if (requests[other].stream != 4'(stream_a) && requests[other].stream != 4'(stream_b) &&
+            requests[other].accept_cycle >= 0 && requests[other].accept_cycle < to_cycle &&
+            requests[other].leave_cycle > from_cycle && overtaken(other, first_id))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function int largest(int values [$]);
+      int result;
+      result = 0;
+      foreach (values[index])
+        if (values[index] > result)
+          result = values[index];
+      return result;
+    endfunction
+
+    // Fresh bypass pages of stream 13 in sets 4 to 7 of each group of eight,
+    // where no warm page and no stage-1 table address lies
+    static int spare_page;
+
+    static function logic [35:0] next_spare_page();
+      logic [35:0] page;
+      page = page_of(13, 'h100 + 8 * (spare_page / 4) + 4 + spare_page % 4);
+      spare_page++;
+      map_page(13, page, 0);
+      return page;
+    endfunction
+
+    // ========================================================================
+    // Parked head against a stream of misses
+    // ========================================================================
+
+    // Stream 15 (B) parks two ready results behind a full egress while stream
+    // 13 (A) sends misses as fast as the walk slots take them, among hits of
+    // streams 0 to 12 and 14. A slow walk at A's head keeps A's own results
+    // waiting, so B is the only stream waiting. Each miss is dispatched into
+    // a walk slot and can take the request-word port that B's replay needs.
+    // Trial results are kept in queues because Verilator 5.046 loses updates
+    // of a plain variable made inside this loop of waits.
+    static int misses_waits [$];
+    static int misses_skipped [$];
+
+    static task starve_against_misses();
+      int          background [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14};
+      int          slow;
+      int          first_b;
+      int          first_id;
+      int          start;
+      int          released;
+      int          spacing;
+      int          phase;
+      int          misses;
+      int          stream;
+      int          waited;
+      int          since;
+      logic [35:0] page;
+      axi_latency_min = 2;
+      axi_latency_max = 4;
+      spare_page = 0;
+      misses_waits.delete();
+      misses_skipped.delete();
+      for (int trial = 0; trial < 12; trial++) begin
+        spacing = 1 + trial / 4;
+        phase = trial % 4;
+        start = cycle + 4;
+        first_id = next_id;
+
+        // A's head walks for about 250 cycles
+        page = next_spare_page();
+        ptw_model::set_delay(s2_leaf_address(13, page, 0), 250);
+        slow = send(13, page, start - cycle);
+
+        // Three hits fill the egress, so B1 and B2 park ready
+        void'(send(0, page_of(0, 0), start + 29 - cycle));
+        void'(send(2, page_of(2, 0), start + 30 - cycle));
+        void'(send(4, page_of(4, 0), start + 31 - cycle));
+        first_b = send(15, page_of(15, 0), start + 32 - cycle);
+        void'(send(15, page_of(15, 1), start + 33 - cycle));
+
+        // Two hits, then A misses every spacing cycles and hits fill the
+        // other cycles. The hits overtake the parked B results.
+        misses = 0;
+        for (int k = 0; k < 48; k++) begin
+          if (k >= 2 && (k - 2) % spacing == 0 && misses < 14) begin
+            void'(send(13, next_spare_page(), start + 39 + phase + k - cycle));
+            misses++;
+          end else begin
+            stream = background[k % 14];
+            void'(send(stream, page_of(stream, (k / 14) % 2), start + 39 + phase + k - cycle));
+          end
+        end
+
+        while (cycle < start + 30)
+          core_wait(1);
+        rsp_hold_low = 1'b1;
+        core_wait(12);
+        rsp_hold_low = 1'b0;
+        released = cycle + 2;
+        wait_done(first_b + 1, 2000, "parked head against misses");
+        if (requests[slow].leave_cycle >= 0 && requests[slow].leave_cycle < requests[first_b + 1].present_cycle)
+          fail("slow head of stream 13 finished before the parked head of stream 15 left");
+
+        // Each parked B result, timed from the later of the release and the
+        // departure of the B result ahead of it
+        since = released;
+        for (int id = first_b; id <= first_b + 1; id++) begin
+          waited = requests[id].present_cycle - since;
+          if (!overtaken(id, first_id) || third_waiting(first_id, since, requests[id].present_cycle, 13, 15))
+            misses_skipped.push_back(waited);
+          else begin
+            misses_waits.push_back(waited);
+            if (waited > 8)
+              fail($sformatf("parked head %s waited %0d cycles from %0d beside misses every %0d cycles, more than 8",
+                             describe(id), waited, since, spacing));
+          end
+          if (trace)
+            $display("%0d misses every %0d phase %0d: %s waited %0d parked %0d third %0d", cycle, spacing, phase,
+                     describe(id), waited, overtaken(id, first_id),
+                     third_waiting(first_id, since, requests[id].present_cycle, 13, 15));
+          if (requests[id].leave_cycle > since)
+            since = requests[id].leave_cycle;
+        end
+        wait_idle(3000, "parked head against misses");
+      end
+      if (misses_waits.size() < 12)
+        fail($sformatf("only %0d parked heads of stream 15 waited alone beside the misses, at least 12 needed",
+                       misses_waits.size()));
+      $display("starve: parked head beside misses waited at most %0d cycles in %0d cases, %0d cases not counted",
+               largest(misses_waits), misses_waits.size(), misses_skipped.size());
+      axi_latency_min = 4;
+      axi_latency_max = 12;
+    endtask
+
+    // ========================================================================
+    // Parked head beside a terminated head
+    // ========================================================================
+
+    // rsp_ready is low for 7 cycles. A1 (stream 13) has faulted, B1 (stream
+    // 15) waits in the egress skid behind two hits, and B2 parks ready behind
+    // B1. Hits of streams 0 to 11 arrive at the release. The terminate of A1,
+    // built from its syndrome record, lands at a different point of each
+    // trial, so A's head turns into an abort while B2 waits. Once A's abort
+    // has left, B is the only stream waiting.
+    static int terminate_id;
+    static int terminate_entry;
+    static int terminate_tag;
+    static int terminate_acked;
+
+    static task terminate_from_record();
+      requests[terminate_id].abort_marked = 1'b1;
+      stream_command(2, 13, terminate_entry, terminate_tag);
+      terminate_acked = cycle;
+    endtask
+
+    static int abort_waits [$];
+    static int abort_totals [$];
+    static int abort_skipped [$];
+
+    static task starve_against_abort();
+      logic [127:0] record;
+      int           first_a;
+      int           first_b;
+      int           first_id;
+      int           low;
+      int           id;
+      int           since;
+      int           turn;
+      logic [35:0]  faulting;
+      faulting = page_of(13, 'h40);
+      abort_waits.delete();
+      abort_totals.delete();
+      abort_skipped.delete();
+      for (int trial = 0; trial < 12; trial++) begin
+        first_id = next_id;
+        first_a = send(13, faulting);
+        wait_log(1, "fault of A1");
+        read_record(record);
+        id = check_record(record);
+        pop_record();
+        if (id != first_a)
+          fail($sformatf("record %h does not name A1, %s", record, describe(first_a)));
+        terminate_id    = first_a;
+        terminate_entry = int'(record[115:112]);
+        terminate_tag   = int'(record[119:116]);
+        terminate_acked = -1;
+        core_wait(20);
+
+        // rsp_ready is low from cycle low - 1 and high again from low + 6
+        low = cycle + 60;
+        void'(send(0, page_of(0, 0), low - 6 - cycle));
+        void'(send(2, page_of(2, 0), low - 5 - cycle));
+        first_b = send(15, page_of(15, 0), low - 4 - cycle);
+        void'(send(15, page_of(15, 1), low - 3 - cycle));
+        for (int k = 0; k < 40; k++)
+          void'(send(k % 12, page_of(k % 12, (k / 12) % 2), low + trial % 4 + k - cycle));
+        fork
+          begin
+            core_wait(low - 19 + trial - cycle);
+            terminate_from_record();
+          end
+        join_none
+
+        while (cycle < low - 2)
+          core_wait(1);
+        rsp_hold_low = 1'b1;
+        core_wait(7);
+        rsp_hold_low = 1'b0;
+        wait_done(first_b + 1, 2000, "parked head beside a terminated head");
+        wait_done(first_a, 2000, "terminated head");
+
+        // B2 waits from the release or B1's departure, whichever is later.
+        // When A's abort leaves inside that wait, B2 is due next and alone.
+        since = low + 7;
+        if (requests[first_b].leave_cycle > since)
+          since = requests[first_b].leave_cycle;
+        turn = requests[first_a].leave_cycle;
+        if (!overtaken(first_b + 1, first_id) || turn <= since || turn > requests[first_b + 1].present_cycle ||
+            third_waiting(first_id, since, requests[first_b + 1].present_cycle, 13, 15))
+          abort_skipped.push_back(requests[first_b + 1].present_cycle - since);
+        else begin
+          abort_waits.push_back(requests[first_b + 1].present_cycle - turn);
+          abort_totals.push_back(requests[first_b + 1].present_cycle - since);
+          if (requests[first_b + 1].present_cycle - turn > 8)
+            fail($sformatf("%s on the east port %0d cycles after the abort of stream 13 left at %0d, more than 8",
+                           describe(first_b + 1), requests[first_b + 1].present_cycle - turn, turn));
+        end
+        if (trace)
+          $display("%0d abort trial %0d: B2 waits from %0d, abort leaves %0d, B2 presented %0d, parked %0d, third %0d",
+                   cycle, trial, since - low, turn - low, requests[first_b + 1].present_cycle - low,
+                   overtaken(first_b + 1, first_id), third_waiting(first_id, since, requests[first_b + 1].present_cycle, 13, 15));
+        wait_idle(3000, "parked head beside a terminated head");
+        while (terminate_acked < 0)
+          core_wait(1);
+      end
+      reg_write_word(REG_IRQ_STATUS, 32'h3);
+      if (abort_waits.size() < 6)
+        fail($sformatf("only %0d trials had the abort of stream 13 leave while B2 waited, at least 6 needed",
+                       abort_waits.size()));
+      $display("starve: B2 beside a terminated head waited at most %0d cycles in all and %0d after the abort, %0d of 12 trials counted",
+               largest(abort_totals), largest(abort_waits), abort_waits.size());
     endtask
 
     // ========================================================================
