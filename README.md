@@ -38,9 +38,6 @@ Known weaknesses, found by runs or by reasoning:
 - Parked results of one stream leave at about one every four cycles, so
   after two or more cycles of east back-pressure a stream that hits
   every cycle drains at that rate until its traffic has a gap.
-- Of the protocol models' counterexamples, C1 (invalidate against the
-  egress) is replayed by the bench; C2 (walk dispatch against a reserved
-  replay) and W1 (the worst wait) are not yet bench tests.
 - Mutants that survive in the CI draw: sweep-time PLRU updates whose
   result no lookup reads, one walk-slot level bit that is overwritten
   before it is read, a dispatch round-robin mask bit, and the tag window
