@@ -127,8 +127,8 @@ records no results.
 |       |          | can hit on stale or random entries.          |                                          |                                      |
 +-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
 | S5    | medium   | After a parity mismatch the refill leaves    | Fixed in the frozen RTL. Every fill      | RTL assertion that no set holds two  |
-|       |          | the corrupt entry valid beside the new one,  | reads its set first and overwrites a way | valid equal tags. The ECO's own test |
-|       |          | so one set holds two valid equal tags.       | with an equal valid tag.                 | later.                               |
+|       |          | the corrupt entry valid beside the new one,  | reads its set first and overwrites a way | valid equal tags. A mismatch needs   |
+|       |          | so one set holds two valid equal tags.       | with an equal valid tag.                 | the parity check of the late change. |
 +-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
 | S6    | high     | A table base needs two register writes, and  | Shadow registers and a commit that       | test=registers.                      |
 |       |          | a walk dispatched between them uses an       | copies them into the context in one core |                                      |
