@@ -23,5 +23,9 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 004    pipelined P5 and slot grant    global place  +5.1       0            -12.0      --          --     7,458
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
-Runs 001 to 004 ran on the commits named in their records. No run has
+Runs 001 to 004 ran on the commits named in their records. A clean
+clone of commit 114b11e, run as continuous integration does
+(``bash .ci/run``, about 20 minutes), gave the figures of run 004 again:
+setup WNS +5.1 ps and TNS 0 at SS, utilization 51.51%, eight chains of
+1,035 and 1,036 flops with SCAN PASS, and mutants 26 of 30 and 18 of 20. No run has
 reached global routing, so overflow and DRC counts are not measured yet.
