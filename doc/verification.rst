@@ -199,10 +199,12 @@ No  Run                 What it covers                                          
                         faults of both stages and of a stage-1 table address at        terminate of    younger ones hold; slow walk leaves before the abort; entry 3
                         levels 0 to 3, one leaf with two faults; resume after a fix,   an entry not    holds until its own resume, entry 5 leaves as an abort and is
                         resume without one, terminate; EXOKAY; terminate behind a      faulted or      not walked again; interrupts follow IRQ_STATUS; no fault
-                        slow walk; entry 5 faulted and terminated, older entry 3       with a stale    outlives its walk slot
+                        slow walk; entry 5 faulted and terminated, older entry 3       with a stale    outlives its walk slot;
                         faulting later; stale tag, unfaulted entry and ops 0 and 3     tag
-                        ignored; a fault on all 8 walk slots at once, then 16 clean
-                        walks
+                        ignored; a fault on all 8 walk slots at once, then 16 clean                    a terminate with any other tag of an entry that later
+                        walks; terminates of an entry that later allocations have                      allocations have wrapped past keeps it faulted, and it then
+                        wrapped past, with every other tag and then the exact one,                     leaves after a resume or aborts on the exact tag
+                        16 and 32 requests apart and across tag 15 to 0
 7   test=invalidate     remap of stage-1 table pages and stage-2 leaves, then two      R7, C1,         every translation after the first acceptance following the
                         invalidates with 28 slow misses parked or walking, walks       invalidate      sweep matches the new tables; STATUS busy then done; stream 2
                         whose old last read returns during and after the sweep, a      against walks   still faulted; the first request after the sweep misses;

@@ -542,6 +542,61 @@ package ptw_tests_pkg;
     endtask
 
     // ========================================================================
+    // Terminates with a stale or future tag
+    // ========================================================================
+
+    // Stream 13 is padded with hits so that its fault is the stream's request
+    // fault_index, and followers then wrap the allocation past the faulted
+    // entry, whose live tag is then one below the newest. Terminates that name
+    // the entry with any other tag must be ignored.
+    static task stale_tag_round(int fault_index, int followers, int round, bit terminate);
+      logic [35:0] bad_page;
+      int          id;
+      int          recorded;
+      int          last;
+      int          tag;
+      int          count;
+      bit          overflow;
+      wait_idle(4000, "before the stale tags");
+      if (accept_count[13] > fault_index)
+        fail($sformatf("stream 13 is past request %0d already", fault_index));
+      while (accept_count[13] + pending[13].size() < fault_index)
+        void'(send(13, page_of(13, 0)));
+      bad_page = page_of(13, 'h50 + round);
+      id = send(13, bad_page);
+      for (int index = 0; index < followers; index++)
+        last = send(13, page_of(13, 1));
+      wait_log(1, "fault ahead of the stale tags");
+      take_record(recorded);
+      if (recorded != id)
+        fail($sformatf("record names %s, expected %s", describe(recorded), describe(id)));
+      wait_accepted(last, 500, "followers of the stale-tag fault");
+      if (requests[last].entry >= requests[id].entry || requests[last].tag != 4'(requests[id].tag + 1))
+        fail($sformatf("allocation did not wrap past %s", describe(id)));
+
+      // Every other tag, newer rounds first
+      tag = int'(requests[id].tag);
+      for (int offset = 1; offset < 16; offset++)
+        stream_command(2, 13, int'(requests[id].entry), (tag + offset) % 16);
+      core_wait(100);
+      if (requests[id].done || requests[last].done)
+        fail($sformatf("%s left after terminates with a wrong tag", describe(id)));
+      expect_faulted(16'h2000, "fault kept after terminates with a wrong tag");
+
+      if (terminate)
+        terminate_request(id);
+      else begin
+        map_page(13, bad_page, 0);
+        resume_stream(13);
+      end
+      wait_done(last, 3000, "stale-tag fault resolved");
+      expect_faulted(16'h0000, "stale-tag fault resolved");
+      log_count(count, overflow);
+      if (count != 0)
+        fail($sformatf("%0d records after the stale-tag fault was resolved", count));
+    endtask
+
+    // ========================================================================
     // Run: faults, resume and terminate
     // ========================================================================
 
@@ -733,6 +788,13 @@ package ptw_tests_pkg;
           void'(send(s, page_of(s, 'h45 + k)));
         end
       wait_idle(2000, "clean walks after faults on every slot");
+
+      // Stale and future tags, 16 and 32 requests apart and across the wrap
+      stale_tag_round(30, 3, 0, 1'b0);
+      stale_tag_round(46, 3, 1, 1'b1);
+      stale_tag_round(62, 3, 2, 1'b1);
+      stale_tag_round(255, 1, 3, 1'b0);
+      stale_tag_round(271, 2, 4, 1'b1);
       reg_write_word(REG_IRQ_STATUS, 32'h3);
       expect_irq(2'b00, "interrupts cleared at the end");
       expect_faulted(16'h0000, "no stream faulted at the end");

@@ -40,8 +40,8 @@ Known weaknesses, found by runs or by reasoning:
   every cycle drains at that rate until its traffic has a gap.
 - Mutants that survive in the CI draw: sweep-time PLRU updates whose
   result no lookup reads, one walk-slot level bit that is overwritten
-  before it is read, a dispatch round-robin mask bit, and the tag window
-  of a terminate command.
+  before it is read, and a dispatch round-robin mask bit (the order
+  between streams is free).
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Timing through the macros rests on their typical-only Liberty with a
 | SLVT share | at most 28% | 0% (LVT and RVT only) | 004 |
 | scan | 8 chains, full scan | 8 chains of 1,035 and 1,036 flops, one lockup latch | 004 |
 | cells | about 48,000 placed (ceiling 96,000) | 56,367 synthesized | 004 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | CI on 813a11e |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench on c4e1118 with the terminate-tag test |
 | coverage | 90% lines and branches (from RTL freeze) | 98.5% lines, 95.9% branches | bench on 9feb294 |
 | signal routing | M1 to M7 | M2 to M7 set; not routed | |
 | static IR drop | 3% per rail at 1.5 mW per macro | not measured | |
