@@ -9,8 +9,8 @@ beachcomber-ptw runs
 Each run that decided something has a record of its own in this folder.
 The table below gives the figures of each run at the stage it reached.
 Timing is at SS in the func mode (5% derates, 10% on the macros, 35 ps
-of uncertainty), with ideal clocks and placement parasitics before
-clock tree synthesis. Hold is at FF. Area is the standard-cell area
+of uncertainty), with placement parasitics, ideal clocks before the
+clock tree and propagated clocks after it. Hold is at FF. Area is the standard-cell area
 without macros. A dash marks a figure that the run did not produce.
 
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
@@ -21,6 +21,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 002    WALK_SLOTS 8                   synthesis     --         --           --         --          --     6,777
 003    first placement                global place  -170.6     -154.7       -11.9      --          --     7,563
 004    pipelined P5 and slot grant    global place  +5.1       0            -12.0      --          --     7,458
+005    trial clock tree and repair    clock tree    +0.1       0            +12.4      --          --     8,528
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean

@@ -22,8 +22,9 @@ parking logic in the east (purple).
 The design is **not signed off**. The full-size RTL (WALK_SLOTS 8) passes
 all eleven bench runs and the sign-off's mutant check, and the flow has
 taken it through global placement on the designed floorplan, where
-setup timing at SS is met with ideal clocks. Clock tree synthesis,
-routing, GDS and a full `signoff run` have not been run on this RTL, so
+setup timing at SS is met with ideal clocks. A trial clock tree
+has been built (run 005), but routing, GDS and a full `signoff run` have
+not been run on this RTL, so
 every layout, timing and deck check of the sign-off is still open, and
 RTL freeze has not been declared. signoff/pending is not written yet,
 because no full run has listed the misses.
@@ -32,9 +33,10 @@ Known weaknesses, found by runs or by reasoning:
 
 - The synthesized count (56,367 cells) is 17% above the planned 48,000
   placed cells, at the smallest accepted slot count (run 002).
-- A trial clock tree on an older database read -193.7 ps of setup on
-  the enables of walk-slot clock gates, and hold repair added 11,757
-  buffers (run 004, section 4). CTS has not been run on this RTL.
+- A trial clock tree on this RTL (run 005) met setup (+0.1 ps at SS)
+  and hold (+12.4 ps at FF) with placement parasitics, but hold repair
+  added 10,362 buffers and took the count to 67,185 cells. It has not
+  been routed.
 - Parked results of one stream leave at about one every four cycles, so
   after two or more cycles of east back-pressure a stream that hits
   every cycle drains at that rate until its traffic has a gap.
@@ -55,7 +57,7 @@ Timing through the macros rests on their typical-only Liberty with a
 |---|---|---|---|
 | core clock, setup at SS | 1,111 ps, 35 ps uncertainty, WNS >= 0 | +5.1 ps, TNS 0 (global placement) | 004 |
 | stage-2 read stage P4 | 150 ps kept for the parity check | +252.5 ps | 004 |
-| hold at FF | >= 0 | -12.0 ps before hold repair, ideal clocks | 004 |
+| hold at FF | >= 0 | +12.4 ps after the trial tree and hold repair | 005 |
 | register clock | 4,000 ps, 100 ps uncertainty | no failing path at global placement | 004 |
 | bypass latency, stage-2 hit | at most 6 cycles | 6 (`bench_bypass_latency_cycles`) | CI on 813a11e |
 | hit throughput | 100 per 100 cycles | 100 (`bench_hit_throughput_pct`) | CI on 813a11e |
