@@ -49,6 +49,22 @@ The repair's own lines were:
 The worst setup paths run from the stage-1 hit register and the P3
 register into the stage-2 PLRU state.
 
+The clock check ``checks/clock_skew.tcl`` on this database, with
+placement parasitics and clock wires on M5, gave the figures below. The
+bar is the sign-off's: port registers within 5% of the period or 30 ps
+of the mean arrival, whichever is larger.
+
+==========  ======  ===============================  ==========  ===================  ==========
+Clock       Corner  Insertion mean, min, max (ps)    Skew (ps)   Worst port register  Bar (ps)
+==========  ======  ===============================  ==========  ===================  ==========
+clk_core    slow    380.0, 332.1, 428.8              96.7        34.6 off the mean    55.6
+clk_reg     slow    105.4, 101.7, 109.3              7.6         4.0 off the mean     200.0
+clk_core    fast    217.3, 190.1, 256.1              65.9        24.6 off the mean    55.6
+clk_reg     fast    60.5, 55.9, 64.3                 8.3         3.8 off the mean     200.0
+==========  ======  ===============================  ==========  ===================  ==========
+
+The check passed at both corners.
+
 3 Diagnosis
 ===========
 

@@ -59,6 +59,7 @@ Timing through the macros rests on their typical-only Liberty with a
 | stage-2 read stage P4 | 150 ps kept for the parity check | +252.5 ps | 004 |
 | hold at FF | >= 0 | +12.4 ps after the trial tree and hold repair | 005 |
 | register clock | 4,000 ps, 100 ps uncertainty | no failing path at global placement | 004 |
+| port register skew | within 5% of the period or 30 ps of the mean | clk_core 34.6 ps off the mean at SS (bar 55.6), trial tree | 005 |
 | bypass latency, stage-2 hit | at most 6 cycles | 6 (`bench_bypass_latency_cycles`) | CI on 813a11e |
 | hit throughput | 100 per 100 cycles | 100 (`bench_hit_throughput_pct`) | CI on 813a11e |
 | outline | 2:1 east-west | core 243.000 x 120.420 um, die 245.160 x 122.580 um | 004 |
