@@ -110,6 +110,11 @@ module ptw_ingress
 
   // One internal user is granted the slot two edges ahead; req_ready is low
   // in the cycle before it, so an accepted request never loses its slot.
+  // The replay posts whatever the sweep, and its block is applied here.
+  logic replay_post;
+
+  assign replay_post = post_replay && !sweep_busy && !invalidate_issue;
+
   always_comb begin
     grant_replay        = 1'b0;
     grant_s2_fill_write = 1'b0;
@@ -119,7 +124,7 @@ module ptw_ingress
     grant_completion    = 1'b0;
     grant_lookup        = 1'b0;
     grant_sweep         = 1'b0;
-    if (post_replay) begin
+    if (replay_post) begin
       grant_replay = 1'b1;
     end else if (post_s2_fill_write) begin
       grant_s2_fill_write = 1'b1;

@@ -109,6 +109,23 @@ module ptw_park
     return result;
   endfunction
 
+  // One-hot form of first_from, for wide selections
+  function automatic logic [15:0] first_one_hot(input logic [15:0] vector, input logic [3:0] start);
+    logic [15:0] upper;
+    logic [15:0] pool;
+    logic [15:0] result;
+    logic        found;
+    upper  = vector & ~((16'd1 << start) - 16'd1);
+    pool   = (|upper) ? upper : vector;
+    result = 16'd0;
+    found  = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      result[index] = pool[index] && !found;
+      found         = found || pool[index];
+    end
+    return result;
+  endfunction
+
   // Translation word from a result word
   function automatic logic [79:0] translation(input logic [63:0] request, input logic [63:0] result,
                                                input logic abort);
@@ -248,6 +265,7 @@ module ptw_park
   // entry that comes to need a walk in between waits for the next search.
   logic [15:0] need_any;
   logic [3:0]  dispatch_pointer;
+  logic [15:0] stream_pick;
   logic [4:0]  stream_choice;
   logic        search_valid;
   logic [3:0]  search_stream;
@@ -279,7 +297,17 @@ module ptw_park
     end
   end
 
-  assign stream_choice = first_from(need_any, dispatch_pointer);
+  // The chosen stream is kept one-hot for the wide read of its entries
+  assign stream_pick = first_one_hot(need_any, dispatch_pointer);
+
+  always_comb begin
+    stream_choice = {|need_any, 4'd0};
+    for (int stream = 0; stream < 16; stream++) begin
+      if (stream_pick[stream]) begin
+        stream_choice[3:0] = stream_choice[3:0] | stream[3:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,15 +325,29 @@ module ptw_park
 
   // Entries of the chosen stream
   always_ff @(posedge clk) begin
-    search_stream     <= stream_choice[3:0];
-    search_head       <= head[stream_choice[3:0]];
-    search_allocation <= allocation_last[stream_choice[3:0]*8 +: 8];
-    for (int entry = 0; entry < 16; entry++) begin
-      search_needs[entry]  <= state[stream_choice[3:0]][entry][0] && !state[stream_choice[3:0]][entry][2];
-      search_stage2[entry] <= state[stream_choice[3:0]][entry][1];
+    logic [15:0] needs;
+    logic [15:0] stage2;
+    logic [3:0]  chosen_head;
+    logic [7:0]  allocation;
+    needs       = '0;
+    stage2      = '0;
+    chosen_head = '0;
+    allocation  = '0;
+    for (int stream = 0; stream < 16; stream++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        needs[entry]  = needs[entry]  || (stream_pick[stream] && state[stream][entry][0] && !state[stream][entry][2]);
+        stage2[entry] = stage2[entry] || (stream_pick[stream] && state[stream][entry][1]);
+      end
+      chosen_head = chosen_head | (head[stream] & {4{stream_pick[stream]}});
+      allocation  = allocation  | (allocation_last[stream*8 +: 8] & {8{stream_pick[stream]}});
     end
-    last_pick_stream <= pick_stream;
-    last_pick_entry  <= pick_entry;
+    search_stream     <= stream_choice[3:0];
+    search_head       <= chosen_head;
+    search_allocation <= allocation;
+    search_needs      <= needs;
+    search_stage2     <= stage2;
+    last_pick_stream  <= pick_stream;
+    last_pick_entry   <= pick_entry;
   end
 
   always_comb begin
@@ -327,16 +369,20 @@ module ptw_park
   logic       d1_stage2_only;
   logic       d1_waited;
   logic       d2_valid;
+  logic       dispatch_conflict;
   logic       dispatch_wait;
 
-  assign search_choice  = first_from(search_open, search_head);
-  assign dispatch_wait  = d1_valid && !d1_waited && replay_read_first &&
-                          (d1_stream[3] == replay_read_stream[3]);
-  assign dispatch_pick  = search_valid && search_choice[4] && dispatch_slot_free && !sweep_busy &&
-                          !invalidate_issue && !dispatch_wait;
-  assign pick_stream    = search_stream;
-  assign pick_entry     = search_choice[3:0];
-  assign dispatch_start = dispatch_pick;
+  // replay_read_first leaves out the sweep block, which also stops picks,
+  // so the pick needs only the conflict and the wait adds the read itself.
+  assign search_choice     = first_from(search_open, search_head);
+  assign dispatch_conflict = d1_valid && !d1_waited && replay_read_first &&
+                             (d1_stream[3] == replay_read_stream[3]);
+  assign dispatch_wait     = dispatch_conflict && replay_read_request;
+  assign dispatch_pick     = search_valid && search_choice[4] && dispatch_slot_free && !sweep_busy &&
+                             !invalidate_issue && !dispatch_conflict;
+  assign pick_stream       = search_stream;
+  assign pick_entry        = search_choice[3:0];
+  assign dispatch_start    = dispatch_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

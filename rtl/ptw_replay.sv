@@ -69,13 +69,15 @@ module ptw_replay (
   logic        read_abort;
   logic [3:0]  read_stream_q;
   logic [1:0]  queue_count;
+  logic        read_room;
   logic        may_pick;
   logic        blocked;
 
   assign blocked    = sweep_busy || invalidate_issue;
   assign candidates = head_ready & ~in_flight;
   assign choice     = first_from(candidates, pointer);
-  assign may_pick   = !blocked && (({1'b0, queue_count} + {2'b00, read_valid}) < 3'd2);
+  assign read_room  = ({1'b0, queue_count} + {2'b00, read_valid}) < 3'd2;
+  assign may_pick   = !blocked && read_room;
 
   assign read_request = choice[4] && may_pick;
   assign read_stream  = choice[3:0];
@@ -217,16 +219,19 @@ module ptw_replay (
     end
   end
 
-  assign demand = {1'b0, queue_count} + {2'b00, read_valid} + {2'b00, (|candidates) && may_pick};
+  // The post and read_first leave the sweep block out. The ingress grants
+  // no replay slot and the park picks no dispatch while it holds, so the
+  // far sweep and invalidate flags meet them only at the end.
+  assign demand = {1'b0, queue_count} + {2'b00, read_valid} + {2'b00, (|candidates) && read_room};
   assign supply = supply_behind + {2'b00, egress_free_ahead[0]} + {2'b00, recent_grants[0]};
 
-  assign post_replay = !blocked && egress_room && (demand > supply);
+  assign post_replay = egress_room && (demand > supply);
 
   // Reserved slots between the grant and P3 can still take a result read
   // now. While they outnumber the results already read, the read goes ahead
   // of walk dispatch on the request-word port, because a dispatch every
   // cycle would otherwise make every reserved slot pass unused.
   assign reserved_ahead = {1'b0, reserved_behind} + {2'b00, recent_grants[0]};
-  assign read_first     = read_request && (reserved_ahead > ({1'b0, queue_count} + {2'b00, read_valid}));
+  assign read_first     = choice[4] && read_room && (reserved_ahead > ({1'b0, queue_count} + {2'b00, read_valid}));
 
 endmodule

@@ -297,14 +297,17 @@ module ptw_walk_cache
   // Bit 0 picks the half, bit 1 the way of ways 0 and 1, bit 2 of ways 2 and 3.
   logic [2:0] plru [128];
   logic [2:0] plru_fill_set;
+  logic [2:0] plru_hit_set;
   logic [3:0] victim;
   logic       plru_clock;
   logic       plru_touch;
   logic [6:0] plru_touch_set;
-  logic [3:0] plru_touch_way;
   logic [2:0] plru_touched;
+  logic [2:0] plru_fill_touched;
+  logic [2:0] plru_hit_touched;
 
   assign plru_fill_set = plru[fill_set_q];
+  assign plru_hit_set  = plru[hit_set_q];
 
   always_comb begin
     if (!plru_fill_set[0]) begin
@@ -332,27 +335,31 @@ module ptw_walk_cache
   end
 
   // Fills and sweeps take the update port before a hit
+  // Both updates are formed from registers, and the late fill decision only
+  // chooses between them, so no set read follows it.
+  assign plru_touch     = fill_write_now || hit_touch_q;
+  assign plru_touch_set = fill_write_now ? fill_set_q : hit_set_q;
+  assign plru_touched   = fill_write_now ? plru_fill_touched : plru_hit_touched;
+
   always_comb begin
-    plru_touch     = 1'b0;
-    plru_touch_set = hit_set_q;
-    plru_touch_way = hit_way_q;
-    if (fill_write_now) begin
-      plru_touch     = 1'b1;
-      plru_touch_set = fill_set_q;
-      plru_touch_way = fill_way_q;
-    end else if (hit_touch_q) begin
-      plru_touch = 1'b1;
+    plru_fill_touched = plru_fill_set;
+    if (fill_way_q[0] || fill_way_q[1]) begin
+      plru_fill_touched[0] = 1'b1;
+      plru_fill_touched[1] = fill_way_q[0];
+    end else begin
+      plru_fill_touched[0] = 1'b0;
+      plru_fill_touched[2] = fill_way_q[2];
     end
   end
 
   always_comb begin
-    plru_touched = plru[plru_touch_set];
-    if (plru_touch_way[0] || plru_touch_way[1]) begin
-      plru_touched[0] = 1'b1;
-      plru_touched[1] = plru_touch_way[0];
+    plru_hit_touched = plru_hit_set;
+    if (hit_way_q[0] || hit_way_q[1]) begin
+      plru_hit_touched[0] = 1'b1;
+      plru_hit_touched[1] = hit_way_q[0];
     end else begin
-      plru_touched[0] = 1'b0;
-      plru_touched[2] = plru_touch_way[2];
+      plru_hit_touched[0] = 1'b0;
+      plru_hit_touched[2] = hit_way_q[2];
     end
   end
 

@@ -182,14 +182,17 @@ module ptw_walker
 
   // The reservation is registered before the slot acts on it, and the
   // slot is still idle in the cycle after, so it is masked from the choice.
-  assign free_choice        = lowest(~busy & ~reserve);
-  assign dispatch_slot_free = |(~busy & ~reserve);
+  // The park sees a registered flag of slots that stay free. A slot freed
+  // on the edge between is offered a cycle later.
+  assign free_choice = lowest(~busy & ~reserve);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserve <= '0;
+      reserve            <= '0;
+      dispatch_slot_free <= 1'b0;
     end else begin
-      reserve <= dispatch_start ? free_choice : '0;
+      reserve            <= dispatch_start ? free_choice : '0;
+      dispatch_slot_free <= |(~busy & ~reserve & ~(dispatch_start ? free_choice : '0));
     end
   end
 
@@ -588,23 +591,25 @@ module ptw_walker
   logic [SLOTS-1:0] s1_fill_choice;
   logic [SLOTS-1:0] s2_fill_choice;
 
-  // The choice is registered, so the fill word is selected by flops. A slot
-  // chosen in the cycle of its accept is no longer posting in the next one,
-  // which costs nothing because the cache is then busy with that fill.
+  // The choice is registered, so the request and the fill word come from
+  // flops. A slot posts until its fill is accepted, so the accepted one is
+  // left out of the next choice. A slot can also stop posting by going
+  // stale, but only an invalidate does that, and the cache then accepts
+  // nothing until its sweep has ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_fill_choice <= '0;
       s2_fill_choice <= '0;
     end else begin
-      s1_fill_choice <= lowest(s1_fill_posts);
-      s2_fill_choice <= lowest(s2_fill_posts);
+      s1_fill_choice <= lowest(s1_fill_posts & ~s1_fill_accepts);
+      s2_fill_choice <= lowest(s2_fill_posts & ~s2_fill_accepts);
     end
   end
 
-  assign s1_fill_request = |(s1_fill_posts & s1_fill_choice);
-  assign s2_fill_request = |(s2_fill_posts & s2_fill_choice);
-  assign s1_fill_accepts = s1_fill_accept ? (s1_fill_posts & s1_fill_choice) : '0;
-  assign s2_fill_accepts = s2_fill_accept ? (s2_fill_posts & s2_fill_choice) : '0;
+  assign s1_fill_request = |s1_fill_choice;
+  assign s2_fill_request = |s2_fill_choice;
+  assign s1_fill_accepts = s1_fill_accept ? s1_fill_choice : '0;
+  assign s2_fill_accepts = s2_fill_accept ? s2_fill_choice : '0;
 
   always_comb begin
     s1_fill_key  = '0;
@@ -705,6 +710,9 @@ module ptw_walker
     if (rst_n) begin
       walker_reserve_idle: assert ((reserve & busy) == '0)
         else $error("ptw_walker: reservation of a busy walk slot");
+      walker_fill_posting: assert (!(s1_fill_accept && (s1_fill_choice & ~s1_fill_posts) != '0) &&
+                                   !(s2_fill_accept && (s2_fill_choice & ~s2_fill_posts) != '0))
+        else $error("ptw_walker: fill accepted from a slot that is not posting");
     end
   end
 
