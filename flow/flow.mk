@@ -27,6 +27,7 @@ FLOORPLAN_TCL  = $(addprefix flow/scripts/,floorplan_area.tcl post_floorplan.tcl
                    check_constraints.tcl scan_rules.tcl upper_layer_rc.tcl report_timing.tcl)
 PLACE_TCL      = $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl report_timing.tcl)
 CTS_TCL        = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
+FINAL_TCL      = flow/scripts/upper_layer_rc.tcl
 
 SYNTH_ODB      = $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB  = $(FLOW_RESULTS)/2_floorplan.odb
@@ -34,6 +35,32 @@ PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 CTS_ODB        = $(FLOW_RESULTS)/4_cts.odb
 ROUTED_ODB     = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Input digests
+# ----------------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their
+# dates: each digest file is rewritten only when the digest differs, so a
+# fresh checkout with the same files does not redo a stage.
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+define flow_digest
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $(sort $(filter-out flow-always,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: flow-always
+$(FLOW_STAMPS)/synth.sha256: $(FLOW_RTL) $(FLOW_SETTINGS) flow-always
+	$(flow_digest)
+$(FLOW_STAMPS)/floorplan.sha256: $(FLOORPLAN_TCL) flow-always
+	$(flow_digest)
+$(FLOW_STAMPS)/place.sha256: $(PLACE_TCL) flow-always
+	$(flow_digest)
+$(FLOW_STAMPS)/cts.sha256: $(CTS_TCL) flow-always
+	$(flow_digest)
+$(FLOW_STAMPS)/final.sha256: $(FINAL_TCL) flow-always
+	$(flow_digest)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -49,19 +76,19 @@ cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB)
 
-$(SYNTH_ODB): $(FLOW_RTL) $(FLOW_SETTINGS)
+$(SYNTH_ODB): $(FLOW_STAMPS)/synth.sha256
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOORPLAN_TCL)
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_STAMPS)/floorplan.sha256
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(PLACED_ODB): $(FLOORPLAN_ODB) $(PLACE_TCL)
+$(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_STAMPS)/place.sha256
 	$(ORFS) clean_place
 	$(ORFS) 3_3_place_gp
 
-$(CTS_ODB): $(PLACED_ODB) $(CTS_TCL)
+$(CTS_ODB): $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha256
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
@@ -69,7 +96,7 @@ $(ROUTED_ODB): $(CTS_ODB)
 	$(ORFS) clean_route
 	$(ORFS) route
 
-$(FINAL_ODB): $(ROUTED_ODB) flow/scripts/upper_layer_rc.tcl
+$(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha256
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
