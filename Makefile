@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/ptw_top.toml
 JOBS       ?= 8
 
-.PHONY: all ci bench function xcheck own-checks-fail signoff clean
+.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks clean
 
 all: place
 
@@ -19,23 +19,44 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 # Four-state reset simulation (Icarus)
 xcheck:
 	checks/reset_xcheck.sh
 
-# Each own check must fail on its bad input in tests/cases
+# Each own check must fail on its bad input in tests/cases, with the
+# failure line of the target that the input breaks
+FLOORPLAN_CASES := tests/cases/floorplan_check
+
 own-checks-fail: own-checks-bad
 	! checks/reset_xcheck.sh tests/cases/xcheck_unreset_top.sv > /dev/null 2>&1
-	! python3 checks/floorplan_check.py --def tests/cases/floorplan_check/pin_wrong_side.def \
-	    --settings flow/config.mk > /dev/null 2>&1
+	@for case in "pin_wrong_side.def flow/config.mk pin sides" \
+	             "pin_wrong_side.def flow/config.mk utilization" \
+	             "outline_square.def flow/config.mk outline" \
+	             "pin_wrong_side.def $(FLOORPLAN_CASES)/wrong_layers.mk routing layers"; do \
+	  set -- $$case; def=$$1; settings=$$2; shift 2; \
+	  if python3 checks/floorplan_check.py --def $(FLOORPLAN_CASES)/$$def --settings $$settings > build/floorplan_case.log 2>&1; then \
+	    echo "floorplan_check.py passed $$def"; exit 1; \
+	  fi; \
+	  grep -H "^FAIL  $$*:" build/floorplan_case.log || { echo "no '$$*' failure on $$def"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Full sign-off of the routed block
 # ----------------------------------------------------------------------------
-signoff: final
+# The own checks of scan, threshold share and clock run on the final
+# database as well, with the flow's extracted parasitics for the clock.
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+
+signoff: final final-checks
 	signoff run $(CONFIG) -j $(JOBS)
+
+final-checks: final
+	$(MAKE) --no-print-directory scan-shift vt-share clock-skew OWN_CHECKS_OUT=build/own_checks/final \
+	    SCAN_SHIFT_INPUT=$(FINAL_ODB) VT_SHARE_INPUT=$(FINAL_ODB) \
+	    CLOCK_SKEW_INPUT=$(FINAL_ODB) CLOCK_SKEW_SPEF=$(FINAL_SPEF)
+	python3 checks/floorplan_check.py --db $(FINAL_ODB) --settings flow/config.mk --chains 8 --final
 
 clean:
 	rm -rf build/flow build/signoff

@@ -252,13 +252,19 @@ def check_outline(checks, facts):
                  f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.4f}:1 (target {ASPECT}:1)")
 
 
-def check_utilization(checks, facts):
+def check_utilization(checks, facts, final):
     x0, y0, x1, y1 = facts["core"]
     if x1 <= x0 or y1 <= y0:
         checks.judge("utilization", False, "the design has no core rows")
         return
     used = facts["cells"] + facts["taps"] + facts["macro_area"]
     utilization = 100.0 * used / ((x1 - x0) * (y1 - y0))
+
+    # The target is the starting utilization; the tree and repair add to it
+    if final:
+        print(f"INFO  utilization: {utilization:.2f}% of the core after routing, not judged "
+              f"(the {UTILIZATION}% target holds at placement)")
+        return
     checks.judge("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.2f}% of the core (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE})")
 
@@ -364,6 +370,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's config.mk")
     parser.add_argument("--chains", type=int, default=0,
                         help="number of stitched chains to expect; 0 before stitching")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed database: utilization is reported, not judged")
     args = parser.parse_args()
 
     try:
@@ -375,7 +383,7 @@ def main():
 
     checks = Checks()
     check_outline(checks, facts)
-    check_utilization(checks, facts)
+    check_utilization(checks, facts, args.final)
     check_keepouts(checks, facts)
     check_pins(checks, facts)
     check_macros(checks, facts)
