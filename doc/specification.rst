@@ -422,10 +422,25 @@ area is recomputed and frozen as
    cells + 7,624 um2 of macros) / 0.52
 
 The term of 0.073 um2 is the area of SDFHx1 over DFFHQNx1 (0.3645 against
-0.2916 um2). With about 6,800 um2 of synthesized cells, about 660 um2 for
-the scan swap and about 200 um2 of taps (design review, R13), the core
-comes to about 29,400 um2, or about 242 x 121 um. These figures are
-estimates until the first synthesis.
+0.2916 um2). The frozen figures are given in the following table. The
+tap count is the platform's rule of one tap every 100 um along a row,
+an endcap at both ends and one on each side of a macro in every row
+that it cuts (design review, R13).
+
+=================================  ===============================
+Term                               Frozen value
+=================================  ===============================
+synthesized cells                  6,763.9 um2
+scan swap                          8,298 flops x 0.073 = 605.8 um2
+taps (estimate)                    5,844 x 0.0292 = 170.4 um2
+macros                             7,624.3 um2
+core area at 52%                   29,131.6 um2
+core                               242.460 x 120.150 um
+die, 1.08 um margin                244.620 x 122.310 um
+=================================  ===============================
+
+The core height is a whole number of 0.27 um rows, and the die is
+exactly twice as wide as it is tall.
 
 9.2 Pins
 --------
@@ -707,6 +722,9 @@ to the RTL, where the bench measures it.
 14 RTL freeze
 =============
 
-RTL freeze has not been declared yet. At freeze the core area of
-section 9.1 is recomputed from the synthesized netlist, and the outline
-joins the specification's limits.
+The RTL was frozen at commit 853d5be, whose last change registers the
+slot grant, the parking buffer's stream pick and the fill selects one
+cycle ahead. The outline of section 9.1 was computed from that netlist
+and is set in flow/config.mk as DIE_AREA and CORE_AREA. From freeze on,
+an RTL change needs a reason from a report, a design review finding or a
+failing test, and coverage of the bench is part of every CI run.

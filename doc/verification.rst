@@ -281,3 +281,30 @@ translations in the egress at an invalidate     not separated from others; all t
 sweep length                                    assumed to be at least the time of two register accesses,
                                                 because 128 sets are cleared
 ==============================================  ==========================================================
+
+6 Coverage
+==========
+
+The sign-off's coverage check counts the lines and branches of the RTL
+reached by all eleven runs together. On the frozen RTL (commit 853d5be)
+the runs reach 98.7% of lines (1,255 of 1,272) and 96.1% of branches
+(492 of 512), against a bar of 90% for each, with no exclusion. The
+check is part of every CI run from RTL freeze on. The points not reached
+are listed in the following table with their cause.
+
+=================================================  =====================================================
+Points not reached                                 Cause
+=================================================  =====================================================
+ptw_walk_slot, the stale branches of the six       no run issues an invalidate while a walk slot waits
+states that wait for a grant (lookup, table        for a grant; the invalidate run reaches stale slots
+read, stage-1 and stage-2 fill, completion)        only while they wait for a read or a lookup return.
+                                                   This is a gap of the bench, not an unreachable case
+ptw_walk_slot, the idle arm of the load state      same gap: an invalidate in the cycle that a slot
+for a stale walk                                   loads
+ptw_walk_slot, the load state's wait for a load    the parking buffer loads every reserved slot in the
+                                                   next cycle, so the wait never lasts
+ptw_walk_slot and ptw_walk_cache, the default      state codes that no transition produces
+arm of each state machine
+ptw_reset_sync, the test-mode bypass               test_mode is held low in every functional run; the
+                                                   bypass is exercised by the scan shift check
+=================================================  =====================================================
