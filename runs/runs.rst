@@ -22,6 +22,8 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 003    first placement                global place  -170.6     -154.7       -11.9      --          --     7,563
 004    pipelined P5 and slot grant    global place  +5.1       0            -12.0      --          --     7,458
 005    trial clock tree and repair    clock tree    +0.1       0            +12.4      --          --     8,528
+006    frozen RTL, placement          global place  +18.8      0            -11.9      --          --     7,389
+006    frozen RTL, clock tree A       clock tree    +0.5       0            +13.3      --          --     8,649
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
