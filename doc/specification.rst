@@ -487,7 +487,11 @@ stage-2 columns straddle the west-east centre line, so the bypass path
 runs straight from the west pins to the east pins. The walker takes the
 whole south band, so its region stays at or below 60% density after
 global placement (design review, R12). The stage-2 channel is held below
-60% density to leave room for the late change.
+60% density to leave room for the late change. The four ways of a column
+stand 2.16 um apart, one period of the M4 pin tracks, because a read-data
+pin at the bottom edge of a way could not be reached beside the way
+below it when the two abutted (run 007). The columns therefore reach
+6.5 um further south than the table shows.
 
 9.4 Crossing the macro columns
 ------------------------------

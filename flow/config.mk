@@ -107,5 +107,9 @@ export TNS_END_PERCENT        = 20
 # Routing and reports
 # ----------------------------------------------------------------------------
 export OR_SEED              = 7
+
+# Faults that the router has not cleared by then stay (run 007): past
+# about 20 iterations each one took over a minute without a change.
+export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layer_rc.tcl
 export SKIP_REPORT_METRICS  = 1

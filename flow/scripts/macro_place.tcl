@@ -42,10 +42,15 @@ set regfile_height 33.6
 # east), data are unmirrored (pins west); way w sits in row w of both. The
 # stage-2 columns straddle the west-east centre line, stage 1 lies west
 # of them, and the south band below both is the walker's.
+# Ways of a column stand one M4 pin period (2.16 um) apart. Stacked edge
+# to edge, the bottom read-data pin of each upper way was only reachable
+# beside the obstruction of the way below, and the router left a spacing
+# fault at every joint.
 set scale       [expr {$core_width / 236.0}]
 set channel     19.28
 set column_gap  2.28
-set cache_y     [expr {$core_height - 4 * $ram_height - 3.6}]
+set way_gap     2.16
+set cache_y     [expr {$core_height - 4 * $ram_height - 3 * $way_gap - 3.6}]
 
 set s1_tag_x    [expr {50.0 * $scale}]
 set s1_data_x   [expr {$s1_tag_x + $ram_width + $channel}]
@@ -58,7 +63,7 @@ for {set way 0} {$way < 4} {incr way} {
     put_macro u_s1_cache/u_data$way $s1_data_x $y R0
     put_macro u_s2_cache/u_tag$way  $s2_tag_x  $y MY
     put_macro u_s2_cache/u_data$way $s2_data_x $y R0
-    set y [macro_top $tag]
+    set y [expr {[macro_top $tag] + $way_gap}]
 }
 
 # ----------------------------------------------------------------------------
