@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/ptw_top.toml
 JOBS       ?= 8
 
-.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks clean
+.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks handoff clean
 
 all: place
 
@@ -57,6 +57,23 @@ final-checks: final
 	    SCAN_SHIFT_INPUT=$(FINAL_ODB) VT_SHARE_INPUT=$(FINAL_ODB) \
 	    CLOCK_SKEW_INPUT=$(FINAL_ODB) CLOCK_SKEW_SPEF=$(FINAL_SPEF)
 	python3 checks/floorplan_check.py --db $(FINAL_ODB) --settings flow/config.mk --chains 8 --final
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+# Each timing view is written in a session of its own, so that the fast
+# view does not take the slow corner's delays.
+HANDOFF := build/handoff
+
+handoff: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(FLOW_RESULTS)/ptw_top.lef $(FLOW_RESULTS)/ptw_top_slow.lib $(FLOW_RESULTS)/ptw_top_fast.lib $(HANDOFF)/
+	cp flow/constraints/ptw_top_func.sdc flow/constraints/ptw_top_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -72,7 +72,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst; continue }
-    if {[$master getType] eq "CORE_WELLTAP"} { set taps [expr {$taps + $area}] } else { set cells [expr {$cells + $area}] }
+    if {[$master getType] eq "CORE_WELLTAP"} { set taps [expr {$taps + $area}]; continue }
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} { continue }
+    set cells [expr {$cells + $area}]
 }
 set macro_area 0.0
 foreach inst $macros {
