@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/ptw_top.toml
 JOBS       ?= 8
 
-.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks handoff clean
+.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks handoff pictures clean
 
 all: place
 
@@ -49,14 +49,20 @@ own-checks-fail: own-checks-bad
 # database as well, with the flow's extracted parasitics for the clock.
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 
-signoff: final final-checks
-	signoff run $(CONFIG) -j $(JOBS)
+# A failing own check does not stop the sign-off run; either fails the target.
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	exit $$status
 
 final-checks: final
-	$(MAKE) --no-print-directory scan-shift vt-share clock-skew OWN_CHECKS_OUT=build/own_checks/final \
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-shift vt-share clock-skew OWN_CHECKS_OUT=build/own_checks/final \
 	    SCAN_SHIFT_INPUT=$(FINAL_ODB) VT_SHARE_INPUT=$(FINAL_ODB) \
-	    CLOCK_SKEW_INPUT=$(FINAL_ODB) CLOCK_SKEW_SPEF=$(FINAL_SPEF)
-	python3 checks/floorplan_check.py --db $(FINAL_ODB) --settings flow/config.mk --chains 8 --final
+	    CLOCK_SKEW_INPUT=$(FINAL_ODB) CLOCK_SKEW_SPEF=$(FINAL_SPEF) || status=1; \
+	python3 checks/floorplan_check.py --db $(FINAL_ODB) --settings flow/config.mk --chains 8 --final || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed block
@@ -74,6 +80,21 @@ handoff: final
 	cp $(FLOW_RESULTS)/ptw_top.lef $(FLOW_RESULTS)/ptw_top_slow.lib $(FLOW_RESULTS)/ptw_top_fast.lib $(HANDOFF)/
 	cp flow/constraints/ptw_top_func.sdc flow/constraints/ptw_top_shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Pictures for the run records
+# ----------------------------------------------------------------------------
+# The finishing stage draws the routing and the congestion; the unit
+# picture colours each cell by its first-level instance.
+PICTURES := build/pictures
+
+pictures: final
+	mkdir -p $(PICTURES)
+	for view in routing congestion; do \
+	  convert $(FLOW_REPORTS)/final_$$view.webp.png -resize 900x -colors 128 $(PICTURES)/$$view.png; \
+	done
+	DB=$(FINAL_ODB) BOXES=$(PICTURES)/units.boxes openroad -no_init -no_splash -exit flow/picture/dump_boxes.tcl
+	$(PYTHON_EXE) flow/picture/picture.py $(PICTURES)/units.boxes $(PICTURES)/units.png 1000
 
 clean:
 	rm -rf build/flow build/signoff

@@ -5,6 +5,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ptw_top/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/ptw_top/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/ptw_top/base
 FLOW_CORES   ?= 8
 
 # The platform sets DONT_USE_CELLS with '=', so the full list goes on the

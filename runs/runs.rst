@@ -24,11 +24,16 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 005    trial clock tree and repair    clock tree    +0.1       0            +12.4      --          --     8,528
 006    frozen RTL, placement          global place  +18.8      0            -11.9      --          --     7,389
 006    frozen RTL, clock tree A       clock tree    +0.5       0            +13.3      --          --     8,649
+007    first route, full sign-off     GDS           -28.5      -0.040       +8.0       0           12     8,553
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
 clone of commit 114b11e, run as continuous integration does
 (``bash .ci/run``, about 20 minutes), gave the figures of run 004 again:
 setup WNS +5.1 ps and TNS 0 at SS, utilization 51.51%, eight chains of
-1,035 and 1,036 flops with SCAN PASS, and mutants 26 of 30 and 18 of 20. No run has
-reached global routing, so overflow and DRC counts are not measured yet.
+1,035 and 1,036 flops with SCAN PASS, and mutants 26 of 30 and 18 of 20.
+
+Run 007 is the first with routing. Its timing columns come from the
+sign-off's own timing on extracted parasitics, its DRC column counts the
+router's markers, and its overflow column is global routing's. The
+sign-off's full verdict is in its record and in signoff/pending.
