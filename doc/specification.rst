@@ -133,14 +133,14 @@ u_egress          ptw_egress                          east output register and s
 ptw_top holds only instances and wiring. The reset synchronizers are
 u_core_reset_sync and u_reg_reset_sync.
 
-The units sum to about 42,300 cells at 12 slots. The flow then adds hold
-buffers on the macro inputs and on the scan paths, the clock tree and tie
-cells, about 5,000 to 7,000 cells in all. WALK_SLOTS is 12 as planned,
-and any value from 8 to 16 is accepted. It is chosen so that the placed
-and repaired count comes nearest to 48,000 (design review, R11), which
-means about 41,000 synthesized cells. By the unit estimates that is near
-11 slots. The first synthesis sets the value, and the first placed run
-confirms it.
+The units were estimated at about 42,300 cells at 12 slots, with about
+5,000 to 7,000 more from the flow (hold buffers on the macro inputs and
+scan paths, the clock tree and tie cells). Any WALK_SLOTS from 8 to 16 is
+accepted, and it is chosen so that the placed and repaired count comes
+nearest to 48,000 (design review, R11). The first synthesis gave 64,731
+cells at 12 slots and 56,367 at 8 (run 002), so WALK_SLOTS is 8. The
+frozen RTL synthesizes to 55,541 cells, and the flow adds about 13,800,
+9,587 of them hold buffers, for 69,296 cells after routing (run 007).
 
 5 Lookup pipeline
 =================

@@ -37,3 +37,8 @@ Run 007 is the first with routing. Its timing columns come from the
 sign-off's own timing on extracted parasitics, its DRC column counts the
 router's markers, and its overflow column is global routing's. The
 sign-off's full verdict is in its record and in signoff/pending.
+
+runs/signoff.csv holds the main figures of run 007 as written by
+``signoff run --record``, and the sign-off's record check compares later
+full runs with it. With signoff/pending as committed, the same run ended
+SIGNOFF OPEN: every failed item is on that list.
