@@ -12,8 +12,11 @@ Run 007: first routed GDS and full sign-off
 ``make final`` on the frozen RTL (commit 853d5be) with the flow of commit
 3add702, on eight threads, from synthesis to GDS, followed by a full
 ``signoff run`` in both modes at SS, TT and FF on the routed database and
-its GDS, and the project's own checks on the same database. No timing
-ECO ran after routing. The stage times are given below.
+its GDS, and the project's own checks on the same database. The run's
+results were kept in a work folder of their own, and the sign-off read
+them through a copy of signoff/ptw_top.toml whose [files] named that
+folder. No timing ECO ran after routing. The stage times are given
+below.
 
 ===========================  ==========
 Stage                        Time
