@@ -25,6 +25,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 006    frozen RTL, placement          global place  +18.8      0            -11.9      --          --     7,389
 006    frozen RTL, clock tree A       clock tree    +0.5       0            +13.3      --          --     8,649
 007    first route, full sign-off     GDS           -28.5      -0.040       +8.0       0           12     8,553
+008    cache ways 2.16 um apart       GDS           -14.7      -0.032       -2.4       0           0      8,606
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -33,12 +34,12 @@ clone of commit 114b11e, run as continuous integration does
 setup WNS +5.1 ps and TNS 0 at SS, utilization 51.51%, eight chains of
 1,035 and 1,036 flops with SCAN PASS, and mutants 26 of 30 and 18 of 20.
 
-Run 007 is the first with routing. Its timing columns come from the
-sign-off's own timing on extracted parasitics, its DRC column counts the
-router's markers, and its overflow column is global routing's. The
-sign-off's full verdict is in its record and in signoff/pending.
+Runs 007 and 008 are routed. Their timing columns come from the
+sign-off's own timing on extracted parasitics, their DRC column counts
+the router's markers, and their overflow column is global routing's.
+The sign-off's full verdict is in each record, and signoff/pending
+lists the misses of run 008.
 
-runs/signoff.csv holds the main figures of run 007 as written by
+runs/signoff.csv holds the main figures of run 008 as written by
 ``signoff run --record``, and the sign-off's record check compares later
-full runs with it. With signoff/pending as committed, the same run ended
-SIGNOFF OPEN: every failed item is on that list.
+full runs with it.

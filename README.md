@@ -9,47 +9,46 @@ stage-1 faults to the guest and stage-2 faults to the hypervisor. It is
 one flat hard block, `ptw_top`, in ASAP7 at 900 MHz, with 22 SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of ptw_top](runs/007_routing.png)
+![Routed layout of ptw_top](runs/008_routing.png)
 
-The picture shows the routed block of run 007 as the flow's final
+The picture shows the routed block of run 008 as the flow's final
 report draws it: the stage-1 and stage-2 cache columns across the
 middle, the parking macros in the east, the syndrome log in the
-north-west corner and the walker in the south band. runs/007_units.png
+north-west corner and the walker in the south band. runs/008_units.png
 colours the same cells by unit.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 853d5be
 (doc/specification.rst, section 14), and the outline is frozen at a die
-of 244.620 x 122.310 um and a core of 242.460 x 120.150 um. Run 007
-took the frozen RTL to a routed GDS, and a full `signoff run` on it in
-the func and shift modes at SS, TT and FF passed 23 checks and failed
-six. Every failed item stands in signoff/pending with its figure:
+of 244.620 x 122.310 um and a core of 242.460 x 120.150 um. Run 008
+took the frozen RTL through the committed flow to a routed GDS with no
+router marker, and a full `signoff run` on it in the func and shift
+modes at SS, TT and FF passed 23 checks. Every failed item stands in
+signoff/pending with its figure, so the same checks end SIGNOFF OPEN:
 
-- setup at SS misses by 28.5 ps on 4 of 17,975 endpoints;
-- data slew reaches 0.382 ns at SS against 0.32 ns on 75 walker pins;
-- clock pin slew reaches 128.8 ps at TT against 60 ps, and 5 clk_core
-  port registers lie up to 62.1 ps from the mean against 55.6 ps;
-- the router left 12 M4 spacing markers, one at each joint of the
-  stacked cache ways;
+- setup at SS misses by 14.7 ps on 5 of 17,975 endpoints, and hold at
+  FF by 2.4 ps on two endpoints from axi_arready;
+- data slew reaches 0.383 ns at SS against 0.32 ns on 19 walker pins,
+  and three scan_in ports meet their first flop with no buffer;
+- clock pin slew reaches 230.7 ps at TT against 60 ps, and 4 clk_core
+  port registers lie up to 77.3 ps from the mean against 55.6 ps (the
+  own clock check agrees);
 - the sign-off's RTL comparison finds no partner for the parking rows'
   row_state registers, which synthesis renames, while the netlist
-  equivalence check and the gate-level bench pass;
-- record had no row in runs/signoff.csv before that run.
+  equivalence check and the gate-level bench pass.
 
-The committed floorplan spaces the cache ways 2.16 um apart to remove
-the 12 router markers. That floorplan has been placed, clock-tree
-synthesized and globally routed (setup met there), but not yet routed
-in detail, so the figures below are those of run 007.
+Run 007, on the flow before the cache ways were spaced apart, had the
+same kinds of misses and 12 router markers, which the spacing removed.
 
 Known weaknesses, found by runs or by reasoning:
 
-- The placed count (69,296 cells after routing, 9,587 of them hold
+- The placed count (70,099 cells after routing, about 9,600 of them hold
   buffers) is well above the planned 48,000; the synthesized count is
   55,541 at the smallest accepted slot count.
 - Clock gate branches arrive 60 to 80 ps away from the register leaves,
-  which drives most hold buffers and the setup, clock slew and port
-  skew misses (runs 006 and 007).
+  and the tree has no slew target. That drives most hold buffers and
+  the setup, clock slew and port skew misses (runs 006 to 008).
 - No timing repair runs after detailed routing yet. A script for one was
   tried on run 007 and did not route incrementally (run 007).
 - Parked results of one stream leave at about one every four cycles, so
@@ -65,31 +64,31 @@ Known weaknesses, found by runs or by reasoning:
 
 The table gives each target of the specification with the figure
 measured and the run that gave it. Sign-off figures come from the full
-`signoff run` of run 007 on the routed database, with extracted
+`signoff run` of run 008 on the routed database, with extracted
 parasitics. Timing through the macros and macro power rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | -28.5 ps (4 endpoints, TNS -40.2 ps); TT +152.6 ps, FF +224.1 ps | 007 |
-| hold | >= 0 at SS, TT and FF | +27.4 / +16.6 / +8.0 ps | 007 |
-| register clock | 4,000 ps, 100 ps uncertainty | met in both modes | 007 |
-| shift mode | 10 ns, 2 ns port budgets | setup +260.2 ps at SS, hold met | 007 |
-| port register skew | within 5% of the period or 30 ps of the mean | clk_core 62.1 ps at SS (bar 55.6), 5 of 716 registers | 007 |
-| clock insertion | reported | clk_core mean 385.8 ps at SS, 223.0 ps at FF (own check) | 007 |
-| bypass latency, stage-2 hit | at most 6 cycles | 6 (`bench_bypass_latency_cycles`) | 007 |
-| hit throughput | 100 per 100 cycles | 100 (`bench_hit_throughput_pct`) | 007 |
-| outline | 2:1 east-west, frozen at RTL freeze | die 244.620 x 122.310 um, core 242.460 x 120.150 um | 007 |
-| starting utilization | 52% | 51.54% at global placement; 56.0% after routing | 006, 007 |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | 007 |
-| scan | 8 chains, full scan | 8 chains of 1,035 and 1,036 flops, SCAN PASS on the routed netlist | 007 |
-| cells | about 48,000 placed (ceiling 96,000) | 55,541 synthesized, 69,296 after routing | 007 |
-| signal routing | M1 to M7 | M2 to M7, no global overflow; 12 M4 spacing markers | 007 |
-| static IR drop | 3% per rail at 1.5 mW per macro | 2.10% (14.7 mV), estimate | 007 |
-| DRC, LVS | sign-off decks | DRC 0 judged markers on 65 of 325 windows; LVS pass | 007 |
-| power, workload | reported | 110.2 mW, 98.8 mW of it macros (estimate) | 007 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 007 |
-| coverage | 90% lines and branches from RTL freeze | 98.7% lines, 96.1% branches | 007 |
+| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | -14.7 ps (5 endpoints, TNS -31.9 ps); TT +161.1 ps, FF +225.3 ps | 008 |
+| hold | >= 0 at SS, TT and FF | +4.2 / +4.9 / -2.4 ps (2 endpoints at FF) | 008 |
+| register clock | 4,000 ps, 100 ps uncertainty | met in both modes | 008 |
+| shift mode | 10 ns, 2 ns port budgets | setup +251.6 ps at SS; hold as in func | 008 |
+| port register skew | within 5% of the period or 30 ps of the mean | clk_core 77.3 ps at SS (bar 55.6), 4 of 716 registers | 008 |
+| clock insertion | reported | clk_core mean 389.2 ps at SS, 227.3 ps at FF (own check) | 008 |
+| bypass latency, stage-2 hit | at most 6 cycles | 6 (`bench_bypass_latency_cycles`) | 008 |
+| hit throughput | 100 per 100 cycles | 100 (`bench_hit_throughput_pct`) | 008 |
+| outline | 2:1 east-west, frozen at RTL freeze | die 244.620 x 122.310 um, core 242.460 x 120.150 um | 008 |
+| starting utilization | 52% | 51.58% at global placement; 56.2% after routing | 008 |
+| SLVT share | at most 28% | 0% (LVT and RVT only) | 008 |
+| scan | 8 chains, full scan | 8 chains of 1,035 and 1,036 flops, SCAN PASS on the routed netlist | 008 |
+| cells | about 48,000 placed (ceiling 96,000) | 55,541 synthesized, 70,099 after routing | 008 |
+| signal routing | M1 to M7 | M2 to M7, no global overflow, no router marker | 008 |
+| static IR drop | 3% per rail at 1.5 mW per macro | 2.04% (14.3 mV), estimate | 008 |
+| DRC, LVS | sign-off checks | DRC 0 judged markers on 65 of 325 windows; LVS pass (pins traced, no device deck) | 008 |
+| power, workload | reported | 110.3 mW, 98.8 mW of it macros (estimate) | 008 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 008 |
+| coverage | 90% lines and branches from RTL freeze | 98.7% lines, 96.1% branches | 008 |
 
 ## Build
 
