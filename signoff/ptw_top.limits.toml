@@ -1,6 +1,8 @@
 # ptw_top: the specification's limits
-# Planned size 48,000 cells; the ceiling is twice that, since synthesis
-# settings alone move the count by half.
+# Planned size 48,000 cells as first estimated; the ceiling is twice that,
+# since synthesis settings alone move the count by half. The first
+# synthesis at the smallest slot count gave about 56,000, which the
+# ceiling still holds.
 
 kind = "block"
 kit  = "asap7"
@@ -106,3 +108,9 @@ min    = 100
 [[goal]]
 figure = "bench_bypass_latency_cycles"
 max    = 6
+
+# Outline fixed at RTL freeze: die 244.620 x 122.310 um, twice as wide as
+# tall, from 52% starting utilization of the synthesized netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 29920
