@@ -208,12 +208,22 @@ and the egress skid has room. An entry's place in its stream's order is
 released when it is handed to the egress, and its parking entry when it
 leaves on the east port, so back-to-back translations of one stream all
 go direct (design review, R1). The egress is an output register and a
-two-entry skid, and rsp_ready steers only those. The direct path has
-priority at the egress, but a stream head that has waited 4 cycles gets a
-reserved egress slot, so parked results are never starved by a stream of
-hits. The bound on a waiting head is given in beachcomber-ptw interface
-description, section 4.2. A walker lookup returns its result from P5 to
-its walk slot instead of the east port.
+two-entry skid, and rsp_ready steers only those. A walker lookup returns
+its result from P5 to its walk slot instead of the east port.
+
+Parked results reach the egress through the replay arbiter of section
+7.2, which may hand one result to the egress in every cycle that no
+direct send takes. The direct path has priority at the egress, so the
+arbiter reserves egress slots through the slot arbiter of section 5.3.
+It posts a reservation while the results that it holds or can read
+outnumber the egress cycles already known to be free in P1 to P4. A slot
+counts as free when it cannot send direct. That is a slot with no
+request or completion, a slot already reserved, or a request of a stream
+that has a result in the arbiter or one ready for it to read, because
+such a request cannot pass that result. Parked results are therefore never starved by a stream of
+hits, and a stream parked behind a short stall is not cut off by
+reservations against its own requests. The bound on a waiting head is
+given in beachcomber-ptw interface description, section 4.2.
 
 5.5 Parking macro ports
 -----------------------
@@ -319,6 +329,29 @@ Parked results leave in order per stream through the 16-way replay
 arbiter, and waiting streams are served round-robin. Each walk carries
 its entry number and allocation tag, and a completion whose entry has
 since been freed is dropped.
+
+The replay arbiter reads results ahead of their hand-off to the egress.
+Each stream keeps a replay pointer beside its order head, at the next
+entry to read, and the entries from the head up to the pointer have
+been read and wait in the arbiter. A read moves the pointer and a
+hand-off moves the head. A direct send happens only when no result of
+its stream waits in the arbiter, and it moves both. The arbiter picks
+among the streams whose entry at the pointer holds a result, from a
+summary registered in the cycle before. For a stream read in that cycle
+the summary still shows the entry just read, so the entry after the
+pointer is taken instead, and only when its result is done, so an abort
+is always read at the pointer. A stream whose results are all parked
+therefore reads one entry per cycle.
+
+The read register and the two-entry hand-off queue hold at most two
+results at the start of a cycle. The arbiter reads another when it holds
+fewer, or when it holds two and the egress is sure to take one in the
+same cycle. The egress is sure to take one when it has room and the P5
+slot is not at its stream's order head, since only a slot there can send
+direct. An invalidate marks the results already read as owing a walk,
+like every other parked result, and they still leave as they are,
+because the sweep ends only after their hand-offs have emptied their
+entries and no walk is dispatched before then.
 
 7.3 Faults
 ----------
@@ -637,6 +670,9 @@ reset                      four-state simulation (Icarus), no control output unk
 12 Late change
 ==============
 
+12.1 Preparation
+----------------
+
 After closure one late change is expected. It checks the stage-2 parity
 bit on every lookup, treats a mismatch as a miss, and counts mismatches
 in a register readable through the register port. It lands as an ECO
@@ -650,18 +686,94 @@ The frozen design is prepared for it in four ways:
 * P4 keeps at least 150 ps of setup slack at SS (section 10.2).
 * The stage-2 channel is held below 60% density (section 9.3).
 
-The check needs one 128-input XOR tree per way, 4 x 127 XOR2 cells or
-about 67 um2, which is about 4% of the 1,666 um2 of the stage-2 channel.
-A tree is 7 levels deep, about 210 ps, and runs beside the tag compare,
-so it adds about 60 ps and one gate to the hit path, within the 150 ps
-kept (estimate). The refill that follows a mismatch carries the tag that
-matched, and every fill overwrites a way with an equal valid tag, so the
-refill replaces the failing entry.
-
 The frozen RTL and scripts stay as they are, so that make rebuilds the
 frozen database. The RTL change is a patch in eco/ that make applies to
 a copy, and the ECO is a script on the routed database with a sign-off
 configuration of its own, with the same limits and a [frozen] table.
+What the patched block does at its ports and registers is given in
+beachcomber-ptw interface description, section 7.
+
+12.2 Check in P4
+----------------
+
+The check is a unit of its own, ptw_parity_check, placed inside the
+stage-2 cache as u_s2_cache.g_parity.u_parity. It takes the eight read
+words of the macros, the four way matches and the frozen hit term
+(compare_lookup and any way match), and returns the hit that loads the
+P4 result register. It holds one 128-input XOR tree per way, 4 x 127
+XOR2 cells or about 67 um2, which is about 4% of the 1,666 um2 of the
+stage-2 channel. A way fails when its tree gives 1. The hit is the
+frozen hit term with every failing matching way taken out::
+
+    hit = compare_lookup and any(match) and not any(match and fail)
+
+The data select and the PLRU update are left as they are. The data is
+not used when the hit is low, and the PLRU is touched only on a hit, so
+neither needs the parity.
+
+A tree is 7 levels of XOR2 and XNOR2, about 205 ps at SS, and runs
+beside the tag compare (about 150 ps). The qualification adds two
+gates, so the hit bit reaches its register about 250 ps after the macro
+data, against about 190 ps in the frozen design. The way select of the
+46-bit data takes about 280 ps, so the hit bit still arrives before the
+data and the slack of P4 is not expected to fall (estimate). The trees
+add one gate input to each of the 512 macro read-data nets, which slows
+those nets a little. No register is added on the hit path. The
+figures of the unit come from a Yosys synthesis of the unit alone,
+mapped at 1,111 ps to the kit's LVT and RVT cells and timed at SS
+without wires: 9 levels and 251 ps from a read-data bit to the hit.
+
+The fill unit keeps the frozen way choice. A fill read compares tags
+without the parity, so a refill writes the way that holds its valid
+equal tag, and the failing entry is replaced in place (design review,
+S5). A flip in a compared tag bit leaves an entry that matches no
+lookup of its old address, so it is neither hit nor counted until a
+lookup of the flipped tag finds it.
+
+12.3 Mismatch counter
+---------------------
+
+A lookup with at least one failing matching way loads a mismatch flag
+at the end of P4, inside ptw_parity_check, so that the counter is kept
+off the hit path. The flag leaves the stage-2 cache on a new port,
+parity_error, and feeds ptw_parity_counter (u_parity_errors) at the top
+level. Every lookup can set the flag, but the counter adds one only
+when the slot in P5 is a request (s2_request_lookup, which is p5_valid
+with p5_kind equal to KIND_REQUEST). The flag and the P5 slot registers
+are loaded on the same edge, so both always describe the same lookup.
+
+Walker lookups are left out because the walk that follows a request's
+miss looks up the same page again, and once more when the page is one
+of the last four stage-2 fills. A count of every failing lookup would
+therefore give 2 or 3 for one flipped bit, depending on the fill
+history. The slot kind is taken at P5, where the parking buffer already
+decodes it for its own decision, rather than carried into the cache,
+which would add a register beside the P4 compare.
+
+The counter is 16 bits wide, saturates at 0xFFFF, is clocked through a
+clock gate of its own enabled by a counted lookup, and is cleared by the
+synchronized core reset. A request lookup adds one however many of its
+ways fail.
+
+The read of 0x03 is formed in ptw_parity_counter, between the register
+file and the register bridge. The frozen register file answers 0 at
+0x03, so the counter ORs its count into the answer when the access
+address is 0x03 and passes every other answer unchanged. The bridge
+takes the answer into its clk_core read-data register, which holds it
+until the request falls, so the crossing into clk_reg is the frozen
+one.
+
+12.4 ECO size
+-------------
+
+The change adds cells and removes none. The synthesis of section 12.2
+gives 514 cells (508 of them XOR2 and XNOR2, 67.5 um2) in
+ptw_parity_check and 92 cells (16 flip-flops and one clock gate,
+12.4 um2) in ptw_parity_counter, about 80 um2 in all (estimate). The
+request decode of section 12.3 is present in the frozen netlist, so the
+ECO taps it and adds no cell for it. The splice points in the frozen
+netlist and the nets that the ECO re-points are given in the
+description of the ECO that is kept with its patches.
 
 13 Protocol models
 ==================
@@ -678,8 +790,8 @@ the following table.
 ======================  ==================================================  ==========  =======
 Model                   Size                                                States      Time
 ======================  ==================================================  ==========  =======
-formal/ptw_messages.m   2 streams of 3 entries, 2 walk slots                3,077,491   186 s
-formal/ptw_pipeline.m   2 streams of 2 entries, 2 walk slots, other hits    5,782,920   159 s
+formal/ptw_messages.m   2 streams of 3 entries, 2 walk slots                3,077,491   153 s
+formal/ptw_pipeline.m   2 streams of 2 entries, 2 walk slots, other hits    5,466,068   123 s
 ======================  ==================================================  ==========  =======
 
 The message model covers accept, park, walk done, fault, resume,
@@ -687,11 +799,13 @@ terminate, invalidate and leave, and treats a message that a state does
 not expect as an error. It checks ownership of entries and walk slots,
 that no parked result predates the last invalidate, per-stream order,
 and that every request can always leave. The pipeline model runs P5, the
-parking state, the egress and the replay arbiter cycle by cycle. It
-checks one access per macro port per cycle, no loss or duplication in
-the egress, east order, and a bound of 10 cycles on a ready head's wait
-with rsp_ready high. Seven seeded faults, one at a time, each made a
-check fail.
+parking state, the egress and the replay arbiter cycle by cycle. Its
+replay arbiter reads ahead of the order head, one entry a cycle, in any
+cycle in which the slot entering P5 cannot send direct. It checks one
+access per macro port per cycle, no loss or duplication in the egress,
+east order, and a bound of 10 cycles on a ready head's wait with
+rsp_ready high. Seven seeded faults in the rules before the read-ahead
+and two in the read-ahead rule, one at a time, each made a check fail.
 
 13.2 Rules decided by the models
 --------------------------------
@@ -709,8 +823,15 @@ completes, an entry marked for abort is no longer faulted, and a
 stream's order place is released when its replay launches. By reasoning
 alone, a terminate built from a record logged before the stream's last
 resume can name a reallocated entry, so the interface description
-requires terminates to come from newer records. Each counterexample is
-a bench scenario, listed in the test plan.
+requires terminates to come from newer records. When the replay was
+made to read ahead, the first launch rule of the pipeline model let a
+replayed result meet a direct send in the egress. The request in P5 was
+sent direct, so the request behind it reached its order head one cycle
+later and was sent direct beside the result launched for that cycle.
+The launch rule therefore counts the entry in P5 as possibly sent. In
+the RTL a launched result that meets a direct send waits in the hand-off
+queue. The counterexamples found before the read-ahead are bench
+scenarios, listed in the test plan.
 
 13.3 Limits of the models
 -------------------------
@@ -721,7 +842,12 @@ pipeline model merges P1 to P4 into one stage and leaves out the second
 parking bank, the parked results and reservations of the other 14
 streams, invalidate, fills, walker lookups, sweep steps, macro data,
 AXI and reset. Its wait bound of 10 cycles therefore does not carry over
-to the RTL, where the bench measures it.
+to the RTL, where the bench measures it. The pipeline model holds a
+launched result in one register that enters the egress in the next
+cycle, so it launches only when the slot entering P5 cannot send
+direct, where the RTL reads into a two-entry hand-off queue. It
+reserves an egress slot for a head that has waited 4 cycles, where the
+RTL counts the free egress cycles in P1 to P4 (section 5.4).
 
 14 RTL freeze
 =============
@@ -732,3 +858,59 @@ cycle ahead. The outline of section 9.1 was computed from that netlist
 and is set in flow/config.mk as DIE_AREA and CORE_AREA. From freeze on,
 an RTL change needs a reason from a report, a design review finding or a
 failing test, and coverage of the bench is part of every CI run.
+
+The changes made since freeze are given in the following table.
+
+===================================  ======================================  ==============  ==================
+Change                               Reason                                  Sections        Files
+===================================  ======================================  ==============  ==================
+Replay reads ahead of the order      bench run drain_rate fails on the       5.4, 7.2, 13    ptw_replay,
+head and takes every egress cycle    frozen RTL with drain_rate_pct 25,                      ptw_park,
+that no direct send takes; request   against at least 95                                     ptw_top,
+slots of a stream with a result in                                                           ptw_pipeline.m
+the replay count as free egress
+cycles when slots are reserved
+Parking row state declared as a      sign-off rtl check: 849 row_state       none            ptw_park
+packed array                         registers without a partner, since
+                                     synthesis made the unpacked array one
+                                     48-bit word per stream (run 008)
+===================================  ======================================  ==============  ==================
+
+In the drain-rate run one bypass stream hits at one request per cycle
+and rsp_ready is low for 2 cycles. On the frozen RTL the stream's
+results parked behind the stall left at about one per four cycles (252
+translations in the following 1,000 cycles, in the sign-off bench run
+of the frozen RTL), and the stream never went back to direct sends
+while its requests kept coming. The replay arbiter
+read a stream's next entry only after the previous one had been handed
+to the egress and the head summary had followed it, which took four
+cycles per entry. Its reservations also counted every request slot as a
+possible direct send, so they cut the stream's own requests. With the
+replay pointer of section 7.2 and the free-slot rule of section 5.4 the
+same run gives 998 translations in the 1,000 cycles (drain_rate_pct
+99), in the sign-off bench run of the changed RTL. The hit throughput
+and the bypass latency of the workload run are unchanged. In the starve
+run the second parked result of each trial now follows the first at
+once, so fewer trials meet that run's condition for a counted wait, 9
+against at least 12. The run fails on that count, while every counted
+wait is at most 4 cycles.
+
+The change adds 80 flip-flops to ptw_park, and ptw_replay keeps its
+count. A Yosys synthesis of the two units alone, mapped to the
+kit's LVT cells at SS, gives 11,669 cells and 1,519.1 um2 against
+11,626 cells and 1,471.9 um2 for the frozen units (estimate). The
+outline of section 9.1 is kept, so the starting utilization rises by
+about 0.15 points. No logic is added between the head state and the
+read address of the parking macros. The pick uses the same one-gate
+merge of registered summaries as before, and the read address takes
+the replay pointer through the same 16-to-1 select as the head before.
+
+The row state of each stream's 16 parking entries was an unpacked array.
+Synthesis took it as a memory and widened it into one 48-bit word, so
+its registers were named row_state[0][0] to row_state[0][47], while the
+sign-off's RTL reading names them row_state[entry][bit]. The registers
+then found no partner, and the rtl check failed on them and on the 484
+registers whose next state reads them. As a packed array both name the
+48 bits alike, and the rtl check passes on the synthesized netlist of
+that RTL (379 s, 14 of 26,988 points on random cycles). The logic is
+unchanged.

@@ -90,7 +90,20 @@ begin
   undefine walks[w].position;
 end;
 
+-- The order head is the oldest entry not yet in the egress, and only a
+-- request there may send direct. The replay reads from the launch head,
+-- which passes over an entry in the replay register.
 function order_head(s : stream_t) : count_t;
+begin
+  for p : position_t do
+    if phase[s][p] != SENT then
+      return p;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+function launch_head(s : stream_t) : count_t;
 begin
   for p : position_t do
     if phase[s][p] != SENT & phase[s][p] != REPLAY then
@@ -103,8 +116,29 @@ end;
 function head_has_result(s : stream_t) : boolean;
 var p : count_t;
 begin
-  p := order_head(s);
+  p := launch_head(s);
   return p < count[s] & (phase[s][p] = READY | phase[s][p] = ABORT);
+end;
+
+-- The slot entering P5 may send direct next cycle: a background hit, or a
+-- request whose older entries may all be in the egress by then, through
+-- the replay register or a direct send in P5 now.
+function direct_next() : boolean;
+begin
+  if lookup.kind = BACKGROUND then
+    return true;
+  end;
+  if lookup.kind != REQUEST then
+    return false;
+  end;
+  for p : position_t do
+    if p < lookup.position & phase[lookup.stream][p] != SENT &
+       !(replay.valid & replay.stream = lookup.stream & replay.position = p) &
+       !(decide.kind = REQUEST & decide.stream = lookup.stream & decide.position = p) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 function has_queued(s : stream_t) : boolean;
@@ -254,9 +288,11 @@ begin
       candidates := candidates + 1;
     end;
   end;
-  -- A launch into a reserved slot takes the request-word port ahead of
-  -- dispatch, which otherwise could take that port in every reserved slot.
-  launch := candidates > 0 & lookup.kind != REQUEST & lookup.kind != BACKGROUND & room;
+  -- A launch takes any egress cycle that no direct send can take, so a
+  -- stream whose results are all parked launches one a cycle. A launch into
+  -- a reserved slot takes the request-word port ahead of dispatch, which
+  -- otherwise could take that port in every reserved slot.
+  launch := candidates > 0 & !direct_next() & room;
   dispatch := dispatch_possible();
   if launch & dispatch then
     if lookup.kind = RESERVED & head_wait[lookup.stream] then
@@ -340,6 +376,11 @@ begin
   -- replayed result into the egress
   if replay.valid then
     assert phase[replay.stream][replay.position] = REPLAY "the replay register lost its entry";
+    if launch then
+      if grant = replay.stream then
+        cover "a launch reads behind a replayed result of its stream" true;
+      end;
+    end;
     pushes := pushes + 1;
     pushed_stream := replay.stream;
     phase[replay.stream][replay.position] := SENT;
@@ -355,7 +396,10 @@ begin
   if launch then
     request_read := request_read + 1;
     result_read := result_read + 1;
-    p := order_head(grant);
+    p := launch_head(grant);
+    if lookup.kind = REQUEST & lookup.stream = grant then
+      cover "a launch goes ahead of a request of its stream" true;
+    end;
     if phase[grant][p] = ABORT then
       cover "an abort leaves through the replay arbiter" true;
     end;

@@ -39,10 +39,12 @@ module ptw_park
   input  logic          egress_room,
   output logic          direct_valid,
   output logic [79:0]   direct_data,
+  output logic          direct_possible,
 
   // Replay
-  output logic [15:0]   head_ready,
-  output logic [15:0]   head_abort,
+  output logic [15:0]   replay_ready,
+  output logic [15:0]   replay_abort,
+  output logic [15:0]   replay_after_ready,
   input  logic          replay_read_request,
   input  logic [3:0]    replay_read_stream,
   input  logic          replay_read_first,
@@ -51,7 +53,6 @@ module ptw_park
   output logic [63:0]   bank_result_word [2],
   input  logic          handoff_valid,
   input  logic [3:0]    handoff_stream,
-  input  logic [15:0]   replay_launched,
 
   // Walk dispatch
   input  logic          dispatch_slot_free,
@@ -249,8 +250,9 @@ module ptw_park
   assign p5_write_result  = (p5_request && !p5_direct && !p5_kill && p5_s1_ok) ||
                             (completion_accepted && !p5_direct);
 
-  assign direct_valid = p5_direct;
-  assign direct_data  = translation(p5_request_word, p5_result_word, 1'b0);
+  assign direct_valid    = p5_direct;
+  assign direct_data     = translation(p5_request_word, p5_result_word, 1'b0);
+  assign direct_possible = (p5_request || p5_completion) && p5_head;
 
   assign fault_valid = completion_accepted && completion_fault;
 
@@ -413,6 +415,27 @@ module ptw_park
   end
 
   // ==========================================================================
+  // Replay pointers
+  // ==========================================================================
+
+  // The replay reads entries ahead of their hand-off, so each stream keeps
+  // the next entry to read beside its order head. The entries from the head
+  // up to the pointer are read and wait in the replay arbiter. A direct send
+  // happens only when none wait, and it moves the pointer with the head.
+  logic [3:0] replay_next [16];
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 16; stream++) begin
+      if (!rst_n) begin
+        replay_next[stream] <= 4'd0;
+      end else if ((replay_read_grant && replay_read_stream == stream[3:0]) ||
+                   (p5_direct && p5_stream_select[stream])) begin
+        replay_next[stream] <= replay_next[stream] + 4'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Parking macros
   // ==========================================================================
 
@@ -430,7 +453,7 @@ module ptw_park
   // Request-word read port: a replay read for a reserved slot, then walk
   // dispatch, then any other replay read
   assign replay_bank       = replay_read_stream[3];
-  assign replay_address    = {replay_read_stream[2:0], head[replay_read_stream]};
+  assign replay_address    = {replay_read_stream[2:0], replay_next[replay_read_stream]};
   assign dispatch_address  = {d1_stream[2:0], d1_entry};
   assign dispatch_read     = d1_valid && !dispatch_wait;
   assign replay_read_grant = replay_read_request && !(dispatch_read && (d1_stream[3] == replay_bank));
@@ -559,7 +582,7 @@ module ptw_park
       .gated_clk   (stream_clock[stream])
     );
 
-    logic [2:0] row_state [16];
+    logic [15:0][2:0] row_state;
     logic [3:0] row_head;
 
     always_ff @(posedge stream_clock[stream]) begin
@@ -572,13 +595,16 @@ module ptw_park
         if ((p5_direct && p5_stream_select[stream]) || (handoff_valid && handoff_stream == stream)) begin
           row_head <= head[stream] + 4'd1;
         end
+
+        // An invalidate also marks results that the replay has read as owing
+        // a walk. They still leave, because the sweep ends only after their
+        // hand-offs have emptied them, and no walk is dispatched before that.
         for (int entry = 0; entry < 16; entry++) begin
           logic [2:0] current;
           logic       faulted;
           logic       select_p5;
           logic       select_dispatch;
           logic       select_handoff;
-          logic       launched_head;
           logic       to_need;
           logic       to_abort;
           logic       hold;
@@ -587,8 +613,7 @@ module ptw_park
           select_p5       = p5_select[stream][entry];
           select_dispatch = dispatch_select[stream][entry];
           select_handoff  = handoff_valid && handoff_stream == stream && head[stream] == entry;
-          launched_head   = replay_launched[stream] && head[stream] == entry[3:0];
-          to_need         = (invalidate_issue && current[0] && !launched_head) || (resume_select[stream] && faulted);
+          to_need         = (invalidate_issue && current[0]) || (resume_select[stream] && faulted);
           to_abort        = terminate_select[stream][entry] && faulted;
           hold            = !(select_p5 || select_dispatch || select_handoff || to_need || to_abort);
           row_state[entry][0] <= (current[0] && hold) || (p5_new_state[0] && select_p5) || select_dispatch || to_need;
@@ -606,26 +631,34 @@ module ptw_park
   end
 
   // ==========================================================================
-  // Head and fault summaries
+  // Replay and fault summaries
   // ==========================================================================
 
+  // The entry after the pointer is read ahead only when its result is done,
+  // so an abort is always read at the pointer and needs no second flag.
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 16; stream++) begin
-      logic [2:0] head_state;
-      logic       faulted;
-      head_state = state[stream][head[stream]];
-      faulted    = 1'b0;
+      logic [15:0] result_row;
+      logic [15:0] walk_row;
+      logic [15:0] done_row;
+      logic        faulted;
+      faulted = 1'b0;
       for (int entry = 0; entry < 16; entry++) begin
-        faulted = faulted || (state[stream][entry] == ENTRY_FAULTED);
+        result_row[entry] = state[stream][entry][2] && state[stream][entry][1];
+        walk_row[entry]   = state[stream][entry][0];
+        done_row[entry]   = result_row[entry] && walk_row[entry];
+        faulted           = faulted || (state[stream][entry] == ENTRY_FAULTED);
       end
       if (!rst_n) begin
-        head_ready[stream]      <= 1'b0;
-        faulted_streams[stream] <= 1'b0;
+        replay_ready[stream]       <= 1'b0;
+        replay_after_ready[stream] <= 1'b0;
+        faulted_streams[stream]    <= 1'b0;
       end else begin
-        head_ready[stream]      <= head_state[2] && head_state[1];
-        faulted_streams[stream] <= faulted;
+        replay_ready[stream]       <= result_row[replay_next[stream]];
+        replay_after_ready[stream] <= done_row[replay_next[stream] + 4'd1];
+        faulted_streams[stream]    <= faulted;
       end
-      head_abort[stream] <= (head_state == ENTRY_ABORT);
+      replay_abort[stream] <= result_row[replay_next[stream]] && !walk_row[replay_next[stream]];
     end
   end
 
@@ -641,6 +674,14 @@ module ptw_park
         else $error("ptw_park: two writers at P5");
       park_direct_single: assert (!(p5_direct && handoff_valid))
         else $error("ptw_park: two hand-offs in one cycle");
+      park_direct_pointer: assert (!p5_direct || replay_next[p5_stream] == head[p5_stream])
+        else $error("ptw_park: direct send while results of its stream wait in the replay");
+      park_handoff_pointer: assert (!handoff_valid || replay_next[handoff_stream] != head[handoff_stream])
+        else $error("ptw_park: hand-off of an entry that was not read");
+      park_replay_live: assert (!replay_read_grant ||
+                                (state[replay_read_stream][replay_next[replay_read_stream]][2] &&
+                                 state[replay_read_stream][replay_next[replay_read_stream]][1]))
+        else $error("ptw_park: replay read of an entry without a result");
       park_head_ahead: assert (!(p5_request || p5_completion) || p5_head == (p5_target_entry == head[p5_stream]))
         else $error("ptw_park: order head found in P4 differs at P5");
       park_pick_live: assert (!dispatch_pick ||

@@ -2,13 +2,16 @@
 // ptw_replay.sv: in-order replay arbiter over the stream heads
 // ============================================================================
 
-module ptw_replay (
+module ptw_replay
+  import ptw_pkg::*;
+(
   input  logic          clk,
   input  logic          rst_n,
 
-  // Stream heads
-  input  logic [15:0]   head_ready,
-  input  logic [15:0]   head_abort,
+  // Entries at the replay pointers
+  input  logic [15:0]   next_ready,
+  input  logic [15:0]   next_abort,
+  input  logic [15:0]   after_ready,
   output logic          read_request,
   output logic [3:0]    read_stream,
   output logic          read_first,
@@ -21,12 +24,15 @@ module ptw_replay (
   output logic [79:0]   offer_data,
   input  logic          take,
   input  logic          egress_room,
+  input  logic          direct_possible,
   output logic          handoff_valid,
   output logic [3:0]    handoff_stream,
-  output logic [15:0]   launched,
   output logic          pending,
 
   // Egress slot reservation
+  input  logic          p1_valid,
+  input  logic [3:0]    p1_kind,
+  input  logic [3:0]    p1_stream,
   input  logic [2:0]    egress_free_ahead,
   output logic          post_replay,
   input  logic          grant_replay,
@@ -61,23 +67,37 @@ module ptw_replay (
   // Pick
   // ==========================================================================
 
-  logic [15:0] in_flight;
+  logic [15:0] last_read;
   logic [15:0] candidates;
+  logic [15:0] abort_now;
   logic [3:0]  pointer;
   logic [4:0]  choice;
   logic        read_valid;
   logic        read_abort;
   logic [3:0]  read_stream_q;
   logic [1:0]  queue_count;
+  logic [2:0]  in_hand;
+  logic        sure_take;
   logic        read_room;
   logic        may_pick;
   logic        blocked;
 
-  assign blocked    = sweep_busy || invalidate_issue;
-  assign candidates = head_ready & ~in_flight;
+  // The summaries are registered, so for a stream read in the last cycle
+  // they still describe the entry that was read. Its next candidate is then
+  // the entry after it, which is taken only when its result is done, so an
+  // abort there waits one cycle for the summary.
+  assign candidates = (last_read & after_ready) | (~last_read & next_ready);
+  assign abort_now  = ~last_read & next_abort;
   assign choice     = first_from(candidates, pointer);
-  assign read_room  = ({1'b0, queue_count} + {2'b00, read_valid}) < 3'd2;
-  assign may_pick   = !blocked && read_room;
+
+  // Two results in hand leave room for a third read when the egress is sure
+  // to take one this cycle. Only a P5 slot at its stream's head can send
+  // direct, and every input here is a register or close to one.
+  assign blocked   = sweep_busy || invalidate_issue;
+  assign in_hand   = {1'b0, queue_count} + {2'b00, read_valid};
+  assign sure_take = egress_room && !direct_possible;
+  assign read_room = (in_hand < 3'd2) || ((in_hand == 3'd2) && sure_take);
+  assign may_pick  = !blocked && read_room;
 
   assign read_request = choice[4] && may_pick;
   assign read_stream  = choice[3:0];
@@ -105,7 +125,7 @@ module ptw_replay (
 
   always_ff @(posedge clk) begin
     read_stream_q <= read_stream;
-    read_abort    <= head_abort[read_stream];
+    read_abort    <= abort_now[read_stream];
   end
 
   // ==========================================================================
@@ -143,42 +163,20 @@ module ptw_replay (
   end
 
   // ==========================================================================
-  // Streams in flight
+  // Round-robin pointer and last read
   // ==========================================================================
-
-  // A stream stays in flight one cycle past its hand-off, because the head
-  // summary is registered and still shows the entry that left.
-  logic       clear_valid;
-  logic [3:0] clear_stream;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight   <= 16'd0;
-      clear_valid <= 1'b0;
-      pointer     <= 4'd0;
+      last_read <= 16'd0;
+      pointer   <= 4'd0;
     end else begin
-      clear_valid <= take;
       for (int stream = 0; stream < 16; stream++) begin
-        if (read_request && read_grant && read_stream == stream[3:0]) begin
-          in_flight[stream] <= 1'b1;
-        end else if (clear_valid && clear_stream == stream[3:0]) begin
-          in_flight[stream] <= 1'b0;
-        end
+        last_read[stream] <= read_request && read_grant && (read_stream == stream[3:0]);
       end
       if (read_request && read_grant) begin
         pointer <= read_stream + 4'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    clear_stream <= handoff_stream;
-  end
-
-  // Heads read from the macros and not yet handed to the egress
-  always_comb begin
-    for (int stream = 0; stream < 16; stream++) begin
-      launched[stream] = in_flight[stream] && !(clear_valid && clear_stream == stream[3:0]);
     end
   end
 
@@ -195,6 +193,28 @@ module ptw_replay (
   logic [2:0] supply_behind;
   logic [2:0] reserved_ahead;
   logic [1:0] reserved_behind;
+  logic       behind_hand;
+  logic [1:0] behind_hand_later;
+  logic [2:0] free_ahead;
+
+  // A request of a stream with a result in hand, or with one ready to read,
+  // cannot send direct before that result leaves, so its slot counts as
+  // free. A stream that parks behind a stall is then not cut off by its own
+  // reservations. The flag is taken in P1 and travels with the slot to P3.
+  assign behind_hand = p1_valid && (p1_kind == KIND_REQUEST) &&
+                       (candidates[p1_stream] ||
+                        (read_valid && (p1_stream == read_stream_q)) ||
+                        ((queue_count != 2'd0) && (p1_stream == queue[0][39:36])) ||
+                        ((queue_count == 2'd2) && (p1_stream == queue[1][39:36])));
+  assign free_ahead  = egress_free_ahead | {behind_hand_later, behind_hand};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      behind_hand_later <= 2'b00;
+    end else begin
+      behind_hand_later <= {behind_hand_later[0], behind_hand};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,8 +233,8 @@ module ptw_replay (
       supply_behind   <= 3'd3;
       reserved_behind <= 2'd0;
     end else begin
-      supply_behind   <= {2'b00, egress_free_ahead[0]} + {2'b00, egress_free_ahead[1]} +
-                         {2'b00, egress_free_ahead[2]} + {2'b00, recent_grants[0]};
+      supply_behind   <= {2'b00, free_ahead[0]} + {2'b00, free_ahead[1]} +
+                         {2'b00, free_ahead[2]} + {2'b00, recent_grants[0]};
       reserved_behind <= {1'b0, recent_grants[0]} + {1'b0, recent_grants[1]} + {1'b0, recent_grants[2]};
     end
   end
@@ -223,7 +243,7 @@ module ptw_replay (
   // no replay slot and the park picks no dispatch while it holds, so the
   // far sweep and invalidate flags meet them only at the end.
   assign demand = {1'b0, queue_count} + {2'b00, read_valid} + {2'b00, (|candidates) && read_room};
-  assign supply = supply_behind + {2'b00, egress_free_ahead[0]} + {2'b00, recent_grants[0]};
+  assign supply = supply_behind + {2'b00, free_ahead[0]} + {2'b00, recent_grants[0]};
 
   assign post_replay = egress_room && (demand > supply);
 
@@ -233,5 +253,16 @@ module ptw_replay (
   // cycle would otherwise make every reserved slot pass unused.
   assign reserved_ahead = {1'b0, reserved_behind} + {2'b00, recent_grants[0]};
   assign read_first     = choice[4] && read_room && (reserved_ahead > ({1'b0, queue_count} + {2'b00, read_valid}));
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      replay_queue_bound: assert (!(read_valid && !take && queue_count == 2'd2))
+        else $error("ptw_replay: a read result arrives with the hand-off queue full");
+    end
+  end
 
 endmodule

@@ -567,8 +567,10 @@ module ptw_top
   logic          egress_room;
   logic          direct_valid;
   logic [79:0]   direct_data;
-  logic [15:0]   head_ready;
-  logic [15:0]   head_abort;
+  logic          direct_possible;
+  logic [15:0]   replay_ready;
+  logic [15:0]   replay_abort;
+  logic [15:0]   replay_after_ready;
   logic          replay_read_request;
   logic [3:0]    replay_read_stream;
   logic          replay_read_first;
@@ -577,7 +579,6 @@ module ptw_top
   logic [63:0]   bank_result_word [2];
   logic          handoff_valid;
   logic [3:0]    handoff_stream;
-  logic [15:0]   replay_launched;
   logic          replay_pending;
   logic          replay_offer;
   logic [79:0]   replay_data;
@@ -610,8 +611,10 @@ module ptw_top
     .egress_room              (egress_room),
     .direct_valid             (direct_valid),
     .direct_data              (direct_data),
-    .head_ready               (head_ready),
-    .head_abort               (head_abort),
+    .direct_possible          (direct_possible),
+    .replay_ready             (replay_ready),
+    .replay_abort             (replay_abort),
+    .replay_after_ready       (replay_after_ready),
     .replay_read_request      (replay_read_request),
     .replay_read_stream       (replay_read_stream),
     .replay_read_first        (replay_read_first),
@@ -620,7 +623,6 @@ module ptw_top
     .bank_result_word         (bank_result_word),
     .handoff_valid            (handoff_valid),
     .handoff_stream           (handoff_stream),
-    .replay_launched          (replay_launched),
     .dispatch_slot_free       (dispatch_slot_free),
     .dispatch_start           (dispatch_start),
     .dispatch_early_stream    (dispatch_early_stream),
@@ -645,8 +647,9 @@ module ptw_top
   ptw_replay u_replay (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .head_ready        (head_ready),
-    .head_abort        (head_abort),
+    .next_ready        (replay_ready),
+    .next_abort        (replay_abort),
+    .after_ready       (replay_after_ready),
     .read_request      (replay_read_request),
     .read_stream       (replay_read_stream),
     .read_first        (replay_read_first),
@@ -657,10 +660,13 @@ module ptw_top
     .offer_data        (replay_data),
     .take              (replay_take),
     .egress_room       (egress_room),
+    .direct_possible   (direct_possible),
     .handoff_valid     (handoff_valid),
     .handoff_stream    (handoff_stream),
-    .launched          (replay_launched),
     .pending           (replay_pending),
+    .p1_valid          (p1_valid),
+    .p1_kind           (p1_kind),
+    .p1_stream         (p1_word[51:48]),
     .egress_free_ahead (egress_free_ahead),
     .post_replay       (post_replay),
     .grant_replay      (grant_replay),
