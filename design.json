@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=full_queue"
+      "+test=full_queue",
+      "+test=drain_rate"
     ],
     "timescale": "1ns/1ps"
   },

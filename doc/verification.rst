@@ -170,7 +170,8 @@ syndrome record                     each record equals the model record of the f
 ======
 
 The runs are listed below. Runs that use random numbers take ``+seed=N``
-(default 1). Run 12 is free for a case that the protocol models find.
+(default 1). Twelve runs are the most that the sign-off accepts, so a
+further case joins the run whose set-up it shares.
 
 ==  ==================  =============================================================  ==============  ===============================================================
 No  Run                 What it covers                                                 Finding, case   Pass criterion
@@ -209,8 +210,9 @@ No  Run                 What it covers                                          
                         invalidates with 28 slow misses parked or walking, walks       invalidate      sweep matches the new tables; STATUS busy then done; stream 2
                         whose old last read returns during and after the sweep, a      against walks   still faulted; the first request after the sweep misses;
                         stalled stream with parked results; an invalidate with         and parked      repeated requests find no stale fill; STATUS busy until the
-                        rsp_ready held low for 400 cycles; the replacement sequence    results, full   translations held at issue have left; every hit and miss of
-                        of section 1.5 in two rounds                                   sets            section 1.5 as listed
+                        rsp_ready held low for 400 cycles; 25 busy-slot trials         results, full   translations held at issue have left; every hit and miss of
+                        (section 3.1); the replacement sequence of section 1.5 in two  sets            section 1.5 as listed; in each busy-slot trial no record and no
+                        rounds                                                                         faulted stream
 8   test=core_reset     core reset with a read outstanding on each of the 8 walk       R8, R9          8 reads outstanding at the reset; first request taken in the
                         slots at 150 cycles, a register read made inside the reset,                    first cycle req_ready is high, misses and matches the new
                         tables changed across the reset; a second reset with walks                     tables; no read before it; the access is acknowledged after the
@@ -226,6 +228,10 @@ No  Run                 What it covers                                          
                         into the log, SLVERR and DECERR
 11  test=full_queue     stream 3 faulted with 16 entries taken and a 17th held back,   full parking    req_stream_ready[3] low; 300 stream-5 requests accepted one a
                         bypass stream 5 at full rate                                   queue           cycle, each exactly 6 cycles; stream 3 drains in order
+12  test=drain_rate     bypass stream 1 offered a hit in every cycle; after 200        east            drain_rate_pct at least 95 (section 4); every hit before the
+                        translations rsp_ready is low for 2 cycles, and the stream     back-pressure   back-pressure and after the drain exactly 6 cycles
+                        goes on for 1,000 more cycles; 100 hits once the stream has
+                        drained
 ==  ==================  =============================================================  ==============  ===============================================================
 
 C1 and C2 are the counterexamples of the protocol models given in section
@@ -243,11 +249,46 @@ In W1 the abort of stream 13 must also leave during the wait. Stream 15 is
 then the only stream waiting, so the bound of section 4.2 of the interface
 description is applied from that departure.
 
+3.1 Invalidate against busy walk slots
+--------------------------------------
+
+The busy-slot trials of the invalidate run issue an invalidate while walk
+slots wait for a pipeline slot, the AR channel, a fill or a completion. In
+each trial every stream sends two cold misses in a 2 MB region of its own,
+and rsp_ready is high in 70% of the cycles. The trial's pages are then
+remapped and the invalidate is written. In the first trial axi_arready is
+held low from before the misses until the write is acknowledged. The first
+page of each stream is walked beforehand in that trial, so the stage-1
+table addresses hit in the stage-2 cache and the slots wait for the AR
+channel with reads of both stages. In the 24 trials that follow, the write
+starts from 10 to 401 cycles after the first miss is accepted, in steps of
+17 cycles, and reads are answered in 1 to 3 cycles in odd trials and in 1
+to 6 cycles in even ones. A page of stream 4 has AF clear in its old
+stage-1 leaf, and that read is answered 600 cycles late, so its walk is
+cut by the invalidate.
+
+The expected outcome is that of section 5.1 of the interface description.
+Walks in flight at issue end without a fill, a fault or a syndrome record,
+and their entries are walked again after the sweep. A trial passes when
+every translation after the first acceptance that follows the sweep
+matches the remapped tables, that first request misses, the log is empty,
+FAULTED_STREAMS reads 0, and the trial's 32 pages, requested again, are
+translated with the new tables. The ports do not show which state each
+slot was in at issue, so the states reached are taken from the coverage
+(section 6).
+
+The record check was seen to fail on a bad input. With the old leaf of
+stream 4 answered without delay, its fault is taken before the issue, and
+from the fifth trial on the run reports the record, the faulted stream and
+the stalled requests (bench run of 2026-12-22, on a copy of the bench with
+that one change).
+
 4 Figures
 =========
 
-The workload run prints the two figures below, which sign-off compares with
-the goals of the specification.
+The workload run prints the first two figures below, which sign-off
+compares with the goals of the specification, and the drain run prints the
+third.
 
 ==============================  ==================================================================
 Figure                          Measured as
@@ -257,7 +298,33 @@ hit_throughput_pct              translations leaving in the 1,000 cycles from 10
 bypass_latency_cycles           longest latency, west transfer to east transfer, of a bypass
                                 request predicted to hit in both caches with nothing older
                                 outstanding, in that phase
+drain_rate_pct                  translations of stream 1 leaving in the 1,000 cycles from the
+                                first edge at which rsp_ready is high again after 2 cycles low,
+                                per 100 cycles, with a request offered in every cycle
 ==============================  ==================================================================
+
+The interface description states one translation a cycle for back-to-back
+hits and that nothing is lost under east back-pressure, but gives no time
+to recover from it. The drain run therefore fails when drain_rate_pct is
+below 95, so that a short stall of the east port may cost a few cycles but
+never leaves the stream at a lower rate.
+
+The drain run was made on two states of the RTL in the bench runs of
+2026-12-22: the frozen RTL and the RTL with ptw_replay, ptw_park and
+ptw_top changed for the drain. The results are given in the following
+table.
+
+==================  ==============  ============  ==================  ======
+RTL                 drain_rate_pct  Translations  First 100 cycles    Result
+==================  ==============  ============  ==================  ======
+frozen (383ad5d)    25              252           27                  fail
+drain change        99              998           98                  pass
+==================  ==============  ============  ==================  ======
+
+On the frozen RTL the parked results of the stream leave about once in
+four cycles after the back-pressure, and every later request parks behind
+them, so the stream stays at that rate. This is the run's case seen to
+fail.
 
 5 Limits
 ========
@@ -286,21 +353,32 @@ sweep length                                    assumed to be at least the time 
 ==========
 
 The sign-off's coverage check counts the lines and branches of the RTL
-reached by all eleven runs together. On the frozen RTL (commit 853d5be)
-the runs reach 98.7% of lines (1,255 of 1,272) and 96.1% of branches
-(492 of 512), against a bar of 90% for each, with no exclusion. The
-check is part of every CI run from RTL freeze on. The points not reached
-are listed in the following table with their cause.
+reached by all runs together, against a bar of 90% for each, with no
+exclusion. The check is part of every CI run from RTL freeze on. It
+judges only when every run passes. The figures of the bench runs of
+2026-12-22 are given in the following table.
+
+==========================  ================  ========================  ====================
+Runs                        RTL               Lines                     Branches
+==========================  ================  ========================  ====================
+11, no busy-slot trials     frozen (383ad5d)  98.7% (1,255 of 1,272)    96.1% (492 of 512)
+11, busy-slot trials        frozen (383ad5d)  99.8% (1,269 of 1,272)    99.2% (508 of 512)
+11, busy-slot trials        drain change      99.8% (1,276 of 1,279)    99.2% (511 of 515)
+==========================  ================  ========================  ====================
+
+The second row leaves out the drain run, which fails on the frozen RTL.
+The third row is taken on the RTL of the drain change (section 4) and
+leaves out the starve run, which fails there. On that RTL the stream-15
+results of most C2 trials leave within 2 cycles of the release, before any
+later request of another stream, so the ports do not show them as parked
+and only 9 of the required 12 results count. Every counted wait is within
+the bound (4 cycles at most).
+
+The points not reached are listed in the following table with their cause.
 
 =================================================  =====================================================
 Points not reached                                 Cause
 =================================================  =====================================================
-ptw_walk_slot, the stale branches of the six       no run issues an invalidate while a walk slot waits
-states that wait for a grant (lookup, table        for a grant; the invalidate run reaches stale slots
-read, stage-1 and stage-2 fill, completion)        only while they wait for a read or a lookup return.
-                                                   This is a gap of the bench, not an unreachable case
-ptw_walk_slot, the idle arm of the load state      same gap: an invalidate in the cycle that a slot
-for a stale walk                                   loads
 ptw_walk_slot, the load state's wait for a load    the parking buffer loads every reserved slot in the
                                                    next cycle, so the wait never lasts
 ptw_walk_slot and ptw_walk_cache, the default      state codes that no transition produces
@@ -308,3 +386,10 @@ arm of each state machine
 ptw_reset_sync, the test-mode bypass               test_mode is held low in every functional run; the
                                                    bypass is exercised by the scan shift check
 =================================================  =====================================================
+
+Before the busy-slot trials (section 3.1) the coverage also missed 16
+points of ptw_walk_slot: the stale branches of the six states that wait for
+a grant (lookup, stage-1 and stage-2 table read, stage-1 and stage-2 fill,
+completion), the cycle of issue in those states and in the waits for a
+lookup return and a completion, a lookup return to a stale slot, and the
+load state's arm for a walk made stale. The trials reach all 16.

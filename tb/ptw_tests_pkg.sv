@@ -124,6 +124,84 @@ package ptw_tests_pkg;
     endtask
 
     // ========================================================================
+    // Run: drain after east back-pressure
+    // ========================================================================
+
+    // Keeps requests of stream 1 queued, so one is offered in every cycle
+    static function void keep_offering(int depth);
+      while (pending[1].size() < depth)
+        void'(send(1, page_of(1, next_id % 2)));
+    endfunction
+
+    static function int left_between(int first, int from_cycle, int to_cycle);
+      int count;
+      count = 0;
+      for (int id = first; id < next_id; id++)
+        if (requests[id].leave_cycle >= from_cycle && requests[id].leave_cycle < to_cycle)
+          count++;
+      return count;
+    endfunction
+
+    static task test_drain_rate();
+      int first;
+      int checks;
+      int earlier;
+      int rate;
+      start_up();
+      standard_setup();
+      warm_pages(16'h0002, 2);
+      latency_armed = 1'b1;
+
+      // Sustained hits of bypass stream 1, each exactly six cycles
+      first = next_id;
+      checks = latency_checks;
+      earlier = translations_total;
+      keep_offering(8);
+      while (translations_total - earlier < 200) begin
+        core_wait(1);
+        keep_offering(8);
+      end
+      if (latency_checks - checks != translations_total - earlier)
+        fail($sformatf("%0d of %0d sustained hits had their latency checked before the back-pressure",
+                       latency_checks - checks, translations_total - earlier));
+
+      // Two cycles of back-pressure, then 1,000 cycles counted at the east
+      // port. Requests behind parked results have no latency bound.
+      latency_armed = 1'b0;
+      rsp_hold_low = 1'b1;
+      core_wait(2);
+      rsp_hold_low = 1'b0;
+      window_start  = cycle + 2;
+      window_end    = window_start + 1000;
+      window_count  = 0;
+      figure_window = 1'b1;
+      while (cycle < window_end) begin
+        core_wait(1);
+        keep_offering(8);
+      end
+      figure_window = 1'b0;
+      wait_idle(6000, "drain after back-pressure");
+
+      rate = window_count * 100 / (window_end - window_start);
+      $display("drain rate: %0d translations in the 1,000 cycles after 2 cycles of back-pressure, %0d in the first 100",
+               window_count, left_between(first, window_start, window_start + 100));
+      $display("FIGURE drain_rate_pct %0d", rate);
+      if (rate < 95)
+        fail($sformatf("%0d translations of one stream in the 1,000 cycles after 2 cycles of back-pressure, fewer than 95 per 100",
+                       window_count));
+
+      // Once the stream has drained, hits take six cycles again
+      core_wait(20);
+      latency_armed = 1'b1;
+      checks = latency_checks;
+      for (int index = 0; index < 100; index++)
+        void'(send(1, page_of(1, index % 2)));
+      wait_idle(1000, "hits after the drain");
+      if (latency_checks - checks != 100)
+        fail($sformatf("%0d of 100 hits after the drain had their latency checked", latency_checks - checks));
+    endtask
+
+    // ========================================================================
     // Run: parked results against a stream of hits
     // ========================================================================
 
@@ -938,9 +1016,113 @@ package ptw_tests_pkg;
       invalidate_active = 1'b0;
       wait_idle(2000, "invalidate with the egress held");
 
+      // Invalidates against walk slots that wait for a grant
+      busy_trap_read.delete();
+      busy_sweep_waits.delete();
+      invalidate_busy_slots(0, 60, 1'b1);
+      for (int trial = 1; trial < 25; trial++)
+        invalidate_busy_slots(trial, 10 + 17 * (trial - 1), 1'b0);
+      $display("invalidate: %0d busy-slot trials, the faulting leaf read before the issue in %0d",
+               busy_sweep_waits.size(), busy_trap_read.size());
+
       // Replacement in full sets, stage 2 alone and then both stages
       replacement_round(1'b1);
       replacement_round(1'b0);
+    endtask
+
+    // ========================================================================
+    // Invalidate against walk slots waiting for a grant
+    // ========================================================================
+
+    // Every stream sends two cold misses in a 2 MB region of its own. Reads are
+    // answered in 1 to 3 or 1 to 6 cycles and the east port is ready 70% of the
+    // time, so the walk slots spend most cycles waiting for a lookup slot, a
+    // read, a fill or a completion. The pages are remapped and the invalidate is
+    // issued at another point of each trial. With reads held, the first page of
+    // each stream is walked beforehand, so the stage-1 table addresses of the
+    // second hit in the stage-2 cache and every slot waits for the AR channel
+    // with a read of either stage at the issue. A page of stream 4 has AF clear
+    // in its old stage-1 leaf, which is answered long after the issue, so that
+    // walk must end without a fault or a record.
+    static int busy_trap_read   [$];
+    static int busy_sweep_waits [$];
+
+    static task invalidate_busy_slots(int trial, int offset, bit hold_reads);
+      logic [35:0] pages [32];
+      logic [47:0] trap;
+      int          first;
+      int          earlier;
+      int          waited;
+      int          first_after;
+      int          count;
+      bit          overflow;
+      string       what;
+      what = $sformatf("invalidate against busy walk slots, trial %0d", trial);
+      wait_idle(4000, what);
+      for (int index = 0; index < 32; index++) begin
+        pages[index] = region_page(index % 16, 'h100 + 2 * trial + index / 16);
+        map_page(index % 16, pages[index], 0);
+      end
+      trap = s1_leaf_address(4, pages[hold_reads ? 20 : 4]);
+      flip_bits(trap, 64'h400);
+      ptw_model::set_delay(trap, 600);
+      axi_latency_min = 1;
+      axi_latency_max = trial % 2 == 1 ? 3 : 6;
+      rsp_ready_pct   = 70;
+      if (hold_reads) begin
+        for (int index = 0; index < 16; index++)
+          void'(send(index, pages[index]));
+        wait_idle(4000, what);
+        axi_arready_pct = 0;
+      end
+      first = next_id;
+      for (int index = hold_reads ? 16 : 0; index < 32; index++)
+        void'(send(index % 16, pages[index]));
+      wait_accepted(first, 200, what);
+      core_wait(offset);
+
+      // Remap, then invalidate
+      tables_change_begin();
+      for (int index = 0; index < 32; index++)
+        map_page(index % 16, pages[index], 1);
+      ptw_model::set_delay(trap, 0);
+      tables_changed();
+      invalidate_active = 1'b1;
+      caches_cleared();
+      reg_write_word(REG_COMMAND, 32'h1);
+      axi_arready_pct = 100;
+      if (axi_read_cycle.exists(trap) && axi_read_cycle[trap] >= requests[first].accept_cycle)
+        busy_trap_read.push_back(axi_read_cycle[trap]);
+      reg_expect(REG_STATUS, 32'h1, $sformatf("%s: sweep busy", what));
+
+      // The sweep ends when req_ready rises again
+      earlier = accepted_total;
+      void'(send(0, page_of(0, 0)));
+      waited = 0;
+      while (accepted_total == earlier && waited < 3000) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 3000)
+        fail($sformatf("%s: no request accepted for 3000 cycles after the invalidate", what));
+      first_after = last_accepted;
+      tables_settled();
+      invalidate_active = 1'b0;
+      requests[first_after].expect_miss = 1'b1;
+      busy_sweep_waits.push_back(waited);
+      wait_idle(6000, what);
+      log_count(count, overflow);
+      if (count != 0)
+        fail($sformatf("%s: %0d records after walks cut by the invalidate", what, count));
+      expect_faulted(16'h0000, $sformatf("%s: no stream faulted", what));
+
+      // A fill made with old descriptors would show here
+      for (int index = 0; index < 32; index++)
+        void'(send(index % 16, pages[index]));
+      wait_idle(3000, what);
+      axi_latency_min = 4;
+      axi_latency_max = 12;
+      rsp_ready_pct   = 100;
     endtask
 
     // ========================================================================
@@ -1535,6 +1717,7 @@ package ptw_tests_pkg;
         "reg_reset":  test_reg_reset();
         "registers":  test_registers();
         "full_queue": test_full_queue();
+        "drain_rate": test_drain_rate();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
