@@ -65,23 +65,6 @@ final-checks: final
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the routed block
-# ----------------------------------------------------------------------------
-# Each timing view is written in a session of its own, so that the fast
-# view does not take the slow corner's delays.
-HANDOFF := build/handoff
-
-handoff: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(FLOW_RESULTS)/ptw_top.lef $(FLOW_RESULTS)/ptw_top_slow.lib $(FLOW_RESULTS)/ptw_top_fast.lib $(HANDOFF)/
-	cp flow/constraints/ptw_top_func.sdc flow/constraints/ptw_top_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
-
-# ----------------------------------------------------------------------------
 # Pictures for the run records
 # ----------------------------------------------------------------------------
 # The finishing stage draws the routing and the congestion; the unit
@@ -102,3 +85,5 @@ clean:
 include flow/flow.mk
 include checks/checks.mk
 include formal/model.mk
+include flow/handoff.mk
+include eco/eco.mk

@@ -1,0 +1,323 @@
+.. ============================================================================
+.. integration.rst: views, clocks, pins and supply of the hard block
+.. ============================================================================
+
+=======================================
+beachcomber-ptw integration notes
+=======================================
+
+ptw_top is the two-stage page-table walker of the system MMU, delivered
+as one flat hard block of 244.620 x 122.310 um in ASAP7. Each of the
+four translation clusters places one copy, with the TLB to its west, the
+transaction release to its east, the interconnect to its south and the
+register host to its north. The block runs its core at 900 MHz and its
+register port at 250 MHz, uses M1 to M7 for signals and M8 and M9 for its
+supply, and contains 22 SRAM macros.
+
+The block is not signed off yet. The views committed in views/ptw_top
+were written from the routed database of run 008 and must be written
+again from the final database before they are used for a release. The
+views of the late change, in views/ptw_top_eco, are written once its
+database exists (section 7).
+
+1 Views
+=======
+
+1.1 Files
+---------
+
+``make handoff`` writes the views of the frozen database into
+build/handoff/ptw_top and those of the ECO database into
+build/handoff/ptw_top_eco (``make handoff-ptw_top`` and ``make
+handoff-ptw_top_eco`` build one set). ``make views`` copies the four
+committed views of each set into views/NAME. The files of one set are
+listed below, with NAME as ptw_top or ptw_top_eco.
+
+=====================  =========  =========================================================
+File                   Committed  Content
+=====================  =========  =========================================================
+NAME.gds               no         layout of the routed block, top cell ptw_top
+NAME.lef               yes        abstract: outline, pins and blockages
+NAME_slow.lib          yes        timing view at SS, 0.63 V, 100 C (library ptw_top_slow)
+NAME_fast.lib          yes        timing view at FF, 0.77 V, 0 C (library ptw_top_fast)
+NAME_pins.txt          yes        pin order: pin, edge, order, layer, location
+NAME.v                 no         gate-level netlist without fill, taps and decaps
+NAME.spef              no         parasitics, for both corners (section 1.2)
+NAME_func.sdc          no         functional mode constraints of the block
+NAME_shift.sdc         no         scan shift mode constraints of the block
+=====================  =========  =========================================================
+
+Every view names the cell ptw_top, so the ECO's views replace the frozen
+ones in a top without a change of name. signoff/ptw_top.toml holds the
+committed views equal to those that ``make handoff`` has just built.
+
+1.2 What each view rests on
+---------------------------
+
+The SRAM macros (fakeram7_128x64 and fakeregfile_128x64) have an
+abstract and a typical timing view only. Every port of the block is
+registered, so no arc of the timing views passes through a macro, but
+the block's internal timing, power and IR drop rest on the typical view
+and are estimates. The basis of each view is given in the following
+table.
+
+=============  ===========================================================================
+View           Rests on
+=============  ===========================================================================
+GDS            the routed database. The SRAM cells in it are empty, and the SoC merges
+               the layouts of its own memories in their place.
+LEF            write_abstract_lef with occupied layers bloated, so M1 to M9 are blocked
+               over the whole outline. It carries no antenna figures, so the top
+               protects its nets into the block's inputs itself.
+Liberty        write_timing_model, in one session a corner, on the SPEF below, from the
+               functional SDC without set_driving_cell. test_mode and scan_en are left
+               free, so the views carry the scan arcs as well. The arcs hold no OCV
+               derate and no clock uncertainty, which the top applies.
+SPEF           OpenRCX with the kit's extraction rules. The kit has one set of rules,
+               with no minimum or maximum RC, so one file serves SS and FF (the
+               sign-off of run 008 read 99.13 pF of wire at SS, TT and FF alike).
+SDC            the block's own sign-off constraints. They source the sign-off command's
+               sdc.tcl, which places port delays at the mean clock arrival of the port
+               registers, so they serve as the record of the budgets in section 2.
+=============  ===========================================================================
+
+2 Clocks and timing
+===================
+
+2.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, and only its
+register bridge crosses between them. The clocks and their insertion
+delays in the timing views (the views' minimum and maximum clock tree
+paths, run 008) are given below.
+
+=========  ===========  ======================  ====================  ====================
+Clock      Period (ps)  Uncertainty (ps)        Insertion, SS (ps)    Insertion, FF (ps)
+=========  ===========  ======================  ====================  ====================
+clk_core   1,111        35 setup, 8 hold        248.1 to 431.8        149.3 to 282.2
+clk_reg    4,000        100 setup, 8 hold       93.1 to 111.5         58.7 to 74.9
+=========  ===========  ======================  ====================  ====================
+
+In scan shift both clock pins take the tester's 100 MHz clock in phase,
+with 100 ps of setup and 8 ps of hold uncertainty.
+
+2.2 Port budgets
+----------------
+
+The port budgets of the functional mode are given below. An input
+budget is the time that the neighbour may take from its clock edge to
+the pin, and an output budget is the time that it may take from the pin
+to its register, setup included. Both count from the mean clock arrival
+at the block's port registers, which was 364.3 ps at SS and 213.3 ps at
+FF for clk_core and 136.4 ps and 78.6 ps for clk_reg in the sign-off of
+run 008 (with a BUFx2 driver on each clock pin and 5% OCV). Every
+minimum is 0 ps.
+
+====================  ======================================  ======  ========  ==========  ===========
+Group                 Ports                                   Edge    Clock     Input (ps)  Output (ps)
+====================  ======================================  ======  ========  ==========  ===========
+Request               req_valid, req_data, req_ready,         west    clk_core  450         450
+                      req_stream_ready
+Translation           rsp_ready, rsp_valid, rsp_data          east    clk_core  500         500
+AXI4 read master      axi_*                                   south   clk_core  610         610
+Register port         reg_*                                   north   clk_reg   2,000       2,000
+Interrupts            irq_guest, irq_hyp                      north   clk_core              500
+Scan                  scan_in[0]                              north   clk_reg   500
+Scan                  scan_in[7:1], scan_out                  north   clk_core  500         500
+====================  ======================================  ======  ========  ==========  ===========
+
+In scan shift every functional and scan port has 2,000 ps each way.
+
+2.3 Port arcs of the timing views
+---------------------------------
+
+The arcs of the timing views count from the block's clock pins, so they
+hold the insertion delay of section 2.1. A top that clocks each
+neighbour's port registers at the mean arrival of the block's port
+registers sees the budgets of section 2.2. The worst arc of each group
+is given in the following table, in ps, with outputs at a load of 10 fF
+(run 008).
+
+============================  ========  =========  =========  =========  ==================  ==================
+Group                         Clock     Setup, SS  Hold, SS   Hold, FF   Clock to output,    Clock to output,
+                                                                         SS, latest          FF, earliest
+============================  ========  =========  =========  =========  ==================  ==================
+req_valid, req_data           clk_core  113.7      255.5      165.0
+req_ready, req_stream_ready   clk_core                                   585.6               280.1
+rsp_ready                     clk_core  60.9       205.5      136.7
+rsp_valid, rsp_data           clk_core                                   561.9               275.9
+axi inputs                    clk_core  22.6       245.5      166.7
+axi outputs                   clk_core                                   638.0               278.1
+reg inputs                    clk_reg   105.3      35.3       28.9
+reg_ack, reg_rdata            clk_reg                                    275.3               130.4
+irq_guest, irq_hyp            clk_core                                   726.7               415.1
+scan_in                       both      -46.8      300.1      174.9
+scan_out                      clk_core                                   558.2               227.4
+============================  ========  =========  =========  =========  ==================  ==================
+
+2.4 Test pins
+-------------
+
+test_mode and scan_en are static in each mode: both 0 in functional use
+and both 1 in scan shift. The top holds them by case analysis. The views
+give scan_en a setup of 2,500 ps at SS against clk_core, because it
+reaches every scan flop and clock gate, so it must settle that long
+before the first clock edge after a change. The flops form 8 chains of
+1,035 and 1,036 flops (run 008). Chain 0 starts with the clk_reg flops
+at scan_in[0] and passes to the clk_core flops behind a lockup latch.
+When test_mode is 1 the reset synchronizers are bypassed, so each reset
+pin drives its domain's reset directly.
+
+3 Resets
+========
+
+Each reset is active low, asserted asynchronously and released through
+a two-flop synchronizer of its own domain. Its clock must run for at
+least 4 cycles while it is asserted. No port accepts a transfer while
+the logic behind it is in reset. What each reset does alone is given in
+the following table and in beachcomber-ptw interface description,
+section 5.
+
+==========  ========  ========================================================================
+Reset       Domain    While asserted and after release
+==========  ========  ========================================================================
+rst_core_n  clk_core  req_ready, req_stream_ready, rsp_valid, axi_arvalid, irq_guest and
+                      irq_hyp are low, and every request, walk, parked result, syndrome
+                      record and core register is dropped or reset. It is also the AXI
+                      port's reset, so the interconnect drops the outstanding reads with
+                      it. After release the block sweeps both caches, and req_ready stays
+                      low until the sweep ends.
+rst_reg_n   clk_reg   reg_ack is low and reg_req is ignored. Request, translation and AXI
+                      traffic goes on.
+==========  ========  ========================================================================
+
+The block bounds each reset wire by a maximum delay of 1,111 ps with no
+hold check. The views carry the resulting setup arcs (565.8 ps from
+rst_core_n to clk_core and 190.8 ps from rst_reg_n to clk_reg at SS),
+and the top bounds its reset nets in the same way.
+
+4 Pins
+======
+
+Every signal pin is a 0.024 um wide, 0.4 um deep shape on the die edge,
+on the 0.048 um track grid, on M4 on the west and east edges and on M5
+on the south and north edges. The pins of each edge are given below.
+The order is counted from the south end of the west and east edges and
+from the west end of the south and north edges, and locations are pin
+centres in um from the block's south-west corner.
+
+======  =====  ====  ===================  ==========================================================
+Edge    Layer  Pins  Span (um)            Pins in order
+======  =====  ====  ===================  ==========================================================
+west    M4     82    y 10.716 to 95.292   req_data[0] to [63], req_valid, req_ready,
+                                          req_stream_ready[0] to [15]
+east    M4     82    y 10.716 to 111.612  rsp_data[0] to [79], rsp_valid, rsp_ready
+south   M5     147   x 61.596 to 180.588  address channel (axi_arvalid to axi_arprot), then data
+                                          channel (axi_rvalid to axi_rdata[63])
+north   M5     99    x 59.292 to 161.100  register port (reg_req to reg_rdata[31]), then clk_core,
+                                          clk_reg, rst_core_n, rst_reg_n, irq_guest, irq_hyp,
+                                          test_mode, scan_en and scan_in[i], scan_out[i] in pairs
+======  =====  ====  ===================  ==========================================================
+
+The pin order file, views/ptw_top/ptw_top_pins.txt, lists every signal
+pin with the columns below. It is written from the routed database by
+flow/handoff/pin_order.tcl.
+
+======  ============================================================
+Column  Content
+======  ============================================================
+pin     port name, one bit a line
+edge    west, east, south or north
+order   position on its edge, from 1
+layer   M4 or M5
+x_um    x of the pin centre on the die edge
+y_um    y of the pin centre on the die edge
+======  ============================================================
+
+5 Supply
+========
+
+5.1 Supply pins
+---------------
+
+VDD and VSS are pins of the block's own mesh on M8 and M9. Each strap is
+1.6 um wide, and each net repeats every 21.6 um, as given in the
+following table (positions are the strap's lower or left edge).
+
+=====  =====  ============  =====  ================  =======================
+Net    Layer  Direction     Count  First strap (um)  Extent (um)
+=====  =====  ============  =====  ================  =======================
+VDD    M9     north-south   11     x 7.48            y 1.071 to 121.239
+VSS    M9     north-south   12     x 4.28            y 1.071 to 121.239
+VDD    M8     east-west     6      y 7.48            x 1.08 to 243.54
+VSS    M8     east-west     6      y 4.28            x 1.08 to 243.54
+=====  =====  ============  =====  ================  =======================
+
+M9 is the kit's top layer and the abstract blocks every layer over the
+outline, so the SoC's M9 straps continue the block's straps at the same
+pitch and offsets and feed every one of them.
+
+5.2 IR drop share
+-----------------
+
+The specification allows 3% of static IR drop per rail, from the
+supply to the cells, and the drops of the levels add. The block's own
+share was measured by the sign-off of run 008 with ideal supplies on
+every M9 pin shape, at 0.7 V and the workload's 110.3 mW (about
+158 mA), of which 98.8 mW is macro power from the typical-only model,
+so both figures are estimates. The SoC grid must deliver each rail to
+the block's M9 straps within the remainder, as given below.
+
+=====  =================  ==========================================  =====================
+Rail   Block's drop       Worst point                                 Left to the SoC grid
+=====  =================  ==========================================  =====================
+VDD    14.3 mV (2.04%)    macro u_park/u_rsp_bank1, (205.87, 90.38)   0.96% (6.7 mV)
+VSS    13.8 mV (1.97%)    macro u_park/u_rsp_bank1, (205.87, 90.00)   1.03% (7.2 mV)
+=====  =================  ==========================================  =====================
+
+6 Building the views
+====================
+
+The abstract and timing views come from the flow's abstract step
+(generate_abstract.tcl), run once for each corner in a results folder of
+its own under build/handoff/work, which holds links to the database and
+the SPEF and an SDC without set_driving_cell. With set_driving_cell,
+write_timing_model counts the clock driver's delay into every arc. The
+netlist, SPEF and pin order come from flow/handoff/extract.tcl and
+flow/handoff/pin_order.tcl. The frozen views read
+build/flow/results/asap7/ptw_top/base, and the ECO views read
+HANDOFF_ECO_RESULTS (build/eco/flow by default), each from its
+6_final.odb and 6_final.gds.
+
+7 Frozen and ECO views
+======================
+
+The late change checks the stage-2 parity bit on every lookup, treats a
+failing matching way as a miss, and counts those lookups in
+PARITY_ERRORS (register 0x03). Its logic lies beside the stage-2 macros,
+and it keeps the outline, the pins and their order. The patched block's
+behaviour is given in beachcomber-ptw interface description, section 7,
+and its design in beachcomber-ptw specification, section 12. The ECO
+database has not been built yet, so every figure of the ECO that needs
+it is open. The differences are given in the following table.
+
+===============================  ===============================  ===============================================
+Item                             Frozen, ptw_top                  ECO, ptw_top_eco
+===============================  ===============================  ===============================================
+cell name in every view          ptw_top                          ptw_top
+outline                          244.620 x 122.310 um             the same, held by the ECO's sign-off
+pins, edges and order            section 4                        the same, held by the ECO's sign-off, with
+                                                                  the pin order file open
+supply straps                    section 5.1                      open
+stage-2 lookup                   parity bit written, never read   parity checked, and a failing matching way
+                                                                  is a miss
+register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups, saturating
+added cells                      none                             about 610 estimated, the count open
+bypass latency, stage-2 hit      6 cycles (run 008)               open, with a goal of at most 6
+setup at SS, hold at FF          -14.7 ps, -2.4 ps (run 008)      open
+port arcs (section 2.3)          run 008                          open
+static IR drop, VDD and VSS      2.04%, 1.97% (run 008)           open
+power on the workload            110.3 mW (estimate, run 008)     open
+LEF abstract                     views/ptw_top/ptw_top.lef        open
+===============================  ===============================  ===============================================
