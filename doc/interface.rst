@@ -436,3 +436,151 @@ two-flop reset synchronizer of its own domain. Each clock must run for at
 least 4 cycles while its reset is asserted. When test_mode is 1 the
 synchronizers are bypassed, so each reset pin drives its domain's reset
 directly during scan.
+
+7 Stage-2 parity check (late change)
+====================================
+
+This section describes the block with the late change applied. The
+ports, their order, the register port protocol and the latency of
+section 4.1 are unchanged, and every other section holds for the
+patched block except where this section says otherwise.
+
+7.1 Check
+---------
+
+Every stage-2 entry is a tag word and a data word in the same way and
+set. Bit 63 of the tag word is even parity over tag bits [62:0] and all
+64 bits of the data word, so the 128 bits of a good entry XOR to 0. The
+tag word holds the valid bit in bit 0, the VMID in bits [8:1] and
+IPA[47:19] in bits [37:9]. Bits [62:38] of the tag word and bits [63:46]
+of the data word are written 0 and are covered by the parity like the
+others.
+
+Stage-2 lookups are of two kinds. A request lookup is the lookup that a
+request transferred on the request port makes in P4, which it does when
+its stage-1 lookup hits or its stream bypasses stage 1. A walker lookup
+is one that a walk makes, of a stage-1 table address, of the IPA page
+that the walk translates, or once more after a recent fill (section
+7.2). A request whose stage-1 lookup misses makes no request lookup,
+and neither does the replay of a parked result.
+
+Every lookup of either kind checks the parity of all four ways of its
+set. A way fails when its 128 bits XOR to 1. A lookup hits only when a
+way holds a valid tag equal to the lookup's {VMID, IPA[47:19]} and
+every way that does so passes. A lookup that finds a matching way that
+fails is a miss, and it is handled as every other miss (section 4.2):
+the request is parked and walked, and the translation it receives comes
+from the walk. A failing way whose tag does not match, or that is not
+valid, changes nothing.
+
+The check detects an odd number of flipped bits in one entry. An even
+number is not detected, and the lookup then behaves as in the frozen
+design.
+
+7.2 Refill
+----------
+
+The walk of a request whose request lookup failed begins with a walker
+lookup of the same IPA page, which finds the failing way again and
+misses. When its {VMID, IPA page} is one of the last four filled into
+the stage-2 cache since the last invalidate or core reset, the walk
+takes its miss for a race with that fill and looks up once more, which
+misses in the same way. The walk then reads the four stage-2
+descriptors and fills the stage-2 cache. A fill writes the way that
+holds a valid tag equal to its own (section 5.4), whether that way
+passes or fails, so the refill overwrites the failing way and no set
+holds two valid equal tags. Lookups after the refill hit the repaired
+entry.
+
+7.3 PARITY_ERRORS register
+--------------------------
+
+Register 0x03 returns the number of request lookups that found a
+failing matching way. Its fields are given in the following table.
+
+=========  ==============  ======  ======  =======================================================
+Address    Name            Access  Reset   Fields
+=========  ==============  ======  ======  =======================================================
+0x03       PARITY_ERRORS   RO      0x0     [15:0] count of failing request lookups, saturates at
+                                           0xFFFF
+=========  ==============  ======  ======  =======================================================
+
+The counter rules are as follows:
+
+* The count is a 16-bit counter in the clk_core domain. It stops at
+  0xFFFF and does not wrap. Bits [31:16] read 0.
+* A request lookup adds one when a valid way whose tag matches fails,
+  however many ways fail. A request lookup whose ways all pass, or
+  whose failing ways do not match, adds nothing.
+* A request lookup counts whatever then happens to the request, so a
+  request that is parked counts like one that leaves directly. Request
+  lookups that an invalidate treats as misses (section 5.1) are counted
+  like the others.
+* Walker lookups are checked and miss on a failing matching way, but
+  they add nothing. Fill reads and sweep steps are not lookups and add
+  nothing.
+* A counted lookup is added on the clk_core edge that follows the end
+  of its P4, which is edge 5 for a request transferred on edge 0.
+* Only the core reset clears the count (reset value 0). A register
+  reset alone leaves it as it is.
+* A read has no side effect, and writes to 0x03 are ignored. The value
+  read is the count at the clk_core edge at which the core side answers
+  the access. The answer is held in clk_core until the request falls,
+  as for every other register (section 1.5).
+
+The count is therefore a count of requests that met a corrupt entry,
+not of corrupt entries. N requests whose request lookups find the same
+failing entry before its refill add N. A failing entry that only walker
+lookups find adds nothing, although it is treated as a miss and
+refilled in the same way. This is the case for an entry that holds the
+translation of a stage-1 table address, and for the IPA page of
+requests whose stage-1 lookups miss.
+
+Since the cache macros keep their contents through a core reset and
+the sweep that follows writes every tag word to 0, an entry that failed
+before the reset is invalid after it and is not counted again.
+
+7.4 Outcomes of a single flipped bit
+------------------------------------
+
+The outcomes below hold for one request of a stream whose stage-1
+lookup hits or is bypassed, to an IPA page held in the stage-2 cache
+with one bit of its entry flipped, with no other traffic to that set.
+The count is read after the translation has left on the east port.
+
+================================================  ==================================================================
+Flipped bit                                       Outcome
+================================================  ==================================================================
+data word, any of bits [63:0]                     one miss of the request and one stage-2 walk of four
+                                                  descriptor reads, refill into the failing way, PARITY_ERRORS
+                                                  1, and every later request to the page hits in six cycles
+                                                  and adds nothing
+tag word, any of bits [63:38] (bit 63 is the      the same as a data word bit
+parity bit itself)
+tag word, valid bit 0                             the way is invalid, so the request misses without a count, the
+                                                  walk fills an invalid way or the PLRU victim, PARITY_ERRORS 0
+tag word, any of bits [37:1] (VMID, IPA[47:19])   the entry matches no lookup of its old address, so the request
+                                                  misses without a count, the walk fills an invalid way or the PLRU
+                                                  victim, PARITY_ERRORS 0
+================================================  ==================================================================
+
+A flipped bit in a way whose tag does not match the request changes
+nothing for that request, which hits in six cycles and adds nothing.
+With one bit flipped in each of two ways of a set, each request lookup
+that matches one of them adds one and is walked and refilled as above,
+and a request to a third way of the set that passes hits and adds
+nothing.
+
+After a flip in bits [37:1] the failing entry stays in the set until a
+fill or a sweep writes its way. A later lookup whose {VMID, IPA page}
+equals the flipped tag finds it and misses, and the refill of that
+address overwrites it. The count grows by one if that lookup is a
+request lookup.
+
+A flip in bits [37:1] that makes the tag equal to the tag of another
+valid entry of the same set leaves two valid equal tags in the set.
+Every translation stays correct, because the lookups of that address
+miss and are walked, but whether later lookups hit, and the count they
+add, are not specified until the next invalidate. The block's assertion
+for two valid equal tags reports this case, so a bench must not inject
+it.

@@ -1,0 +1,197 @@
+.. ============================================================================
+.. README.rst: stage-2 parity ECO, patch and splice points
+.. ============================================================================
+
+=======================
+Stage-2 parity ECO
+=======================
+
+The late change checks the even parity of every stage-2 cache entry on
+each lookup and treats a matching way whose parity fails as a miss. It
+counts the request lookups that fail in this way in PARITY_ERRORS
+(register 0x03), and leaves out the walker's own lookups. Its behaviour is
+given in beachcomber-ptw interface description, section 7, and its
+design in beachcomber-ptw specification, section 12. The frozen RTL,
+bench and flow stay as they are. The change is held here as patches,
+which make applies to copies of the frozen sources.
+
+1 Files
+=======
+
+The folder holds the following files.
+
+===============  ==============================================================
+File             Content
+===============  ==============================================================
+rtl.patch        RTL change, paths relative to rtl/ (``--- a/ptw_top.sv``)
+tb.patch         bench change, paths relative to tb/ (when present)
+design.json      design file of the ECO level, on the patched copies
+eco.mk           make targets of the ECO, included by the Makefile
+===============  ==============================================================
+
+The sign-off configuration of the ECO is signoff/ptw_top_eco.toml. It
+has the frozen block's limits, modes, macros, port budgets, structure
+allowances, crossings and scan entries, a [frozen] table on the frozen
+routed database, and goals of its own.
+
+2 RTL change
+============
+
+The patch adds two units and changes two files, as the following table
+shows. Every other frozen file is left as it is.
+
+=======================  ==========================================================================
+File                     Change
+=======================  ==========================================================================
+ptw_parity_check.sv      new: four 128-bit parity trees, the qualified hit and the mismatch flag
+ptw_parity_counter.sv    new: 16-bit saturating count of failing request lookups and the read of
+                         0x03
+ptw_walk_cache.sv        instance u_parity in generate block g_parity (stage-2 cache only); the
+                         hit registers load the qualified hit; new output port parity_error;
+                         assertion that a fill writes good parity
+ptw_top.sv               instance u_parity_errors between u_context and u_reg_bridge, counting
+                         when the mismatch flag and s2_request_lookup (the P5 slot is a request)
+                         are both high; the register file's answer is renamed register_rdata
+=======================  ==========================================================================
+
+The frozen logic is kept whole. The new units take their inputs from
+nets that the frozen netlist already has, and only two groups of
+frozen connections change: the data input of the P4 hit register of
+the stage-2 cache, and the 32 read-data inputs of the register bridge.
+
+3 Splice points
+===============
+
+The names below are those of the frozen synthesized netlist
+(SYNTH_HIERARCHICAL, modules ``ptw_walk_cache$ptw_top.u_s2_cache``,
+``ptw_park$ptw_top.u_park`` and ``ptw_top``). In the routed database the
+same objects carry the instance path with ``/`` (``u_s2_cache/_1112_``).
+Nets that placement buffered have other names there, so each point is
+also given by the cell and pin that the ECO script can find by query.
+The generated names hold for this frozen database only, and a rebuild
+of it needs them found again from the cells and pins given here.
+
+3.1 Nets cut and re-pointed
+---------------------------
+
+Two groups of frozen connections are cut. Each is re-pointed through a
+new unit, as given in the following table.
+
+====================================  ================================================  ================================================
+Frozen net                            Cut at                                            Re-pointed
+====================================  ================================================  ================================================
+u_s2_cache ``_1112_``, driven by      D of ``hit_touch_q$_SDFF_PN0_``, its only sink;   ``_1112_`` drives u_parity frozen_hit, and
+``_8486_`` (AND3x1): the frozen hit   the register also stands for result_hit, which    u_parity hit drives the D pin
+term with the synchronous reset       synthesis merged into it
+top ``access_rdata[31:0]``, driven    every input pin of u_reg_bridge on the net        u_context drives u_parity_errors
+by the access_rdata flops of          (bit 0 in the routed database:                    register_rdata, and u_parity_errors
+u_context                             ``u_reg_bridge/_1123_`` pin C)                    access_rdata drives the pins that were cut
+====================================  ================================================  ================================================
+
+3.2 Nets tapped
+---------------
+
+The following frozen nets gain loads but keep their drivers and all
+their frozen sinks.
+
+==========================================  ==================================================================
+Frozen net                                  Feeds
+==========================================  ==================================================================
+u_s2_cache ``tag_read[255:0]``,             u_parity trees; flat bit (3 - w) x 64 + b is bit b of way w, so
+``data_read[255:0]``                        ``u_tag0`` rd_out[63:0] is ``tag_read[255:192]``; bits that the
+                                            frozen logic leaves unread are tapped at the macro pins
+u_s2_cache ``way_match[0]``,                u_parity way_match[0], [1], [2]
+``way_match[1]``, ``way_match[2]``
+u_s2_cache ``_1419_`` (driver ``_4921_``    u_parity way_match[3]; way 3 has no named match net
+NOR3x1)
+u_s2_cache ``_0042_``, QN of                u_parity lookup, through one inverter
+``compare_lookup$_SDFF_PN0_``
+u_park ``_05217_``, driven by AND2x2         the counter's request qualifier (s2_request_lookup), ANDed
+``_11061_``                                 with the mismatch flag into the count enable
+u_s2_cache ``rst_n``, top ``core_rst_n``    reset of the mismatch flag and of the counter
+top ``access_address[7:0]``                 u_parity_errors address decode
+top ``scan_en``                             test enable of the counter's clock gate
+clk_core                                    17 new flip-flops and one clock gate
+==========================================  ==================================================================
+
+In the routed database the four way matches are the inputs of the OR4
+``u_s2_cache/_5833_`` that drives ``_2192_``, the third input of
+``_8486_``: pin C carries way 0, A way 1, B way 2 and D way 3. The
+frozen netlist names way 1 and way 2 twice (``_1221_`` and ``_1301_``
+feed the OR4, and ``way_match[1]`` and ``way_match[2]`` are copies),
+and either copy may be tapped.
+
+The request qualifier tells the P4 lookup of a request from a walker
+lookup. The mismatch flag and the P5 slot registers of u_lookup
+(``p5_valid$_SDFF_PN0_`` and ``p5_kind[3:0]$_DFF_P_``) load on the same
+edge, so the qualifier is the decode of the P5 slot kind as a request,
+p5_valid with p5_kind equal to 1. The parking buffer already forms it
+for its P5 decision. In u_park, ``_05217_`` is the output of AND2x2
+``_11061_``, whose pin A is ``_05216_`` (INVx1 ``_11060_`` of
+``p5_kind[1]``) and pin B is ``_05031_``, the output of AND4x1 ``_10861_``
+of the inverted ``p5_kind[2]`` and ``p5_kind[3]``, ``p5_kind[0]`` and
+``p5_valid``. The routed database keeps ``u_park/_05217_`` and its
+driver ``u_park/_11061_``, with the hold buffer ``u_park/hold20482``
+among its loads. If the net cannot be found after a rebuild, the ECO
+decodes the top nets ``p5_valid`` and ``p5_kind[3:0]`` itself, which
+costs one AND4 and three inverters.
+
+3.3 New cells
+-------------
+
+A Yosys synthesis of the two new units alone, mapped at 1,111 ps to the
+kit's LVT and RVT cells at SS, gives the figures below (estimate; the
+ECO's own synthesis replaces them).
+
+=====================  ======  ==========  ============================================
+Unit                   Cells   Area (um2)  Of which
+=====================  ======  ==========  ============================================
+ptw_parity_check       514     67.5        336 XNOR2, 172 XOR2, 1 flip-flop
+ptw_parity_counter     92      12.4        16 flip-flops, 1 clock gate (ICGx1)
+=====================  ======  ==========  ============================================
+
+The longest path of ptw_parity_check, from a read-data bit to the hit,
+is 9 cells and 251 ps at SS without wires. The 17 new flip-flops are
+not scan flops in the synthesized units, so the ECO script maps them
+to scan flops and stitches them into a chain, or the scan targets
+cannot hold.
+
+4 Build
+=======
+
+``make eco-sources`` copies rtl/ and tb/ to build/eco/rtl and
+build/eco/tb and applies rtl.patch and tb.patch with ``patch -p1`` and
+no fuzz, so any hunk that does not apply stops the build. ``make
+eco-bench`` runs the bench of the ECO design after it::
+
+    signoff run signoff/ptw_top_eco.toml --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
+
+The ECO's files for sign-off are the following.
+
+====================================  ===========================================================
+File                                  Content
+====================================  ===========================================================
+build/eco/flow/1_2_yosys.v            the patched RTL synthesized with the frozen flow settings
+                                      (RTL_DIR=build/eco/rtl picks up the new units)
+build/eco/flow/6_final.odb            the frozen routed database with the ECO applied
+build/eco/flow/6_final.gds            its GDS
+====================================  ===========================================================
+
+The [frozen] table starts from
+build/flow/results/asap7/ptw_top/base/6_final.odb and keeps the pins,
+their order, the outline and the placement of every frozen cell.
+
+5 Bench
+=======
+
+eco/design.json lists the frozen bench runs on the patched copies,
+which must pass unchanged. The runs of the change come from tb.patch.
+The goals of the change are the figures that its run prints:
+
+=================================  ======  ==============================================
+Figure                             Bound   Printed as
+=================================  ======  ==============================================
+bench_parity_errors_counted        min 1   ``FIGURE parity_errors_counted N``
+bench_parity_hit_latency_cycles    max 6   ``FIGURE parity_hit_latency_cycles N``, hits
+                                           on a refilled entry
+=================================  ======  ==============================================
