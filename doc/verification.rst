@@ -182,13 +182,13 @@ No  Run                 What it covers                                          
                         rsp_ready low for one cycle; three bursts of 100 with          back-pressure   exactly 6 cycles; after each low period every translation
                         rsp_ready low for 2, 7 and 12 cycles                                           leaves once
 3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2, C2, W1      each parked result on the east port within 8 cycles of the
-                        hits behind a slow miss, three times; 12 trials of two                         previous stream-15 translation leaving; in C2, each counted
-                        stream-15 results parked behind a full egress while stream                     result within 8 cycles of the later of the release of rsp_ready
-                        13, its head on a slow walk, sends a miss every 1, 2 or 3                      and the previous stream-15 departure, at least 12 counted; in
-                        cycles among hits of other streams (C2); 12 trials of a                        W1, the counted result within 8 cycles of the abort of stream
-                        stream-15 result parked while the faulted head of stream 13                    13 leaving, at least 6 counted
-                        is terminated near the end of 7 cycles with rsp_ready low
-                        (W1)
+                        hits behind a slow miss, three times; 24 trials of stream-15                   previous stream-15 translation leaving; beside direct sends,
+                        results parked behind a full egress while a hit of another                     each counted result within 8 cycles of the start of its wait
+                        stream reaches P5 in every cycle from the release (section                     (section 3.2), at least 12 counted; in W1, the counted result
+                        3.2), four of them with misses of stream 13 dispatched around                  within 8 cycles of the abort of stream 13 leaving, at least 6
+                        the release (C2); 12 trials of a stream-15 result parked                       counted
+                        while the faulted head of stream 13 is terminated near the
+                        end of 7 cycles with rsp_ready low (W1)
 4   test=background     bypass stream 1 at full rate beside a miss of another stream   R3              all 1,100 stream-1 requests checked at exactly 6 cycles
                         every 50 cycles
 5   test=mixed          cold misses, then 900 random requests over 16 streams with     two requests    cold misses make 24 and 4 reads; every translation matches the
@@ -241,13 +241,14 @@ egress across an invalidate, C2 a stream of misses whose walk dispatch takes
 the replay slots of another stream's parked head, and W1 a parked head that
 waits while the head of another stream is terminated.
 
-A trial of C2 or W1 counts only when it creates the case at the ports. The
+A trial of W1 counts only when it creates the case at the ports. The
 egress is fed in order of acceptance, so a result is taken as parked when a
 later request of another stream leaves before it. A counted result must be
-parked, and no parked result of a third stream may leave during its wait.
-In W1 the abort of stream 13 must also leave during the wait. Stream 15 is
-then the only stream waiting, so the bound of section 4.2 of the interface
-description is applied from that departure.
+parked, no parked result of a third stream may leave during its wait, and
+the abort of stream 13 must leave during the wait. Stream 15 is then the
+only stream waiting, so the bound of section 4.2 of the interface
+description is applied from that departure. The trials beside direct sends
+are counted as section 3.2 states.
 
 3.1 Invalidate against busy walk slots
 --------------------------------------
@@ -282,6 +283,77 @@ stream 4 answered without delay, its fault is taken before the issue, and
 from the fifth trial on the run reports the record, the faulted stream and
 the stalled requests (bench run of 2026-12-22, on a copy of the bench with
 that one change).
+
+3.2 Parked heads against direct sends
+-------------------------------------
+
+Section 4.2 of the interface description bounds the wait of a ready head
+at 8 cycles when its stream is the only one waiting and rsp_ready is high,
+however busy the direct path is. The starve run builds that case in 24
+trials. Hits of streams 0, 2 and 4 fill the egress while rsp_ready is low,
+and stream 15 parks ready hits behind them. From the first departure on, a
+hit of one of streams 0 to 12 and 14 reaches P5 in every cycle for 28
+cycles, so a direct send is offered in every cycle of the wait. The trials
+are given in the following table.
+
+======  ===========  ============================================  ==========================================
+Trials  Stream-15    Lookup of the first stream-15 hit ends        Other traffic
+        hits
+======  ===========  ============================================  ==========================================
+0-13    1            3 cycles before the egress has room, after    order of the hits rotated by one stream
+                     12 cycles of rsp_ready low                    per trial
+14, 15  1            1 cycle before the egress has room, and in    none
+                     that cycle
+16-19   2 to 5       early in 12 cycles of rsp_ready low           head of stream 13 on a slow walk
+20-23   2 to 5       early in 16 cycles of rsp_ready low           as above, and misses of stream 13 in the
+                                                                   rest of the low period (C2)
+======  ===========  ============================================  ==========================================
+
+The rotation puts a hit of each other stream in P1 in the cycle in which
+the stream-15 result is read, where the free-slot rule of section 5.4 of
+the beachcomber-ptw specification compares the two streams. In trials 20
+to 23 the misses are dispatched to walk slots around the release, on the
+request-word port that the replay reads.
+
+A wait starts at the latest of three cycles: the first departure after
+the low period, the departure of the previous stream-15 translation, and
+the cycle in which the result would have been on the east port had it
+been sent direct, six cycles after its transfer. The third applies only
+when the lookup ends in the cycle of the first departure or later, as in
+trial 15. Measured from the release alone, the wait of trial 15 is 9
+cycles on both the frozen RTL and the RTL of the drain change, and its
+first cycle passes before the result exists.
+
+A wait counts when a later request of another stream leaves during it,
+hits are offered until the result is presented or 8 cycles have passed,
+and no parked result of a third stream leaves in it. The run fails when a
+counted wait exceeds 8 cycles or when fewer than 12 count.
+
+The results are given in the following table, from bench runs of
+2026-12-22 on the RTL of the drain change (bf6c765) and on two scratch
+copies of it that are not kept. In the first copy the replay arbiter never
+posts an egress reservation. The second holds bit 2 of the registered
+stream of the replay read at 0, the mutant of section 7.
+
+===============================  ========  ============  ======
+RTL                              Counted   Longest wait  Result
+===============================  ========  ============  ======
+drain change                     28 of 44  8 cycles      pass
+no egress reservation            7 of 7    30 cycles     fail
+read stream bit 2 held at 0      28 of 44  11 cycles     fail
+===============================  ========  ============  ======
+
+On the RTL of the drain change the first result of each of trials 0 to 19
+waits exactly 8 cycles, and those of trials 20 to 23 wait 5 to 8 cycles,
+so the bound is met with no margin. Without the reservation the first
+result of each trial waits for all 28 hits, and the run stops at its error
+limit in trial 6. It reports, for example, "parked head request 1844
+(stream 15 trans_id 734 va 000401e78080 entry 11) waited 30 cycles from
+4054 beside a direct send in every cycle, more than 8". The three trials
+behind a slow miss fail there as well, with waits of 339 to 348 cycles.
+With the mutant, the hit in P1 at the read in trial 8 is of stream 11,
+whose request is then counted as a free egress cycle, and the result
+waits 11 cycles.
 
 4 Figures
 =========
@@ -364,15 +436,18 @@ Runs                        RTL               Lines                     Branches
 11, no busy-slot trials     frozen (383ad5d)  98.7% (1,255 of 1,272)    96.1% (492 of 512)
 11, busy-slot trials        frozen (383ad5d)  99.8% (1,269 of 1,272)    99.2% (508 of 512)
 11, busy-slot trials        drain change      99.8% (1,276 of 1,279)    99.2% (511 of 515)
+12, direct-send trials      drain change      99.8% (1,276 of 1,279)    99.2% (511 of 515)
 ==========================  ================  ========================  ====================
 
 The second row leaves out the drain run, which fails on the frozen RTL.
 The third row is taken on the RTL of the drain change (section 4) and
-leaves out the starve run, which fails there. On that RTL the stream-15
-results of most C2 trials leave within 2 cycles of the release, before any
-later request of another stream, so the ports do not show them as parked
-and only 9 of the required 12 results count. Every counted wait is within
-the bound (4 cycles at most).
+leaves out the starve run, which failed there before the trials of section
+3.2. Its earlier trials parked two stream-15 results while stream 13 sent
+misses among hits, and on that RTL the results mostly left within 2 cycles
+of the release, before any later request of another stream, so only 9 of
+the required 12 counted. The fourth row is from all 12 runs, with the
+trials of section 3.2, in the sign-off function run of 2026-12-22 on the
+committed RTL of the drain change (bf6c765).
 
 The points not reached are listed in the following table with their cause.
 
@@ -393,3 +468,32 @@ a grant (lookup, stage-1 and stage-2 table read, stage-1 and stage-2 fill,
 completion), the cycle of issue in those states and in the waits for a
 lookup return and a completion, a lookup return to a stale slot, and the
 load state's arm for a walk made stale. The trials reach all 16.
+
+7 Mutants
+=========
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more
+in control logic. In the sign-off function run of 2026-12-22 on the
+committed RTL of the drain change (bf6c765), the runs catch 28 of the 30 (93.3%) and 18 of
+the 20 (90.0%), after 2 control mutants were proved to change no output.
+The survivors are listed in the following table.
+
+====  ===============================================  =======================================================
+No    Mutant                                           Reason no run fails
+====  ===============================================  =======================================================
+1     ptw_walk_cache of stage 1, bit 1 of one set's    the set is still cleared once before the sweep ends,
+      constant inverted in the PLRU clear of the       and the order of the clears shows only when a lookup
+      sweep, so that set is cleared at another step    touches its PLRU state during the sweep, after which
+                                                       no run checks a victim (reasoning, not proved)
+92    ptw_walk_cache of stage 1, one set's compare in  as for mutant 1
+      the PLRU clear of the sweep inverted, so that
+      set is cleared at every step but its own
+110   ptw_walk_cache of stage 1, the same compare      as for mutant 1
+      inverted at its output
+23    ptw_walk_slot of slot 6, bit 0 of s1_level       the load state never waits for a load (section 6), so
+      cleared while the load state waits               the held value is never reached
+====  ===============================================  =======================================================
+
+Mutant 4, bit 2 of the registered stream of the replay read held at 0,
+survived the runs before the trials of section 3.2. It is caught by the
+starve run, as section 3.2 shows.

@@ -243,7 +243,7 @@ package ptw_tests_pkg;
         wait_idle(3000, "starve");
       end
       $display("starve: longest wait of a parked stream 15 result %0d cycles after the previous one", worst);
-      starve_against_misses();
+      starve_against_direct();
       starve_against_abort();
     endtask
 
@@ -289,106 +289,143 @@ package ptw_tests_pkg;
     endfunction
 
     // ========================================================================
-    // Parked head against a stream of misses
+    // Parked heads against direct sends
     // ========================================================================
 
-    // Stream 15 (B) parks two ready results behind a full egress while stream
-    // 13 (A) sends misses as fast as the walk slots take them, among hits of
-    // streams 0 to 12 and 14. A slow walk at A's head keeps A's own results
-    // waiting, so B is the only stream waiting. Each miss is dispatched into
-    // a walk slot and can take the request-word port that B's replay needs.
+    // Stream 15 (B) parks ready results behind a full egress. From the first
+    // cycle in which the egress has room again, a hit of one of streams 0 to
+    // 12 and 14 reaches P5 in every cycle, so a direct send is offered in
+    // every cycle of B's wait. B is then the only stream waiting.
+    //
+    // In the first 14 trials B parks one result three cycles before the
+    // egress has room, and the order of the hits is rotated by one stream
+    // per trial, so every stream has a hit in P1 in the cycle that B's result
+    // is read. In the next 2, B's lookup ends one cycle before and in the
+    // cycle that the egress has room again. In the last 8, B parks two to
+    // five results from the start of the back-pressure, and the head of
+    // stream 13 (A) walks slowly. In the last 4 of those, A's misses fill
+    // the rest of the back-pressure and are dispatched around the release,
+    // on the request-word port that B's replay reads.
+    //
     // Trial results are kept in queues because Verilator 5.046 loses updates
     // of a plain variable made inside this loop of waits.
-    static int misses_waits [$];
-    static int misses_skipped [$];
+    static int direct_waits [$];
+    static int direct_skipped [$];
 
-    static task starve_against_misses();
+    // A later request of another stream that left between from_cycle and the
+    // presentation of the result, so a direct send took the egress first
+    static function bit passed_in_wait(int id, int first_id, int from_cycle);
+      for (int other = first_id; other < next_id; other++)
+        if (requests[other].stream != requests[id].stream && requests[other].accept_cycle > requests[id].accept_cycle &&
+            requests[other].leave_cycle >= from_cycle && requests[other].leave_cycle < requests[id].present_cycle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static task direct_trial(int trial, int parked, int first_park, int rotation, int hold, bit slow_head, bit misses);
       int          background [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14};
       int          slow;
       int          first_b;
+      int          last_b;
+      int          last_hit;
       int          first_id;
       int          start;
       int          released;
-      int          spacing;
-      int          phase;
-      int          misses;
       int          stream;
       int          waited;
       int          since;
+      bit          busy;
+      bit          passed;
       logic [35:0] page;
-      axi_latency_min = 2;
-      axi_latency_max = 4;
-      spare_page = 0;
-      misses_waits.delete();
-      misses_skipped.delete();
-      for (int trial = 0; trial < 12; trial++) begin
-        spacing = 1 + trial / 4;
-        phase = trial % 4;
-        start = cycle + 4;
-        first_id = next_id;
+      start = cycle + 4;
+      first_id = next_id;
 
-        // A's head walks for about 250 cycles
+      // A's head walks for about 250 cycles
+      slow = -1;
+      if (slow_head) begin
         page = next_spare_page();
         ptw_model::set_delay(s2_leaf_address(13, page, 0), 250);
         slow = send(13, page, start - cycle);
-
-        // Three hits fill the egress, so B1 and B2 park ready
-        void'(send(0, page_of(0, 0), start + 29 - cycle));
-        void'(send(2, page_of(2, 0), start + 30 - cycle));
-        void'(send(4, page_of(4, 0), start + 31 - cycle));
-        first_b = send(15, page_of(15, 0), start + 32 - cycle);
-        void'(send(15, page_of(15, 1), start + 33 - cycle));
-
-        // Two hits, then A misses every spacing cycles and hits fill the
-        // other cycles. The hits overtake the parked B results.
-        misses = 0;
-        for (int k = 0; k < 48; k++) begin
-          if (k >= 2 && (k - 2) % spacing == 0 && misses < 14) begin
-            void'(send(13, next_spare_page(), start + 39 + phase + k - cycle));
-            misses++;
-          end else begin
-            stream = background[k % 14];
-            void'(send(stream, page_of(stream, (k / 14) % 2), start + 39 + phase + k - cycle));
-          end
-        end
-
-        while (cycle < start + 30)
-          core_wait(1);
-        rsp_hold_low = 1'b1;
-        core_wait(12);
-        rsp_hold_low = 1'b0;
-        released = cycle + 2;
-        wait_done(first_b + 1, 2000, "parked head against misses");
-        if (requests[slow].leave_cycle >= 0 && requests[slow].leave_cycle < requests[first_b + 1].present_cycle)
-          fail("slow head of stream 13 finished before the parked head of stream 15 left");
-
-        // Each parked B result, timed from the later of the release and the
-        // departure of the B result ahead of it
-        since = released;
-        for (int id = first_b; id <= first_b + 1; id++) begin
-          waited = requests[id].present_cycle - since;
-          if (!overtaken(id, first_id) || third_waiting(first_id, since, requests[id].present_cycle, 13, 15))
-            misses_skipped.push_back(waited);
-          else begin
-            misses_waits.push_back(waited);
-            if (waited > 8)
-              fail($sformatf("parked head %s waited %0d cycles from %0d beside misses every %0d cycles, more than 8",
-                             describe(id), waited, since, spacing));
-          end
-          if (trace)
-            $display("%0d misses every %0d phase %0d: %s waited %0d parked %0d third %0d", cycle, spacing, phase,
-                     describe(id), waited, overtaken(id, first_id),
-                     third_waiting(first_id, since, requests[id].present_cycle, 13, 15));
-          if (requests[id].leave_cycle > since)
-            since = requests[id].leave_cycle;
-        end
-        wait_idle(3000, "parked head against misses");
       end
-      if (misses_waits.size() < 12)
-        fail($sformatf("only %0d parked heads of stream 15 waited alone beside the misses, at least 12 needed",
-                       misses_waits.size()));
-      $display("starve: parked head beside misses waited at most %0d cycles in %0d cases, %0d cases not counted",
-               largest(misses_waits), misses_waits.size(), misses_skipped.size());
+
+      // Three hits fill the egress, so B's results park ready
+      void'(send(0, page_of(0, 0), start + 29 - cycle));
+      void'(send(2, page_of(2, 0), start + 30 - cycle));
+      void'(send(4, page_of(4, 0), start + 31 - cycle));
+      first_b = next_id;
+      for (int k = 0; k < parked; k++)
+        void'(send(15, page_of(15, k % 2), start + first_park + k - cycle));
+      last_b = next_id - 1;
+
+      // A's misses in the rest of the back-pressure
+      if (misses)
+        for (int offset = first_park + parked; offset < 27 + hold; offset++)
+          void'(send(13, next_spare_page(), start + offset - cycle));
+
+      // The first hit reaches P5 as the first departure makes room
+      for (int k = 0; k < 28; k++) begin
+        stream = background[(k + rotation) % 14];
+        void'(send(stream, page_of(stream, (k / 14) % 2), start + 27 + hold + k - cycle));
+      end
+      last_hit = next_id - 1;
+
+      while (cycle < start + 30)
+        core_wait(1);
+      rsp_hold_low = 1'b1;
+      core_wait(hold);
+      rsp_hold_low = 1'b0;
+      released = cycle + 2;
+      wait_done(last_b, 2000, "parked heads against direct sends");
+      wait_done(last_hit, 2000, "direct sends beside parked heads");
+      if (slow >= 0 && requests[slow].leave_cycle >= 0 && requests[slow].leave_cycle < requests[last_b].present_cycle)
+        fail("slow head of stream 13 finished before the parked results of stream 15 left");
+
+      // A B result waits from the latest of the release, the departure of
+      // the B result ahead of it and the cycle in which it would have been
+      // presented if sent direct. It counts when a direct send left during
+      // its wait and hits were offered until it was presented or 8 cycles
+      // had passed.
+      since = released;
+      for (int id = first_b; id <= last_b; id++) begin
+        if (requests[id].accept_cycle + 6 > since)
+          since = requests[id].accept_cycle + 6;
+        waited = requests[id].present_cycle - since;
+        busy   = requests[last_hit].accept_cycle >= (waited > 8 ? since + 8 : requests[id].present_cycle);
+        passed = passed_in_wait(id, first_id, since);
+        if (!busy || !passed || third_waiting(first_id, since, requests[id].present_cycle, 13, 15))
+          direct_skipped.push_back(waited);
+        else begin
+          direct_waits.push_back(waited);
+          if (waited > 8)
+            fail($sformatf("parked head %s waited %0d cycles from %0d beside a direct send in every cycle, more than 8",
+                           describe(id), waited, since));
+        end
+        if (trace)
+          $display("%0d direct trial %0d: %s waited %0d passed %0d busy %0d third %0d", cycle, trial, describe(id),
+                   waited, passed, busy, third_waiting(first_id, since, requests[id].present_cycle, 13, 15));
+        if (requests[id].leave_cycle > since)
+          since = requests[id].leave_cycle;
+      end
+      wait_idle(3000, "parked heads against direct sends");
+    endtask
+
+    static task starve_against_direct();
+      axi_latency_min = 2;
+      axi_latency_max = 4;
+      spare_page = 0;
+      direct_waits.delete();
+      direct_skipped.delete();
+      for (int trial = 0; trial < 14; trial++)
+        direct_trial(trial, 1, 35, trial, 12, 1'b0, 1'b0);
+      direct_trial(14, 1, 37, 0, 12, 1'b0, 1'b0);
+      direct_trial(15, 1, 38, 0, 12, 1'b0, 1'b0);
+      for (int trial = 16; trial < 24; trial++)
+        direct_trial(trial, 2 + trial % 4, 32, 0, trial < 20 ? 12 : 16, 1'b1, trial >= 20);
+      if (direct_waits.size() < 12)
+        fail($sformatf("only %0d parked heads of stream 15 waited alone beside direct sends, at least 12 needed",
+                       direct_waits.size()));
+      $display("starve: parked head beside direct sends waited at most %0d cycles in %0d cases, %0d cases not counted",
+               largest(direct_waits), direct_waits.size(), direct_skipped.size());
       axi_latency_min = 4;
       axi_latency_max = 12;
     endtask
