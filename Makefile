@@ -13,7 +13,7 @@ all: place
 # ----------------------------------------------------------------------------
 # Checks that run on every landing
 # ----------------------------------------------------------------------------
-ci: function xcheck own-checks-fail place early floorplan-check vt-share scan-shift
+ci: function eco-bench xcheck own-checks-fail place early floorplan-check vt-share scan-shift
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench

@@ -54,6 +54,7 @@
       "model/ptw_model_pkg.sv",
       "build/eco/tb/ptw_tb_pkg.sv",
       "build/eco/tb/ptw_tests_pkg.sv",
+      "build/eco/tb/ptw_parity_tests_pkg.sv",
       "build/eco/tb/ptw_axi_responder.sv",
       "build/eco/tb/ptw_tb.sv"
     ],
@@ -62,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_stream",
+      "+test=one_stream,parity_limit",
       "+test=starve",
       "+test=background",
       "+test=mixed +seed=1",
@@ -71,7 +72,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=full_queue",
+      "+test=full_queue,parity",
       "+test=drain_rate"
     ],
     "timescale": "1ns/1ps"

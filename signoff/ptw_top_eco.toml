@@ -40,7 +40,7 @@ sdc  = ["flow/constraints/ptw_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram7_128x64"
-model = ["build/eco/rtl/macro/fakeram7_128x64.sv"]
+model = ["build/eco/tb/ptw_macro_port_pkg.sv", "build/eco/tb/fakeram7_128x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
