@@ -127,26 +127,59 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock gate, then by location
 # ----------------------------------------------------------------------------
-# Each domain is walked in vertical stripes, down one and up the next, so
-# that a chain of about two stripes starts and ends near the north edge
-# where the scan pins are. clk_reg flops lead, so that the chain that holds
-# them changes clock only once, behind a lockup latch.
-set core        [$block getCoreArea]
-set stripes     [expr {2 * $chains}]
-set stripe_size [expr {([$core dx] + $stripes - 1) / $stripes}]
+# A shift path has no logic, so any clock skew between its two flops must
+# be made up by hold buffers. Run 008 needed 9,955 of them on scan inputs,
+# most where a chain passed between registers of different clock gates.
+# Flops are therefore kept together by the cell that drives their clock
+# net (a clock gate, or the clock port itself), and the groups follow one
+# another from west to east by their centre. Inside a group, the group's
+# width is walked in vertical stripes, down one and up the next. clk_reg
+# flops lead, so that the chain that holds them changes clock only once,
+# behind a lockup latch.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [$net getName]
+}
 
+set stripe_width [expr {15 * [$block getDbUnitsPerMicron]}]
 set order {}
 foreach domain {clk_reg clk_core} {
-    set ranked {}
+    set groups [dict create]
     foreach inst [dict get $flops $domain] {
-        lassign [centre $inst] x y
-        set stripe [expr {min($stripes - 1, ($x - [$core xMin]) / $stripe_size)}]
-        set height [expr {$stripe % 2 ? $y : -$y}]
-        lappend ranked [list $stripe $height $inst $domain]
+        dict lappend groups [clock_group $inst] $inst
     }
-    lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
+
+    set placed_groups {}
+    dict for {group members} $groups {
+        set xs {}
+        foreach inst $members {
+            lappend xs [lindex [centre $inst] 0]
+        }
+        set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        lappend placed_groups [list $centre_x $group [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+
+    foreach entry [lsort -integer -index 0 $placed_groups] {
+        lassign $entry centre_x group west east
+        set members [dict get $groups $group]
+        set stripes [expr {max(1, min(2 * $chains, ($east - $west) / $stripe_width))}]
+        set width   [expr {($east - $west) / $stripes + 1}]
+        set ranked  {}
+        foreach inst $members {
+            lassign [centre $inst] x y
+            set stripe [expr {min($stripes - 1, ($x - $west) / $width)}]
+            set height [expr {$stripe % 2 ? $y : -$y}]
+            lappend ranked [list $stripe $height $inst $domain]
+        }
+        lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -164,11 +197,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr start $length
     lappend lengths $length
 
-    set scan_in [port_net [$block findBTerm "scan_in\[$chain\]"]]
+    # The port buffer: the flow buffers only ports that have loads, and the
+    # RTL leaves scan_in unread
+    set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+    set scan_in      [port_net $scan_in_port]
+    set buffered     0
     foreach iterm [$scan_in getITerms] {
         if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             set scan_in [[[$iterm getInst] findITerm Y] getNet]
+            set buffered 1
         }
+    }
+    if {!$buffered} {
+        set pin_box [$scan_in_port getBBox]
+        set buffer  [add_cell BUFx2_ASAP7_75t_L scan_in_buffer_$chain \
+                         [list [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [$block getDbUnitsPerMicron]}]]]
+        [$buffer findITerm A] connect $scan_in
+        set scan_in [output_net $buffer Y]
     }
 
     set previous   ""
