@@ -99,6 +99,17 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
+# Leaf clusters of at most 16 registers within 20 um; the flow's own
+# clustering left leaves up to 50 um across (run 008)
+export CTS_CLUSTER_SIZE       = 16
+export CTS_CLUSTER_DIAMETER   = 20
+
+# Slew and load are repaired with margin, since routed wires came out
+# slower than the placement estimate: 19 walker pins reached 0.383 ns at
+# SS against the SDC's 0.32 ns (run 008)
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
+
 # While over 2,000 endpoints fail setup, repairing each took longer than the
 # rest of the flow; the worst fifth are repaired.
 export TNS_END_PERCENT        = 20
@@ -111,5 +122,6 @@ export OR_SEED              = 7
 # Faults that the router has not cleared by then stay (run 007): past
 # about 20 iterations each one took over a minute without a change.
 export DETAILED_ROUTE_END_ITERATION = 30
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layer_rc.tcl
-export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/upper_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
+export SKIP_REPORT_METRICS   = 1

@@ -27,13 +27,15 @@ FLOORPLAN_TCL  = $(addprefix flow/scripts/,floorplan_area.tcl post_floorplan.tcl
                    macro_place.tcl check_macros.tcl pdn.tcl check_grid.tcl \
                    check_constraints.tcl scan_rules.tcl upper_layer_rc.tcl report_timing.tcl)
 PLACE_TCL      = $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl report_timing.tcl)
-CTS_TCL        = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
-FINAL_TCL      = flow/scripts/upper_layer_rc.tcl
+CTS_TCL        = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl cts_leaves.tcl cts_balance.tcl)
+REPAIR_TCL     = $(addprefix flow/scripts/,route_repair.tcl route_repair_extract.tcl)
+FINAL_TCL      = $(addprefix flow/scripts/,upper_layer_rc.tcl final_timing.tcl report_timing.tcl)
 
 SYNTH_ODB      = $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB  = $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 CTS_ODB        = $(FLOW_RESULTS)/4_cts.odb
+DETAILED_ODB   = $(FLOW_RESULTS)/5_2_detailed.odb
 ROUTED_ODB     = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
 
@@ -60,6 +62,8 @@ $(FLOW_STAMPS)/place.sha256: $(PLACE_TCL) flow-always
 	$(flow_digest)
 $(FLOW_STAMPS)/cts.sha256: $(CTS_TCL) flow-always
 	$(flow_digest)
+$(FLOW_STAMPS)/repair.sha256: $(REPAIR_TCL) flow-always
+	$(flow_digest)
 $(FLOW_STAMPS)/final.sha256: $(FINAL_TCL) flow-always
 	$(flow_digest)
 
@@ -68,12 +72,13 @@ $(FLOW_STAMPS)/final.sha256: $(FINAL_TCL) flow-always
 # ----------------------------------------------------------------------------
 # Each stage is cleaned and run again when its inputs change, since ORFS
 # itself does not track the hook scripts.
-.PHONY: synth floorplan place cts route final early floorplan-check
+.PHONY: synth floorplan place cts detailed route final early floorplan-check
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 cts: $(CTS_ODB)
+detailed: $(DETAILED_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB)
 
@@ -93,9 +98,22 @@ $(CTS_ODB): $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha256
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(ROUTED_ODB): $(CTS_ODB)
+# A detailed route of this block takes 22 to 24 GB, so only one runs on
+# the machine at a time, under this lock.
+FLOW_ROUTE_LOCK ?= $(FLOW_WORK)/detailed_route.lock
+
+$(DETAILED_ODB): $(CTS_ODB)
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-5_1_grt
+	flock $(FLOW_ROUTE_LOCK) $(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+# Repair after detailed routing, then fill. The repaired database takes
+# the place of 5_2_route.odb, which the fill step reads.
+$(ROUTED_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/repair.sha256
+	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
+	    ROUTE_REPAIR_INPUT=$(DETAILED_ODB) ROUTE_REPAIR_OUTPUT=$(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha256
 	$(ORFS) clean_finish
