@@ -52,6 +52,7 @@ module ptw_ingress
   output logic [63:0]   p1_word,
   output logic [3:0]    p1_entry,
   output logic          p1_alone,
+  output logic [15:0]   p1_request_streams,
 
   // Allocation counts, last request accepted per stream
   output logic [127:0]  allocation_last
@@ -115,44 +116,84 @@ module ptw_ingress
 
   assign replay_post = post_replay && !sweep_busy && !invalidate_issue;
 
+  // The replay's post arrives late and has the highest priority, so the
+  // other users are arbitrated without it and its grant overrides theirs
+  // at the end.
+  logic        pick_s2_fill_write;
+  logic        pick_s2_fill_read;
+  logic        pick_s1_fill_write;
+  logic        pick_s1_fill_read;
+  logic        pick_completion;
+  logic        pick_lookup;
+  logic        pick_sweep;
+  logic        pick_any;
+  logic [3:0]  pick_kind;
+  logic [63:0] pick_word;
+  logic        any_grant;
+
   always_comb begin
-    grant_replay        = 1'b0;
-    grant_s2_fill_write = 1'b0;
-    grant_s2_fill_read  = 1'b0;
-    grant_s1_fill_write = 1'b0;
-    grant_s1_fill_read  = 1'b0;
-    grant_completion    = 1'b0;
-    grant_lookup        = 1'b0;
-    grant_sweep         = 1'b0;
-    if (replay_post) begin
-      grant_replay = 1'b1;
-    end else if (post_s2_fill_write) begin
-      grant_s2_fill_write = 1'b1;
+    pick_s2_fill_write = 1'b0;
+    pick_s2_fill_read  = 1'b0;
+    pick_s1_fill_write = 1'b0;
+    pick_s1_fill_read  = 1'b0;
+    pick_completion    = 1'b0;
+    pick_lookup        = 1'b0;
+    pick_sweep         = 1'b0;
+    if (post_s2_fill_write) begin
+      pick_s2_fill_write = 1'b1;
     end else if (post_s2_fill_read) begin
-      grant_s2_fill_read = 1'b1;
+      pick_s2_fill_read = 1'b1;
     end else if (post_s1_fill_write) begin
-      grant_s1_fill_write = 1'b1;
+      pick_s1_fill_write = 1'b1;
     end else if (post_s1_fill_read) begin
-      grant_s1_fill_read = 1'b1;
+      pick_s1_fill_read = 1'b1;
     end else if (post_completion) begin
-      grant_completion = 1'b1;
+      pick_completion = 1'b1;
     end else if (post_lookup) begin
-      grant_lookup = 1'b1;
+      pick_lookup = 1'b1;
     end else if (post_sweep) begin
-      grant_sweep = 1'b1;
+      pick_sweep = 1'b1;
+    end
+  end
+
+  assign pick_any = post_s2_fill_write || post_s2_fill_read || post_s1_fill_write || post_s1_fill_read ||
+                    post_completion || post_lookup || post_sweep;
+
+  assign grant_replay        = replay_post;
+  assign grant_s2_fill_write = pick_s2_fill_write && !replay_post;
+  assign grant_s2_fill_read  = pick_s2_fill_read && !replay_post;
+  assign grant_s1_fill_write = pick_s1_fill_write && !replay_post;
+  assign grant_s1_fill_read  = pick_s1_fill_read && !replay_post;
+  assign grant_completion    = pick_completion && !replay_post;
+  assign grant_lookup        = pick_lookup && !replay_post;
+  assign grant_sweep         = pick_sweep && !replay_post;
+  assign any_grant           = replay_post || pick_any;
+
+  // Internal slot word: page in [47:12], VMID in [55:48], walk slot in [59:56]
+  assign pick_kind = pick_s2_fill_write ? KIND_S2_FILL_WRITE :
+                     pick_s2_fill_read  ? KIND_S2_FILL_READ :
+                     pick_s1_fill_write ? KIND_S1_FILL_WRITE :
+                     pick_s1_fill_read  ? KIND_S1_FILL_READ :
+                     pick_completion    ? KIND_COMPLETION :
+                     pick_lookup        ? KIND_WALK_LOOKUP : KIND_SWEEP;
+
+  always_comb begin
+    pick_word = '0;
+    if (pick_completion) begin
+      pick_word[59:56] = completion_slot;
+    end else if (pick_lookup) begin
+      pick_word[59:56] = lookup_slot;
+      pick_word[55:48] = lookup_vmid;
+      pick_word[47:12] = lookup_page;
+    end else if (pick_sweep) begin
+      pick_word[18:12] = sweep_next_set[6:0];
     end
   end
 
   logic        reserve_valid;
   logic [3:0]  reserve_kind;
   logic [63:0] reserve_word;
-  logic        any_grant;
 
-  assign any_grant = grant_replay || grant_s2_fill_write || grant_s2_fill_read ||
-                     grant_s1_fill_write || grant_s1_fill_read || grant_completion ||
-                     grant_lookup || grant_sweep;
-
-  // Internal slot word: page in [47:12], VMID in [55:48], walk slot in [59:56]
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_valid <= 1'b0;
@@ -162,23 +203,8 @@ module ptw_ingress
   end
 
   always_ff @(posedge clk) begin
-    reserve_kind <= grant_replay        ? KIND_REPLAY :
-                    grant_s2_fill_write ? KIND_S2_FILL_WRITE :
-                    grant_s2_fill_read  ? KIND_S2_FILL_READ :
-                    grant_s1_fill_write ? KIND_S1_FILL_WRITE :
-                    grant_s1_fill_read  ? KIND_S1_FILL_READ :
-                    grant_completion    ? KIND_COMPLETION :
-                    grant_lookup        ? KIND_WALK_LOOKUP : KIND_SWEEP;
-    reserve_word <= '0;
-    if (grant_completion) begin
-      reserve_word[59:56] <= completion_slot;
-    end else if (grant_lookup) begin
-      reserve_word[59:56] <= lookup_slot;
-      reserve_word[55:48] <= lookup_vmid;
-      reserve_word[47:12] <= lookup_page;
-    end else if (grant_sweep) begin
-      reserve_word[18:12] <= sweep_next_set[6:0];
-    end
+    reserve_kind <= replay_post ? KIND_REPLAY : pick_kind;
+    reserve_word <= replay_post ? 64'd0 : pick_word;
   end
 
   // ==========================================================================
@@ -227,15 +253,21 @@ module ptw_ingress
     end
   end
 
+  // p1_request_streams has a bit per stream, set for the stream of a request
+  // in P1. It spares the replay's free-slot check a compare on p1_word[51:48],
+  // whose fan-out is large. req_ready is never high while reserve_valid is,
+  // so every transfer enters P1 as a request.
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 16; stream++) begin
       logic transfer;
       transfer = req_valid && req_ready && (req_data[51:48] == stream[3:0]);
       if (!rst_n) begin
-        allocation[stream]       <= 8'hFF;
-        occupancy[stream]        <= 5'd0;
-        req_stream_ready[stream] <= 1'b0;
+        allocation[stream]         <= 8'hFF;
+        occupancy[stream]          <= 5'd0;
+        req_stream_ready[stream]   <= 1'b0;
+        p1_request_streams[stream] <= 1'b0;
       end else begin
+        p1_request_streams[stream] <= transfer;
         if (transfer) begin
           allocation[stream] <= allocation[stream] + 8'd1;
         end
@@ -259,6 +291,18 @@ module ptw_ingress
   always_comb begin
     for (int stream = 0; stream < 16; stream++) begin
       allocation_last[stream*8 +: 8] = allocation[stream];
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      p1_request_decode: assert (p1_request_streams == ((p1_valid && p1_kind == KIND_REQUEST) ?
+                                                        (16'd1 << p1_word[51:48]) : 16'd0))
+        else $error("ptw_ingress: P1 request stream bits disagree with the P1 register");
     end
   end
 

@@ -30,9 +30,7 @@ module ptw_replay
   output logic          pending,
 
   // Egress slot reservation
-  input  logic          p1_valid,
-  input  logic [3:0]    p1_kind,
-  input  logic [3:0]    p1_stream,
+  input  logic [15:0]   p1_request_streams,
   input  logic [2:0]    egress_free_ahead,
   output logic          post_replay,
   input  logic          grant_replay,
@@ -187,25 +185,38 @@ module ptw_replay
   // A bubble is reserved when the items waiting outnumber the egress cycles
   // already known to be free, so a waiting head never depends on gaps in the
   // direct traffic.
-  logic [2:0] recent_grants;
-  logic [2:0] demand;
-  logic [2:0] supply;
-  logic [2:0] supply_behind;
-  logic [2:0] reserved_ahead;
-  logic [1:0] reserved_behind;
-  logic       behind_hand;
-  logic [1:0] behind_hand_later;
-  logic [2:0] free_ahead;
+  logic [2:0]  recent_grants;
+  logic        read_more;
+  logic [2:0]  supply_known;
+  logic        post_if_neither;
+  logic        post_if_read;
+  logic        post_if_free;
+  logic        post_if_both;
+  logic        post_outcome;
+  logic [1:0]  supply_behind;
+  logic        p4_free;
+  logic        p4_counted;
+  logic [2:0]  reserved_ahead;
+  logic [1:0]  reserved_behind;
+  logic [15:0] result_streams;
+  logic        behind_hand;
+  logic [1:0]  behind_hand_later;
+  logic [2:0]  free_ahead;
 
   // A request of a stream with a result in hand, or with one ready to read,
   // cannot send direct before that result leaves, so its slot counts as
   // free. A stream that parks behind a stall is then not cut off by its own
   // reservations. The flag is taken in P1 and travels with the slot to P3.
-  assign behind_hand = p1_valid && (p1_kind == KIND_REQUEST) &&
-                       (candidates[p1_stream] ||
-                        (read_valid && (p1_stream == read_stream_q)) ||
-                        ((queue_count != 2'd0) && (p1_stream == queue[0][39:36])) ||
-                        ((queue_count == 2'd2) && (p1_stream == queue[1][39:36])));
+  always_comb begin
+    for (int stream = 0; stream < 16; stream++) begin
+      result_streams[stream] = candidates[stream] ||
+                               (read_valid && (read_stream_q == stream[3:0])) ||
+                               ((queue_count != 2'd0) && (queue[0][39:36] == stream[3:0])) ||
+                               ((queue_count == 2'd2) && (queue[1][39:36] == stream[3:0]));
+    end
+  end
+
+  assign behind_hand = |(p1_request_streams & result_streams);
   assign free_ahead  = egress_free_ahead | {behind_hand_later, behind_hand};
 
   always_ff @(posedge clk) begin
@@ -225,34 +236,60 @@ module ptw_replay
   end
 
   // Slots move one stage a cycle and grants age by one, so the counts are
-  // registered a cycle early. The free slots in P1 to P3 are next cycle's
-  // free slots in P2 to P4, and only the new P1 slot and the newest grant
-  // are added live.
+  // registered a cycle early. The free slots in P1 and P2 are next cycle's
+  // free slots in P2 and P3, and only the new P1 slot and the newest grant
+  // are added live. A granted slot is counted by its grant until it is in
+  // P1, and from then on as a free slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      supply_behind   <= 3'd3;
+      supply_behind   <= 2'd2;
+      p4_free         <= 1'b1;
       reserved_behind <= 2'd0;
     end else begin
-      supply_behind   <= {2'b00, free_ahead[0]} + {2'b00, free_ahead[1]} +
-                         {2'b00, free_ahead[2]} + {2'b00, recent_grants[0]};
+      supply_behind   <= {1'b0, free_ahead[0]} + {1'b0, free_ahead[1]};
+      p4_free         <= free_ahead[2];
       reserved_behind <= {1'b0, recent_grants[0]} + {1'b0, recent_grants[1]} + {1'b0, recent_grants[2]};
     end
   end
 
+  // A result read now reaches the hand-off queue too late for the slot in
+  // P4, so that slot counts only when a result is already in hand.
+  assign p4_counted = p4_free && (in_hand != 3'd0);
+
   // The post and read_first leave the sweep block out. The ingress grants
   // no replay slot and the park picks no dispatch while it holds, so the
   // far sweep and invalidate flags meet them only at the end.
-  assign demand = {1'b0, queue_count} + {2'b00, read_valid} + {2'b00, (|candidates) && read_room};
-  assign supply = supply_behind + {2'b00, free_ahead[0]} + {2'b00, recent_grants[0]};
+  assign read_more    = (|candidates) && read_room;
+  assign supply_known = {1'b0, supply_behind} + {2'b00, recent_grants[0]} + {2'b00, p4_counted};
 
-  assign post_replay = egress_room && (demand > supply);
+  // The demand is in_hand plus a read now, and the supply is supply_known
+  // plus the P1 slot when it is free. The read and the P1 flag come last,
+  // so the compare is made ahead for each of their values and they only
+  // select the outcome.
+  assign post_if_neither = in_hand > supply_known;
+  assign post_if_read    = (in_hand + 3'd1) > supply_known;
+  assign post_if_free    = in_hand > (supply_known + 3'd1);
+  assign post_if_both    = (in_hand + 3'd1) > (supply_known + 3'd1);
+
+  always_comb begin
+    case ({read_more, free_ahead[0]})
+      2'b00:   post_outcome = post_if_neither;
+      2'b01:   post_outcome = post_if_free;
+      2'b10:   post_outcome = post_if_read;
+      default: post_outcome = post_if_both;
+    endcase
+  end
+
+  assign post_replay = egress_room && post_outcome;
 
   // Reserved slots between the grant and P3 can still take a result read
   // now. While they outnumber the results already read, the read goes ahead
   // of walk dispatch on the request-word port, because a dispatch every
-  // cycle would otherwise make every reserved slot pass unused.
+  // cycle would otherwise make every reserved slot pass unused. A read with
+  // no result in hand goes first too, so a lone head never waits for a run
+  // of dispatches.
   assign reserved_ahead = {1'b0, reserved_behind} + {2'b00, recent_grants[0]};
-  assign read_first     = choice[4] && read_room && (reserved_ahead > ({1'b0, queue_count} + {2'b00, read_valid}));
+  assign read_first     = choice[4] && read_room && ((in_hand == 3'd0) || (reserved_ahead > in_hand));
 
   // ==========================================================================
   // Assertions

@@ -200,6 +200,7 @@ module ptw_top
   logic [63:0]   p1_word;
   logic [3:0]    p1_entry;
   logic          p1_alone;
+  logic [15:0]   p1_request_streams;
   logic [127:0]  allocation_last;
 
   ptw_ingress u_ingress (
@@ -240,6 +241,7 @@ module ptw_top
     .p1_word             (p1_word),
     .p1_entry            (p1_entry),
     .p1_alone            (p1_alone),
+    .p1_request_streams  (p1_request_streams),
     .allocation_last     (allocation_last)
   );
 
@@ -645,33 +647,31 @@ module ptw_top
   );
 
   ptw_replay u_replay (
-    .clk               (clk_core),
-    .rst_n             (core_rst_n),
-    .next_ready        (replay_ready),
-    .next_abort        (replay_abort),
-    .after_ready       (replay_after_ready),
-    .read_request      (replay_read_request),
-    .read_stream       (replay_read_stream),
-    .read_first        (replay_read_first),
-    .read_grant        (replay_read_grant),
-    .bank_request_word (bank_request_word),
-    .bank_result_word  (bank_result_word),
-    .offer             (replay_offer),
-    .offer_data        (replay_data),
-    .take              (replay_take),
-    .egress_room       (egress_room),
-    .direct_possible   (direct_possible),
-    .handoff_valid     (handoff_valid),
-    .handoff_stream    (handoff_stream),
-    .pending           (replay_pending),
-    .p1_valid          (p1_valid),
-    .p1_kind           (p1_kind),
-    .p1_stream         (p1_word[51:48]),
-    .egress_free_ahead (egress_free_ahead),
-    .post_replay       (post_replay),
-    .grant_replay      (grant_replay),
-    .invalidate_issue  (invalidate_issue),
-    .sweep_busy        (sweep_busy)
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .next_ready         (replay_ready),
+    .next_abort         (replay_abort),
+    .after_ready        (replay_after_ready),
+    .read_request       (replay_read_request),
+    .read_stream        (replay_read_stream),
+    .read_first         (replay_read_first),
+    .read_grant         (replay_read_grant),
+    .bank_request_word  (bank_request_word),
+    .bank_result_word   (bank_result_word),
+    .offer              (replay_offer),
+    .offer_data         (replay_data),
+    .take               (replay_take),
+    .egress_room        (egress_room),
+    .direct_possible    (direct_possible),
+    .handoff_valid      (handoff_valid),
+    .handoff_stream     (handoff_stream),
+    .pending            (replay_pending),
+    .p1_request_streams (p1_request_streams),
+    .egress_free_ahead  (egress_free_ahead),
+    .post_replay        (post_replay),
+    .grant_replay       (grant_replay),
+    .invalidate_issue   (invalidate_issue),
+    .sweep_busy         (sweep_busy)
   );
 
   // rsp_valid is high exactly while the egress holds a translation
