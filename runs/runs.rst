@@ -26,6 +26,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 006    frozen RTL, clock tree A       clock tree    +0.5       0            +13.3      --          --     8,649
 007    first route, full sign-off     GDS           -28.5      -0.040       +8.0       0           12     8,553
 008    cache ways 2.16 um apart       GDS           -14.7      -0.032       -2.4       0           0      8,606
+009    clock tree by design, trial E  global route  +4.1       0            +15.0      0           --     --
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
