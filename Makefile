@@ -50,10 +50,13 @@ own-checks-fail: own-checks-bad
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 
 # A failing own check does not stop the sign-off run; either fails the target.
+# SIGNOFF_FLAGS=--record writes the figures of a full run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 final-checks: final

@@ -18,6 +18,17 @@ Their fixes are stated in beachcomber-ptw interface description, and
 where a fix there replaces an earlier one, the row of the earlier finding
 gives the current fix.
 
+The read-ahead replay change of beachcomber-ptw specification, section
+14, was reviewed in the same way from the specification and the
+interface description, and gave cases RA1 to RA9. Their section numbers
+are those of the specification unless the interface description is
+named. Cases of a direct send against a result read ahead, the head
+meeting the replay pointer at the tag wrap, a fault, resume or terminate
+with results read ahead, a core reset, two hand-offs in one cycle, the
+six-cycle bypass and the drain rate after a 2-cycle stall showed no
+fault. A cover marked as a listed miss names a test that fails on the
+frozen RTL.
+
 1 Findings
 ==========
 
@@ -134,4 +145,107 @@ records no results.
 |       |          | a walk dispatched between them uses an       | copies them into the context in one core |                                      |
 |       |          | address made of the old and the new base.    | cycle. Each walk keeps the context of    |                                      |
 |       |          |                                              | its dispatch.                            |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA1   | high     | Stream 0 has results a and b in the hand-off | A result read before issue leaves as it  | test=invalidate, read-ahead trials 0 |
+|       |          | queue, and the egress register and skid are  | is. The sweep ends only when every       | to 2 (four results of stream 1       |
+|       |          | full with rsp_ready low, when an invalidate  | translation in the egress register, the  | parked behind a full egress,         |
+|       |          | is issued. Section 7.2 lets a and b leave as | skid, the read register or the hand-off  | rsp_ready high for 1 to 3 cycles     |
+|       |          | they are, but the sweep end of section 7.4   | queue at issue has left on the east      | after the sweep steps, new tables    |
+|       |          | and of interface section 5.1 waits only for  | port, and a hand-off clears the entry's  | after the sweep).                    |
+|       |          | the egress register, the skid and the read   | mark of owing a walk. Sections 7.2 and   |                                      |
+|       |          | register, and section 5.1 walks a and b      | 7.4 and interface section 5.1 give this  |                                      |
+|       |          | again instead. After the 128 sweep steps     | one list.                                |                                      |
+|       |          | rsp_ready is high for the three cycles in    |                                          |                                      |
+|       |          | which the egress contents leave, then low,   |                                          |                                      |
+|       |          | so the sweep ends with a in the egress       |                                          |                                      |
+|       |          | register. a and b leave after sweep_busy     |                                          |                                      |
+|       |          | falls, translated from the old tables, and   |                                          |                                      |
+|       |          | their entries still owe a walk.              |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA2   | high     | Stream 3's head result is written at edge    | No pick is made in the cycle after       | test=invalidate, read-ahead trials 3 |
+|       |          | i-1 while the skid is full, and an           | issue, whose summary was registered      | to 18 (hits of stream 1 offered from |
+|       |          | invalidate takes effect at edge i. The       | before the issue took effect.            | 8 cycles before to 7 cycles after    |
+|       |          | summary registered at edge i still shows     |                                          | the write, so one is written around  |
+|       |          | that result, and the pick of section 7.2     |                                          | the issue).                          |
+|       |          | uses the summary alone, so the arbiter reads |                                          |                                      |
+|       |          | it in cycle i. It was not in the read        |                                          |                                      |
+|       |          | register at issue, so the sweep does not     |                                          |                                      |
+|       |          | wait for it, and as in RA1 it leaves after   |                                          |                                      |
+|       |          | sweep_busy falls with a translation from the |                                          |                                      |
+|       |          | old tables.                                  |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA3   | medium   | All 8 walk slots are free. Streams 1 to 7 of | A read goes ahead of walk dispatch when  | make model (formal/ptw_pipeline.m),  |
+|       |          | bank 0 send 8 stage-1 misses on edges 0 to   | the arbiter holds no result, and after   | which reaches the case. test=starve, |
+|       |          | 7, which park in cycles 4 to 11 and are      | it otherwise. A lone head then waits for | own-head trials 0 to 7 and 16 to 23  |
+|       |          | dispatched in cycles 5 to 12. A terminate at | no dispatch, and a dispatch that loses   | (misses of streams 9, 11 and 13      |
+|       |          | edge 4 marks the faulted head of stream 0,   | still waits one cycle. Section 5.5       | dispatched around the replay of      |
+|       |          | also in bank 0 and the only stream waiting.  | states the rule.                         | stream 15), which do not reach it at |
+|       |          | Section 5.5 orders the request-word port by  |                                          | the ports.                           |
+|       |          | a replay launch into a reserved slot, which  |                                          |                                      |
+|       |          | a read ahead no longer is. Taken as any      |                                          |                                      |
+|       |          | other launch, the read of stream 0 loses to  |                                          |                                      |
+|       |          | dispatch until cycle 13, and the abort is    |                                          |                                      |
+|       |          | transferred at edge 16, 12 cycles after it   |                                          |                                      |
+|       |          | became ready, against the 8 of interface     |                                          |                                      |
+|       |          | section 4.2.                                 |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA4   | medium   | Streams 1 to 15 send hits every cycle and    | Interface section 4.2 counts the wait    | test=starve, bound of interface      |
+|       |          | rsp_ready is high. A terminate at edge 0     | from the edge that writes the head's     | section 4.2 in the slow-head rounds, |
+|       |          | marks the faulted head of stream 0 for       | result or marks its abort to the edge of | the direct trials and the own-head   |
+|       |          | abort. The count of section 5.4 finds it in  | its transfer, and gives 9 cycles. The    | trials 8 to 23.                      |
+|       |          | the summary in cycle 1, so the reservation   | reservation keeps using the registered   |                                      |
+|       |          | is posted then, req_ready is low in cycle 2, | summary, so no logic is added to the     |                                      |
+|       |          | and the reserved slot is in P1 in cycle 3    | path of section 10.3.                    |                                      |
+|       |          | and in P5 in cycle 7. The hand-off loads the |                                          |                                      |
+|       |          | egress register at edge 8 and the abort is   |                                          |                                      |
+|       |          | transferred at edge 9. Counted as interface  |                                          |                                      |
+|       |          | section 4.1 counts latency, the wait is 9    |                                          |                                      |
+|       |          | cycles against the 8 of section 4.2, which   |                                          |                                      |
+|       |          | states neither its start nor its end.        |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA5   | low      | Stream 0 alone has one result ready, and P1  | A reservation counts as a free egress    | test=starve, direct trials 0 to 15   |
+|       |          | to P4 hold hits of other streams. The        | cycle from the cycle in which it is      | and 24 to 51 (req_ready low in at    |
+|       |          | arbiter posts a reservation in cycle 1. In   | posted, and a free slot in P5 counts in  | most one cycle for one parked        |
+|       |          | cycle 2 that slot is not yet in P1, so the   | the cycle in which it takes the oldest   | result). It failed on commit 9273122 |
+|       |          | count of section 5.4 still finds no free     | held result (section 5.4).               | in all 44 trials.                    |
+|       |          | egress cycle and posts a second one. Both    |                                          |                                      |
+|       |          | slots reach P5, one of them empty, so two    |                                          |                                      |
+|       |          | requests are refused where one would do.     |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA6   | low      | For a stream read in the cycle before,       | The rule reads the entry at the moved    | test=full_queue, drain of stream 3   |
+|       |          | section 7.2 takes the entry after the        | pointer, one past the entry that the     | (15 parked results across the entry  |
+|       |          | pointer. The read has already moved the      | summary shows, when that entry is        | wrap, one a cycle).                  |
+|       |          | pointer, so read literally the rule skips an | allocated and its result is done.        |                                      |
+|       |          | entry. Entry 12 is read in cycle 14 and the  |                                          |                                      |
+|       |          | pointer moves to 13, entry 14 is read in     |                                          |                                      |
+|       |          | cycle 15, and entry 13 is left behind its    |                                          |                                      |
+|       |          | younger entry.                               |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA7   | low      | Entry 4 of stream 0 in the read register     | The read register and the hand-off queue | test=starve, slow-head rounds and    |
+|       |          | meets a direct send of stream 1 in cycle c   | form one first-in first-out queue, and   | direct trials 16 to 23 (several      |
+|       |          | and waits in the hand-off queue, while entry | only its oldest result is handed to the  | parked results of one stream beside  |
+|       |          | 5 is read into the read register. In cycle   | egress.                                  | direct sends).                       |
+|       |          | c+1 no direct send takes the egress.         |                                          |                                      |
+|       |          | Sections 7.2 and 13.2 do not say which of    |                                          |                                      |
+|       |          | the two is handed off, so entry 5 can leave  |                                          |                                      |
+|       |          | ahead of entry 4.                            |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA8   | medium   | Section 13.1 says that both models pass with | The pipeline model takes the rules of    | make model (formal/ptw_pipeline.m    |
+|       |          | the rules of the specification, but section  | sections 5.4 and 7.2 as stated, and the  | and formal/ptw_messages.m, with the  |
+|       |          | 13.3 gives the pipeline model one launch     | message model holds results read ahead   | seeded faults of section 13.1).      |
+|       |          | register, a launch only when the slot        | at an invalidate. Section 13.3 lists     |                                      |
+|       |          | entering P5 cannot send direct and a         | only what is left out, and each          |                                      |
+|       |          | reservation after 4 cycles of wait. The      | counterexample becomes a bench scenario. |                                      |
+|       |          | hand-off queue, the third read, the          |                                          |                                      |
+|       |          | free-cycle count, the summary lag and an     |                                          |                                      |
+|       |          | invalidate against results already read are  |                                          |                                      |
+|       |          | in neither model, so RA1, RA2, RA6 and RA7   |                                          |                                      |
+|       |          | lie outside both.                            |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| RA9   | low      | Section 14 gives a rise of about 0.15 points | Section 14 states a rise of 0.18 points  | Utilization check of the placed      |
+|       |          | in starting utilization. The 47.2 um2 added  | to 52.2%. The outline stays as frozen.   | design in CI.                        |
+|       |          | by the two units over the 29,131.6 um2 core  |                                          |                                      |
+|       |          | is 0.16 points, and the scan swap of the 80  |                                          |                                      |
+|       |          | new flip-flops (5.8 um2) makes it 0.18, from |                                          |                                      |
+|       |          | 52.05% to 52.24%.                            |                                          |                                      |
 +-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+

@@ -325,10 +325,18 @@ cycles, and the block then sends one translation a cycle.
 
 A request that misses is parked and later walked. Translations of one
 stream leave in the order in which the requests were accepted. The order
-between streams is free. A stream with a result ready at its head waits
-at most 8 cycles for the east port when it is the only stream waiting and
-rsp_ready is high, however busy the direct path is. Waiting streams are
-served round-robin.
+between streams is free, and streams with parked translations are served
+round-robin.
+
+A parked translation waits at most 10 cycles for the east port when no
+other stream has a parked translation, rsp_ready is high in every cycle
+of the wait and no invalidate sweep runs, however busy the direct path
+and walk dispatch are. The wait is counted to the clk_core edge at which
+the translation is transferred, from the later of two edges. The first
+is the edge that writes its result, which is edge 5 for a request that
+hits (section 4.1) and the edge at which the terminate takes effect for
+an abort. The second is the edge at which the previous translation of
+its stream is transferred.
 
 4.3 Faults
 ----------
@@ -363,15 +371,18 @@ is treated as a request in the pipeline at issue. From that edge no walk
 is dispatched, every cache lookup is treated as a miss (lookups of requests
 already in the pipeline included) and no fill is made. Walks in flight at
 issue finish their reads without a fill and without a fault or syndrome
-record, and their entries are walked again after the sweep. Every parked result that was computed before issue
-and is not yet handed to the egress is walked again instead of being
-sent. Faulted entries stay faulted. Translations already in the egress
-register, its two-entry skid or the replay read register at issue leave
-as they are, and the sweep does not end (STATUS.sweep_busy stays set)
-until all of them have left on the east port. Every translation that
-leaves after STATUS.sweep_busy falls was therefore computed from the
-tables as they were after issue. A second invalidate during a sweep
-restarts the sweep.
+record, and their entries are walked again after the sweep. Faulted
+entries stay faulted. Translations in the egress register or its
+two-entry skid at issue leave as they are. So do up to three parked
+results that the replay arbiter had read before issue, in its read
+register and two-entry hand-off queue. These are the next translations
+of their streams after those in the egress. Every other parked result
+that was computed before issue is walked again instead of being sent.
+The sweep does not end (STATUS.sweep_busy stays set) until every
+translation that leaves as it is has left on the east port. Every
+translation that leaves after STATUS.sweep_busy falls was therefore
+computed from the tables as they were after issue. A second invalidate
+during a sweep restarts the sweep.
 
 5.2 Core reset alone
 --------------------

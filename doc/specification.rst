@@ -192,8 +192,10 @@ a cache fill, a walker stage-2 lookup, a walk completion, a re-walk after
 resume or invalidate, an invalidate sweep step and an egress slot for the
 replay arbiter. req_ready is a register output, so it is computed in the
 cycle of the post and is low in the next cycle, in which a transfer would
-otherwise claim the reserved slot. Once in the pipeline a slot moves one
-stage a cycle and never stalls.
+otherwise claim the reserved slot. The replay arbiter's post wins over
+every other user's, so its reservation is granted in the cycle in which
+it is posted and its slot is in P1 two cycles later. Once in the pipeline
+a slot moves one stage a cycle and never stalls.
 
 A request of a stream is transferred only while that stream's
 req_stream_ready bit is high, so every accepted request has a parking
@@ -215,15 +217,36 @@ Parked results reach the egress through the replay arbiter of section
 7.2, which may hand one result to the egress in every cycle that no
 direct send takes. The direct path has priority at the egress, so the
 arbiter reserves egress slots through the slot arbiter of section 5.3.
-It posts a reservation while the results that it holds or can read
-outnumber the egress cycles already known to be free in P1 to P4. A slot
-counts as free when it cannot send direct. That is a slot with no
-request or completion, a slot already reserved, or a request of a stream
-that has a result in the arbiter or one ready for it to read, because
-such a request cannot pass that result. Parked results are therefore never starved by a stream of
-hits, and a stream parked behind a short stall is not cut off by
-reservations against its own requests. The bound on a waiting head is
-given in beachcomber-ptw interface description, section 4.2.
+In every cycle it compares the results that it holds or reads with the
+egress cycles already known to be free, and it posts a reservation while
+the results are more. A slot counts as free when it cannot send direct.
+That is a slot with no request or completion, a reserved slot, or a
+request of a stream that has a result in the arbiter or one ready for it
+to read, because such a request cannot pass that result. The two sides
+of the comparison are given in the following table.
+
+==================  ===================================================================
+Side                Counted
+==================  ===================================================================
+results             those in the read register and the hand-off queue, and one more
+                    when the arbiter has a result to read and room for it
+free egress cycles  the free slots in P1 to P3, the free slot in P4 when a result is
+                    already held, the free slot in P5 when the hand-off queue holds a
+                    result, and a reservation granted in the cycle before
+==================  ===================================================================
+
+A result read in a cycle reaches the hand-off queue two cycles later, so
+the slot then in P4 reaches P5 too early for it. A reservation is counted
+by its grant in the cycle after the grant, and from P1 on as a free slot,
+so it is never counted twice. A free slot in P5 takes the oldest result
+of the hand-off queue in the same cycle, while that result is still
+counted among the results, so the slot is counted on the free side too
+(design review, RA5). The comparison uses the registered summary
+of section 7.2, and nothing is added to the read path of section 10.3.
+Parked results are therefore never starved by a stream of hits, and a
+stream parked behind a short stall is not cut off by reservations
+against its own requests. The bound on a waiting result is given in
+beachcomber-ptw interface description, section 4.2.
 
 5.5 Parking macro ports
 -----------------------
@@ -231,11 +254,15 @@ given in beachcomber-ptw interface description, section 4.2.
 Each port of each parking macro has one user per cycle by construction.
 Both write ports are written only in P5, by park writes and by walk
 completions, which travel in a slot of their own. The read port of the
-request words serves a replay launch into a reserved slot first, walk
-dispatch second and any other replay launch third, and a dispatch that
-loses waits one cycle.
-The read port of the result words serves the replay arbiter. While a
-request waits for a stage-2 walk, its IPA is kept in its result word.
+request words is shared by the replay arbiter and walk dispatch. A replay
+read goes first when the arbiter holds no result, or when the reserved
+slots between their grant and P3 outnumber the results that it holds.
+Otherwise walk dispatch goes first. A dispatch that loses waits one cycle
+and then goes first, and no new dispatch is picked in the cycle of the
+conflict. A lone result therefore never waits for walk dispatch, and a
+dispatch read waits at most one cycle. The result words are read at the
+same address, by every replay read and by the dispatch of a request that
+waits for a stage-2 walk, whose IPA is kept in its result word.
 
 6 Memories
 ==========
@@ -335,23 +362,36 @@ Each stream keeps a replay pointer beside its order head, at the next
 entry to read, and the entries from the head up to the pointer have
 been read and wait in the arbiter. A read moves the pointer and a
 hand-off moves the head. A direct send happens only when no result of
-its stream waits in the arbiter, and it moves both. The arbiter picks
-among the streams whose entry at the pointer holds a result, from a
-summary registered in the cycle before. For a stream read in that cycle
-the summary still shows the entry just read, so the entry after the
-pointer is taken instead, and only when its result is done, so an abort
-is always read at the pointer. A stream whose results are all parked
-therefore reads one entry per cycle.
+its stream waits in the arbiter, and it moves both.
 
-The read register and the two-entry hand-off queue hold at most two
-results at the start of a cycle. The arbiter reads another when it holds
-fewer, or when it holds two and the egress is sure to take one in the
-same cycle. The egress is sure to take one when it has room and the P5
-slot is not at its stream's order head, since only a slot there can send
-direct. An invalidate marks the results already read as owing a walk,
-like every other parked result, and they still leave as they are,
-because the sweep ends only after their hand-offs have emptied their
-entries and no walk is dispatched before then.
+The arbiter picks round-robin among the streams whose entry at the
+pointer holds a result, from a summary registered in the cycle before.
+A stream read in that cycle has already moved its pointer, while the
+summary still describes the entry just read. For that stream the
+arbiter reads the entry at the moved pointer, one past the entry that
+the summary shows, when the summary marks that entry as done. An abort
+there is not done, so it waits one cycle and is read once the summary
+has caught up. A stream whose results are all parked therefore reads
+one entry per cycle.
+
+A read result moves from the read register to the tail of the two-entry
+hand-off queue, and only the oldest result in the queue is offered to
+the egress, so results are handed off in the order in which they were
+read. The read register and the queue hold at most two results at the
+start of a cycle. The arbiter reads another when it holds fewer, or when
+it holds two and the egress is sure to take one in the same cycle. The
+egress is sure to take one when it has room and the P5 slot is not at
+its stream's order head, since only a slot there can send direct.
+
+From the cycle in which an invalidate is issued until its sweep ends the
+arbiter reads nothing, because the summary registered on the edge of the
+issue still shows results that the issue marks as owing a walk. The
+results already read at issue are marked like every other parked result,
+but they leave as they are. Hand-offs go on during the sweep, except in
+the cycle of the issue, and a hand-off empties its entry, which clears
+the mark. The sweep ends only after these results have left on the east
+port (section 7.4), and no walk is dispatched before then, so none of
+them is walked again.
 
 7.3 Faults
 ----------
@@ -379,14 +419,15 @@ dropped, the overflow bit is set and the stream still stalls.
 
 A register command invalidates both caches by a sweep of all 128 sets.
 From its issue until the sweep ends, no request is accepted, no walk is
-dispatched, every lookup is treated as a miss (lookups already in the
-pipeline included) and no fill is made. Walks in flight at issue finish
-their reads without a fill or a fault record, and their entries are
-walked again after the sweep. Every parked result that was computed
-before issue and is not yet handed to the egress is walked again instead
-of being sent. The sweep ends only when every translation that was in
-the egress register, the skid or the replay read register at issue has
-left on the east port. A sweep step
+dispatched, no parked result is read by the replay arbiter, every lookup
+is treated as a miss (lookups already in the pipeline included) and no
+fill is made. Walks in flight at issue finish their reads without a fill
+or a fault record, and their entries are walked again after the sweep.
+Every parked result that was computed before issue and not yet read by
+the replay arbiter is walked again instead of being sent. The sweep ends
+only when every translation that was in the egress register, the skid,
+the replay read register or the hand-off queue at issue has left on the
+east port. A sweep step
 writes one set of every tag macro, so a sweep takes at least 128 core
 cycles. A second invalidate during a sweep restarts it.
 
@@ -785,27 +826,70 @@ The ordering, stall and replay rules of the parking buffer are checked
 by two Murphi models, run by ``make model`` with Rumur 2025.02.02 (the
 generated C compiled with -O2 -mcx16, four threads). Both pass with the
 rules stated in this document. The models and their sizes are given in
-the following table.
+the following table, with the figures of the make model run of
+2026-12-22. The message model takes about five minutes, the limit for a
+model run, so any growth of it must be paid for by a cut elsewhere.
 
 ======================  ==================================================  ==========  =======
 Model                   Size                                                States      Time
 ======================  ==================================================  ==========  =======
-formal/ptw_messages.m   2 streams of 3 entries, 2 walk slots                3,077,491   153 s
-formal/ptw_pipeline.m   2 streams of 2 entries, 2 walk slots, other hits    5,466,068   123 s
+formal/ptw_messages.m   2 streams of 3 entries, 2 walk slots, 1 result      4,088,245   301 s
+                        read at a time
+formal/ptw_pipeline.m   1 stream of 3 entries, 1 walk slot, hits and walk   2,340,578   228 s
+                        dispatches of other streams
 ======================  ==================================================  ==========  =======
 
 The message model covers accept, park, walk done, fault, resume,
-terminate, invalidate and leave, and treats a message that a state does
-not expect as an error. It checks ownership of entries and walk slots,
-that no parked result predates the last invalidate, per-stream order,
-and that every request can always leave. The pipeline model runs P5, the
-parking state, the egress and the replay arbiter cycle by cycle. Its
-replay arbiter reads ahead of the order head, one entry a cycle, in any
-cycle in which the slot entering P5 cannot send direct. It checks one
-access per macro port per cycle, no loss or duplication in the egress,
-east order, and a bound of 10 cycles on a ready head's wait with
-rsp_ready high. Seven seeded faults in the rules before the read-ahead
-and two in the read-ahead rule, one at a time, each made a check fail.
+terminate, replay read, hand-off, invalidate and leave, and treats a
+message that a state does not expect as an error. It checks ownership of
+entries and walk slots, that no parked result predates the last
+invalidate, that a result read before an invalidate leaves before its
+sweep ends and is never walked, per-stream order, and that every request
+can always leave.
+
+The pipeline model runs P1 to P5, the parking state, walk dispatch, the
+replay arbiter, the hand-off queue, the egress and the invalidate sweep
+cycle by cycle, with the rules of sections 5.3 to 5.5, 7.2 and 7.4 as
+stated. It holds the replay pointer, the summaries registered a cycle
+ahead with the entry after the pointer, the third read, the count of
+free egress cycles and the order on the request-word port. It checks one
+access per macro port per cycle, no loss or duplication in the hand-off
+queue and the egress, east order, that every read finds a result and the
+abort flag of its own entry at the pointer, that no result read before
+an invalidate leaves after its sweep, and the wait bound of beachcomber-
+ptw interface description, section 4.2, which it reaches.
+
+Faults were seeded one at a time. Seven in the rules before the
+read-ahead and two in the first read-ahead rule each made a check of the
+earlier models fail. The faults seeded into the present models and the
+check that failed are given in the following table.
+
+==========  ====================================================  ==========================================================
+Model       Fault seeded                                          Check that failed
+==========  ====================================================  ==========================================================
+pipeline    a replay read goes ahead of dispatch only for         a lone head waits past the bound
+            reserved slots, also with no result in hand
+pipeline    no egress reservation is posted                       a lone head waits past the bound
+pipeline    a stream read in the cycle before is picked from the  a replay read finds no result at the pointer
+            summary of its read entry
+pipeline    the third read is made beside a possible direct send  a read result arrives with the hand-off queue full
+pipeline    a hand-off is made beside a direct send               two results enter the egress in one cycle
+pipeline    the hand-off takes the newest queued result           none
+pipeline    the sweep ends with results in the hand-off queue     none
+messages    the sweep ends with results read before the issue     a result read before an invalidate is walked while the
+            still held                                            replay holds it
+messages    results are read during the sweep                     none
+==========  ====================================================  ==========================================================
+
+Three seeded faults change nothing that the models can see. The hand-off
+queue of the pipeline model holds stream numbers, and with one stream the
+order within it is not visible (section 13.3). During a sweep no result
+is sent direct, so a result in the hand-off queue is taken as soon as the
+egress has room, and the egress is not empty while the queue holds one.
+The end of the sweep therefore never meets a held result, in the model
+or in the RTL. In the message model an invalidate turns every parked
+result that was not read back into a walk, and no walk completes before
+the sweep ends, so nothing but an abort can be read during the sweep.
 
 13.2 Rules decided by the models
 --------------------------------
@@ -816,38 +900,67 @@ translation from the old tables. The sweep therefore ends only after
 such translations have left. The pipeline model found that walk
 dispatch could take the request-word read port in the cycles that a
 stream's reserved replay needed, so a ready head waited 13 cycles, and
-without bound under a steady stream of misses. A launch into a reserved
-slot therefore goes ahead of dispatch. The models also fixed these
-readings: a walk in flight at an invalidate writes nothing when it
+without bound under a steady stream of misses. A replay read for
+reserved slots therefore goes ahead of dispatch. The models also fixed
+these readings: a walk in flight at an invalidate writes nothing when it
 completes, an entry marked for abort is no longer faulted, and a
-stream's order place is released when its replay launches. By reasoning
-alone, a terminate built from a record logged before the stream's last
-resume can name a reallocated entry, so the interface description
-requires terminates to come from newer records. When the replay was
-made to read ahead, the first launch rule of the pipeline model let a
-replayed result meet a direct send in the egress. The request in P5 was
-sent direct, so the request behind it reached its order head one cycle
-later and was sent direct beside the result launched for that cycle.
-The launch rule therefore counts the entry in P5 as possibly sent. In
-the RTL a launched result that meets a direct send waits in the hand-off
-queue. The counterexamples found before the read-ahead are bench
-scenarios, listed in the test plan.
+stream's order place is released when its result is handed to the
+egress. By reasoning alone, a terminate built from a record logged
+before the stream's last resume can name a reallocated entry, so the
+interface description requires terminates to come from newer records.
+
+When the replay was made to read ahead, the first launch rule of the
+pipeline model let a replayed result meet a direct send in the egress.
+The request in P5 was sent direct, so the request behind it reached its
+order head one cycle later and was sent direct beside the result
+launched for that cycle. In the RTL a result read ahead therefore waits
+in the hand-off queue, and only a cycle without a direct send hands it
+over.
+
+With the read-ahead rules as stated, a read went ahead of dispatch only
+while reserved slots outnumbered the results in hand. With free slots in
+P1 to P4 no reservation is posted, so a lone result lost the port to
+every dispatch read of its bank, and the pipeline model finds it past
+the bound with dispatches in every cycle. A read with no result in hand
+therefore goes first (section 5.5). The count of free egress cycles also
+took the slot in P4 for a result not yet read and counted a granted slot
+twice in the cycle in which it entered P1. Each could post a reservation
+a cycle late. Both are corrected in section 5.4, and the model gives the
+same worst wait with either count. That worst wait of 10 cycles is the 9
+cycles of a reservation posted from the registered summary, and one more
+while the egress skid still holds translations from an earlier
+back-pressure, which the direct sends keep in place. The counterexamples
+found before the read-ahead are bench scenarios, listed in the test
+plan. Those of the read-ahead are scenarios of the starve run
+(beachcomber-ptw test plan, sections 3.2 and 3.3). The worst wait and the
+free-cycle count are reached at the ports. The lone result behind a run
+of dispatches is not, because the misses that feed the dispatches pass P1
+to P3 first and post a reservation, so only the model shows that case.
 
 13.3 Limits of the models
 -------------------------
 
 The message model leaves out cycle timing, egress capacity, the
-allocation tag, the syndrome log, walker lookups, fills and reset. The
-pipeline model merges P1 to P4 into one stage and leaves out the second
-parking bank, the parked results and reservations of the other 14
-streams, invalidate, fills, walker lookups, sweep steps, macro data,
-AXI and reset. Its wait bound of 10 cycles therefore does not carry over
-to the RTL, where the bench measures it. The pipeline model holds a
-launched result in one register that enters the egress in the next
-cycle, so it launches only when the slot entering P5 cannot send
-direct, where the RTL reads into a two-entry hand-off queue. It
-reserves an egress slot for a head that has waited 4 cycles, where the
-RTL counts the free egress cycles in P1 to P4 (section 5.4).
+allocation tag, the syndrome log, walker lookups, fills and reset. It
+holds one read result at a time, so every read is at the order head,
+and it hands a read abort over at once, since an invalidate leaves
+aborts as they are. Reads ahead of the order head are in the pipeline
+model only.
+
+The pipeline model holds one stream in full. The other streams appear
+only as hits that are sent direct and as walk dispatches that take the
+request-word port of the bank. A hit of another stream that finds no
+room in the egress would park, so it ends the wait being timed, and the
+round-robin between two streams with parked results is not exercised.
+The model leaves out the second parking bank, fills, walker lookups and
+sweep steps in the slots, macro data, AXI and reset. It picks a
+dispatch from the live entry states rather than from the search of two
+cycles, frees an entry on its leave rather than two edges later, and
+lets a sweep end in any cycle after the egress and the arbiter are
+empty, where the RTL takes at least 128. The hand-off queue holds stream
+numbers, so with one stream its order is not checked, and the first-in
+first-out rule of section 7.2 rests on the bench. Its wait bound of 10
+cycles rests on these limits, and the bench measures the wait on the RTL.
 
 14 RTL freeze
 =============
@@ -874,6 +987,11 @@ Parking row state declared as a      sign-off rtl check: 849 row_state       non
 packed array                         registers without a partner, since
                                      synthesis made the unpacked array one
                                      48-bit word per stream (run 008)
+Free-slot flag of the P1 slot        timing report at global placement       none            ptw_ingress,
+selected by a per-stream request     (3_3): setup slack -89.7 ps at SS                       ptw_replay,
+register; the late terms of the      from p1_word[50] through the free-slot                  ptw_top
+replay post and slot grant are       count of the replay arbiter to the
+applied last                         slot grants
 ===================================  ======================================  ==============  ==================
 
 In the drain-rate run one bypass stream hits at one request per cycle
@@ -889,11 +1007,22 @@ possible direct send, so they cut the stream's own requests. With the
 replay pointer of section 7.2 and the free-slot rule of section 5.4 the
 same run gives 998 translations in the 1,000 cycles (drain_rate_pct
 99), in the sign-off bench run of the changed RTL. The hit throughput
-and the bypass latency of the workload run are unchanged. In the starve
-run the second parked result of each trial now follows the first at
-once, so fewer trials meet that run's condition for a counted wait, 9
-against at least 12. The run fails on that count, while every counted
-wait is at most 4 cycles.
+and the bypass latency of the workload run are unchanged.
+
+The starve run was then rebuilt to time a parked translation exactly as
+beachcomber-ptw interface description, section 4.2, counts it, against
+its bound of 10 cycles. On the RTL of commit 9273122 the run failed on
+one check alone. With one parked result and nothing else waiting,
+req_ready was low in 2 cycles in each of the 44 trials rather than in
+one, because the arbiter posted a second reservation in the cycle in
+which the slot of the first reached P5 and took the result (design
+review, RA5). The free slot in P5 is now counted on the free side of the
+comparison of section 5.4, which takes one register and one adder input
+in ptw_replay. With that change the bench run gives req_ready low in at
+most one cycle in all 44 trials, a parked result beside a direct send in
+every cycle waits at most 10 cycles (48 waits counted), at most 8 behind
+its own slow head beside direct sends or walk dispatch (68 counted), and
+at most 6 after the abort of another stream's head has left.
 
 The change adds 80 flip-flops to ptw_park, and ptw_replay keeps its
 count. A Yosys synthesis of the two units alone, mapped to the
@@ -914,3 +1043,42 @@ registers whose next state reads them. As a packed array both name the
 48 bits alike, and the rtl check passes on the synthesized netlist of
 that RTL (379 s, 14 of 26,988 points on random cycles). The logic is
 unchanged.
+
+The free-slot rule of section 5.4 first put a compare of the P1 stream
+ID against each stream held in the replay arbiter, a three-term add and
+a compare in series between the P1 register and the slot grant. At
+global placement that path had a setup slack of -89.7 ps at SS, from
+p1_word[50] through the replay arbiter and the slot arbiter to the walk
+completion grants, the fill states and reserve_word. On the RTL just
+before this change, which holds later edits of the replay arbiter, it
+had -68.6 ps. The rule is kept as it stands. ptw_ingress registers the
+stream of an accepted request as one bit per stream
+(p1_request_streams), and ptw_replay ANDs that register with a vector of
+the streams that have a result in the arbiter or one ready to read, so
+no compare follows the P1 register. The compare of the items waiting
+against the free egress cycles is made ahead for both values of the P1
+slot's flag and of a read in the same cycle, and those two terms only
+select the outcome. In the slot arbiter the other users are arbitrated
+without the replay post, and the replay grant overrides theirs at the
+end. An assertion checks p1_request_streams against the P1 register in
+every cycle.
+
+The flow through global placement with flow/config.mk, run on the RTL
+just before and just after the change, gives the following setup
+figures at SS. All twelve bench runs print the same lines on both RTL
+versions.
+
+======================================================  ==============  ==============
+Path class                                              Before (ps)     After (ps)
+======================================================  ==============  ==============
+Slot grants from the P1 stream ID                       -68.6           +526.2
+Slot grants from any input of the replay arbiter        -68.6           +44.4
+Worst path of the block (WNS)                           -68.6           -15.0
+Total negative slack (TNS)                              -3,692.8        -46.1
+======================================================  ==============  ==============
+
+The worst path after the change starts at a walk slot state register
+that drives 12 loads without a buffer at global placement, and ends at a
+walk slot clock gate. The change adds 16 flip-flops to ptw_ingress. The
+flow's synthesis gives 2,103 cells for ptw_ingress and 1,505 for
+ptw_replay, against 2,044 and 1,446 before (estimate).

@@ -181,14 +181,17 @@ No  Run                 What it covers                                          
 2   test=one_stream     200 back-to-back hits of bypass stream 1; 200 more with        R1, east        all 200 accepted and sent in 200 consecutive cycles, each
                         rsp_ready low for one cycle; three bursts of 100 with          back-pressure   exactly 6 cycles; after each low period every translation
                         rsp_ready low for 2, 7 and 12 cycles                                           leaves once
-3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2, C2, W1      each parked result on the east port within 8 cycles of the
-                        hits behind a slow miss, three times; 24 trials of stream-15                   previous stream-15 translation leaving; beside direct sends,
-                        results parked behind a full egress while a hit of another                     each counted result within 8 cycles of the start of its wait
-                        stream reaches P5 in every cycle from the release (section                     (section 3.2), at least 12 counted; in W1, the counted result
-                        3.2), four of them with misses of stream 13 dispatched around                  within 8 cycles of the abort of stream 13 leaving, at least 6
-                        the release (C2); 12 trials of a stream-15 result parked                       counted
-                        while the faulted head of stream 13 is terminated near the
-                        end of 7 cycles with rsp_ready low (W1)
+3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2, C2, W1,     every counted wait within the 10 cycles of interface section
+                        hits behind a slow miss, three times; 38 trials of stream-15   RA3 to RA5,     4.2, counted as that section states (section 3.2); at least 12
+                        results parked behind a full egress while a hit of another     RA7             counted beside direct sends and 36 behind their own head;
+                        stream reaches P5 in every cycle from the release (section                     req_ready low in at most one cycle for one parked result; in
+                        3.2), four of them with misses of stream 13 dispatched around                  W1, the counted result within 10 cycles of the abort of stream
+                        the release (C2); 24 trials of stream-15 hits parked behind                    13 leaving, at least 6 counted
+                        their own slow head beside direct sends, walk dispatch on
+                        their bank, or both (section 3.3, RA3); 12 trials of a
+                        stream-15 result parked while the faulted head of stream 13
+                        is terminated near the end of 7 cycles with rsp_ready low
+                        (W1)
 4   test=background     bypass stream 1 at full rate beside a miss of another stream   R3              all 1,100 stream-1 requests checked at exactly 6 cycles
                         every 50 cycles
 5   test=mixed          cold misses, then 900 random requests over 16 streams with     two requests    cold misses make 24 and 4 reads; every translation matches the
@@ -206,13 +209,14 @@ No  Run                 What it covers                                          
                         walks; terminates of an entry that later allocations have                      allocations have wrapped past keeps it faulted, and it then
                         wrapped past, with every other tag and then the exact one,                     leaves after a resume or aborts on the exact tag
                         16 and 32 requests apart and across tag 15 to 0
-7   test=invalidate     remap of stage-1 table pages and stage-2 leaves, then two      R7, C1,         every translation after the first acceptance following the
-                        invalidates with 28 slow misses parked or walking, walks       invalidate      sweep matches the new tables; STATUS busy then done; stream 2
-                        whose old last read returns during and after the sweep, a      against walks   still faulted; the first request after the sweep misses;
-                        stalled stream with parked results; an invalidate with         and parked      repeated requests find no stale fill; STATUS busy until the
-                        rsp_ready held low for 400 cycles; 25 busy-slot trials         results, full   translations held at issue have left; every hit and miss of
-                        (section 3.1); the replacement sequence of section 1.5 in two  sets            section 1.5 as listed; in each busy-slot trial no record and no
-                        rounds                                                                         faulted stream
+7   test=invalidate     remap of stage-1 table pages and stage-2 leaves, then two      R7, C1, RA1,    every translation after the first acceptance following the
+                        invalidates with 28 slow misses parked or walking, walks       RA2,            sweep matches the new tables; STATUS busy then done; stream 2
+                        whose old last read returns during and after the sweep, a      invalidate      still faulted; the first request after the sweep misses;
+                        stalled stream with parked results; an invalidate with         against walks   repeated requests find no stale fill; STATUS busy until the
+                        rsp_ready held low for 400 cycles; 25 busy-slot trials         and parked      translations held at issue have left; every hit and miss of
+                        (section 3.1); 19 trials of an invalidate against results      results, full   section 1.5 as listed; in each busy-slot trial no record and no
+                        read ahead (section 3.4); the replacement sequence of section  sets            faulted stream
+                        1.5 in two rounds
 8   test=core_reset     core reset with a read outstanding on each of the 8 walk       R8, R9          8 reads outstanding at the reset; first request taken in the
                         slots at 150 cycles, a register read made inside the reset,                    first cycle req_ready is high, misses and matches the new
                         tables changed across the reset; a second reset with walks                     tables; no read before it; the access is acknowledged after the
@@ -227,7 +231,9 @@ No  Run                 What it covers                                          
                         with walks between, IRQ_ENABLE masking and RW1C, 144 faults    log             clears overflow, a resume records again once there is room
                         into the log, SLVERR and DECERR
 11  test=full_queue     stream 3 faulted with 16 entries taken and a 17th held back,   full parking    req_stream_ready[3] low; 300 stream-5 requests accepted one a
-                        bypass stream 5 at full rate                                   queue           cycle, each exactly 6 cycles; stream 3 drains in order
+                        bypass stream 5 at full rate; a resume drains stream 3         queue, RA6      cycle, each exactly 6 cycles; stream 3 drains in order, its 15
+                                                                                                       parked results in consecutive cycles across the entry wrap, the
+                                                                                                       first within 10 cycles of the head
 12  test=drain_rate     bypass stream 1 offered a hit in every cycle; after 200        east            drain_rate_pct at least 95 (section 4); every hit before the
                         translations rsp_ready is low for 2 cycles, and the stream     back-pressure   back-pressure and after the drain exactly 6 cycles
                         goes on for 1,000 more cycles; 100 hits once the stream has
@@ -244,11 +250,12 @@ waits while the head of another stream is terminated.
 A trial of W1 counts only when it creates the case at the ports. The
 egress is fed in order of acceptance, so a result is taken as parked when a
 later request of another stream leaves before it. A counted result must be
-parked, no parked result of a third stream may leave during its wait, and
-the abort of stream 13 must leave during the wait. Stream 15 is then the
-only stream waiting, so the bound of section 4.2 of the interface
-description is applied from that departure. The trials beside direct sends
-are counted as section 3.2 states.
+parked, no parked result of a third stream may leave during its wait,
+rsp_ready must be high through the wait, and the abort of stream 13 must
+leave during the wait. The wait starts as section 3.2 states. Stream 15 is
+the only stream waiting once the abort has left, so the bound of section
+4.2 of the interface description is also applied from that departure. The
+trials beside direct sends are counted as section 3.2 states.
 
 3.1 Invalidate against busy walk slots
 --------------------------------------
@@ -287,73 +294,143 @@ that one change).
 3.2 Parked heads against direct sends
 -------------------------------------
 
-Section 4.2 of the interface description bounds the wait of a ready head
-at 8 cycles when its stream is the only one waiting and rsp_ready is high,
-however busy the direct path is. The starve run builds that case in 24
-trials. Hits of streams 0, 2 and 4 fill the egress while rsp_ready is low,
-and stream 15 parks ready hits behind them. From the first departure on, a
-hit of one of streams 0 to 12 and 14 reaches P5 in every cycle for 28
-cycles, so a direct send is offered in every cycle of the wait. The trials
-are given in the following table.
+Section 4.2 of the interface description bounds the wait of a parked
+translation at 10 cycles when no other stream has a parked translation,
+rsp_ready is high in every cycle of the wait and no sweep runs, however
+busy the direct path and walk dispatch are. The wait is counted to the
+edge of the transfer, from the later of the edge that writes the result
+and the transfer of the previous translation of its stream. The bench
+takes edge 5 after acceptance as the result edge of a hit, and it applies
+the bound only when rsp_ready was high at every edge of the wait. An
+abort is not timed this way, because the edge at which a terminate takes
+effect is not seen at the ports.
+
+The starve run builds the case beside direct sends in 52 trials. Hits of
+streams 0, 2 and 4 fill the egress while rsp_ready is low for 12 or 16
+cycles, and stream 15 (B) parks ready hits behind them. From the first
+departure on, a hit of one of streams 0 to 12 and 14 reaches P5 in every
+cycle for 28 cycles, so a direct send is offered in every cycle of the
+wait. The trials are given in the following table.
 
 ======  ===========  ============================================  ==========================================
 Trials  Stream-15    Lookup of the first stream-15 hit ends        Other traffic
         hits
 ======  ===========  ============================================  ==========================================
 0-13    1            3 cycles before the egress has room, after    order of the hits rotated by one stream
-                     12 cycles of rsp_ready low                    per trial
+                     12 cycles of rsp_ready low                    per trial; the first hit in the egress is
+                                                                   of stream 15
 14, 15  1            1 cycle before the egress has room, and in    none
                      that cycle
 16-19   2 to 5       early in 12 cycles of rsp_ready low           head of stream 13 on a slow walk
 20-23   2 to 5       early in 16 cycles of rsp_ready low           as above, and misses of stream 13 in the
                                                                    rest of the low period (C2)
+24-51   1            as in trials 14 and 15                        order of the hits rotated as in trials
+                                                                   0 to 13
 ======  ===========  ============================================  ==========================================
 
 The rotation puts a hit of each other stream in P1 in the cycle in which
 the stream-15 result is read, where the free-slot rule of section 5.4 of
-the beachcomber-ptw specification compares the two streams. In trials 20
-to 23 the misses are dispatched to walk slots around the release, on the
-request-word port that the replay reads.
+the beachcomber-ptw specification compares the two streams. In trials 0
+to 13 the wait starts at the departure of the stream-15 hit at the front
+of the egress, so it is counted although the result was written while
+rsp_ready was low. In trials 20 to 23 the misses are dispatched to walk
+slots around the release, on the request-word port that the replay reads.
 
-A wait starts at the latest of three cycles: the first departure after
-the low period, the departure of the previous stream-15 translation, and
-the cycle in which the result would have been on the east port had it
-been sent direct, six cycles after its transfer. The third applies only
-when the lookup ends in the cycle of the first departure or later, as in
-trial 15. Measured from the release alone, the wait of trial 15 is 9
-cycles on both the frozen RTL and the RTL of the drain change, and its
-first cycle passes before the result exists.
+A wait counts when rsp_ready was high through it, a later request of
+another stream left during it, hits were offered until the result left or
+10 cycles had passed, and no parked result of a third stream left in it.
+The run fails when a counted wait exceeds 10 cycles or when fewer than 12
+count. In trials 0 to 15 and 24 to 51, with one stream-15 result and
+nothing else waiting, the run also counts the cycles with req_ready low
+from the start of the back-pressure until that result leaves. One
+reservation serves one result, so the run fails when there are more than
+one (design review, RA5).
 
-A wait counts when a later request of another stream leaves during it,
-hits are offered until the result is presented or 8 cycles have passed,
-and no parked result of a third stream leaves in it. The run fails when a
-counted wait exceeds 8 cycles or when fewer than 12 count.
+The results of the starve run's wait checks are given in the following
+table, from bench runs of 2026-12-22 on the frozen RTL (9273122) and on
+scratch copies of it that are not kept. In the first copy the replay
+arbiter never posts an egress reservation. The second holds bit 2 of the
+registered stream of the replay read at 0, the mutant of section 7. For
+the last row the bench's bound was set to 9 in a copy of the bench.
 
-The results are given in the following table, from bench runs of
-2026-12-22 on the RTL of the drain change (bf6c765) and on two scratch
-copies of it that are not kept. In the first copy the replay arbiter never
-posts an egress reservation. The second holds bit 2 of the registered
-stream of the replay read at 0, the mutant of section 7.
+===============================  ========  ============  ===========================================
+RTL or bench                     Counted   Longest wait  Wait checks
+===============================  ========  ============  ===========================================
+frozen RTL                       48 of 72  10 cycles     pass
+no egress reservation            6 of 6    349 cycles    fail, from the first slow-head round
+read stream bit 2 held at 0      48 of 72  12 cycles     fail, trial 8
+bound of 9 in the bench          48 of 72  10 cycles     fail, trials 14, 15 and 24 to 51
+===============================  ========  ============  ===========================================
 
-===============================  ========  ============  ======
-RTL                              Counted   Longest wait  Result
-===============================  ========  ============  ======
-drain change                     28 of 44  8 cycles      pass
-no egress reservation            7 of 7    30 cycles     fail
-read stream bit 2 held at 0      28 of 44  11 cycles     fail
-===============================  ========  ============  ======
+On the frozen RTL the result of each of trials 0 to 13 waits 9 cycles, and
+those of trials 14, 15 and 24 to 51 wait exactly 10, so the bound is met
+with no margin. The slow-head rounds wait at most 8 cycles and the W1
+trials at most 6 after the abort of stream 13 leaves. Without the
+reservation the slow-head rounds wait 340 to 349 cycles, the first six
+direct trials wait 31 cycles each, and the run stops there at its error
+limit. With the mutant, the hit in P1 at the read in trial 8 is of stream
+11, whose request is then counted as a free egress cycle, and the result
+waits 12 cycles.
 
-On the RTL of the drain change the first result of each of trials 0 to 19
-waits exactly 8 cycles, and those of trials 20 to 23 wait 5 to 8 cycles,
-so the bound is met with no margin. Without the reservation the first
-result of each trial waits for all 28 hits, and the run stops at its error
-limit in trial 6. It reports, for example, "parked head request 1844
-(stream 15 trans_id 734 va 000401e78080 entry 11) waited 30 cycles from
-4054 beside a direct send in every cycle, more than 8". The three trials
-behind a slow miss fail there as well, with waits of 339 to 348 cycles.
-With the mutant, the hit in P1 at the read in trial 8 is of stream 11,
-whose request is then counted as a free egress cycle, and the result
-waits 11 cycles.
+The req_ready check fails on the frozen RTL. In all 44 trials with one
+stream-15 result, req_ready is low in 2 cycles. The first reservation is
+posted as the egress gains room. In the cycle in which its slot reaches
+P5 and takes the result, the result is still counted as held, and no
+slot in P1 to P4 counts as free, so a second reservation is posted and
+reaches P5 empty. It is run against a copy of the RTL in which the
+arbiter posts nothing in a cycle of a hand-off: there every trial has one
+cycle and the starve run passes. This is a listed miss (design review,
+RA5), and the starve run fails on it alone.
+
+3.3 Parked results behind their own head
+----------------------------------------
+
+In 24 further trials of the starve run, the head of stream 15 misses on a
+stage-2 leaf answered 60 cycles late, and three hits of stream 15 park
+ready behind it. Once the head has left, they wait for the replay with
+rsp_ready high and nothing else waiting, so every wait is timed as
+section 4.2 of the interface description states, from the departure of
+the translation ahead. Around that departure, trials 0 to 7 dispatch slow
+misses of streams 9, 11 and 13 to the 7 free walk slots on the request-word
+port of stream 15's bank, trials 8 to 15 send hits of streams 0 to 7 in
+every cycle, and trials 16 to 23 do both. The traffic starts 2 cycles
+later in each trial of a group. A wait counts when the traffic was
+accepted around it.
+
+On the frozen RTL 68 of 72 waits count, and the longest is 8 cycles. With
+the arbiter never posting a reservation the hit trials wait up to 42
+cycles. With the request-word port given to walk dispatch whenever no
+reservation is pending (the first rule of design review, RA3), single
+waits grow by a cycle and the longest stays at 8. The misses are in P1 to
+P3 while they are accepted, so a reservation is still posted, and the
+dispatches then end before the replay read. The run therefore does not
+show the case of RA3 at the ports. The pipeline model covers it (beachcomber-ptw
+specification, section 13.1).
+
+3.4 Invalidate against results read ahead
+-----------------------------------------
+
+In 19 trials of the invalidate run, rsp_ready is low while three hits of
+stream 0 fill the egress and four hits of bypass stream 1 park ready
+behind them, so the replay reads ahead into its hand-off queue. The pages
+of both streams are then remapped and an invalidate is written. Once the
+sweep steps are done, rsp_ready is high for 1 to 3 cycles and then low
+for 60. In trials 0 to 2 the stream-1 hits are accepted about 35 cycles
+before the write. In trials 3 to 18 they are offered from 8 cycles before
+to 7 cycles after the write starts, so that in some trial one is written
+in the cycle before the issue. Every translation that leaves after the
+first acceptance that follows the sweep must carry the new tables.
+
+On the frozen RTL the trials pass, and 32 stream-1 results leave before
+the sweep ends, as they were read, while 44 are walked again. The check was
+run against two scratch copies of the RTL. In the first the sweep ends
+once the translations that were in the egress at issue have left (design
+review, RA1), and trial 1 reports stream-1 results after the sweep with
+the old tables. In the second the arbiter also reads in the cycle of the
+issue, and the sweep waits only for what the egress and the arbiter held
+at issue (RA2). It passes trials 0 to 15 and reports stream-1 results
+with the old tables after the sweep in trials 16 and 17, where a result
+is read in the cycle of the issue.
 
 4 Figures
 =========
@@ -414,7 +491,9 @@ order in which parked misses of different       not checked; misses of all strea
 streams are dispatched to walk slots            finish
 time from the last read of a walk to the east   not measured, since the interface gives no bound
 port
-round-robin order among waiting streams         not checked, only the 8-cycle wait of a single stream
+round-robin order among waiting streams         not checked, only the 10-cycle wait of a single stream
+wait of an abort (interface section 4.2)        not timed, since the edge at which a terminate takes effect
+                                                is not seen at the ports; W1 times the result behind it
 translations in the egress at an invalidate     not separated from others; all that leave before the
                                                 sweep ends may carry the old or the new tables
 sweep length                                    assumed to be at least the time of two register accesses,
@@ -437,6 +516,7 @@ Runs                        RTL               Lines                     Branches
 11, busy-slot trials        frozen (383ad5d)  99.8% (1,269 of 1,272)    99.2% (508 of 512)
 11, busy-slot trials        drain change      99.8% (1,276 of 1,279)    99.2% (511 of 515)
 12, direct-send trials      drain change      99.8% (1,276 of 1,279)    99.2% (511 of 515)
+12, read-ahead trials       frozen (9273122)  99.8% (1,289 of 1,292)    99.2% (517 of 521)
 ==========================  ================  ========================  ====================
 
 The second row leaves out the drain run, which fails on the frozen RTL.
@@ -447,7 +527,13 @@ misses among hits, and on that RTL the results mostly left within 2 cycles
 of the release, before any later request of another stream, so only 9 of
 the required 12 counted. The fourth row is from all 12 runs, with the
 trials of section 3.2, in the sign-off function run of 2026-12-22 on the
-committed RTL of the drain change (bf6c765).
+committed RTL of the drain change (bf6c765). The last row is from all 12
+runs with the trials of sections 3.2 to 3.4 on the frozen RTL. In the
+sign-off function run of 2026-12-22 on that RTL the starve run fails on
+its req_ready check (section 3.2), so the coverage and mutant checks do
+not judge. The figures of the last row, and those of section 7, come from
+the same command on a copy of the bench, not kept, in which that check
+prints its count and does not fail.
 
 The points not reached are listed in the following table with their cause.
 
@@ -473,10 +559,12 @@ load state's arm for a walk made stale. The trials reach all 16.
 =========
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more
-in control logic. In the sign-off function run of 2026-12-22 on the
-committed RTL of the drain change (bf6c765), the runs catch 28 of the 30 (93.3%) and 18 of
-the 20 (90.0%), after 2 control mutants were proved to change no output.
-The survivors are listed in the following table.
+in control logic. In the sign-off function run of 2026-12-22 on the frozen
+RTL (9273122) it does not judge, because the starve run fails with no
+mutant on (section 6). With the bench copy of section 6 the runs catch 28
+of the 30 (93.3%) and 18 of the 20 (90.0%), after 2 control mutants were
+proved to change no output. The survivors are the same four as on the RTL
+of the drain change, and they are listed in the following table.
 
 ====  ===============================================  =======================================================
 No    Mutant                                           Reason no run fails
@@ -488,12 +576,16 @@ No    Mutant                                           Reason no run fails
 92    ptw_walk_cache of stage 1, one set's compare in  as for mutant 1
       the PLRU clear of the sweep inverted, so that
       set is cleared at every step but its own
-110   ptw_walk_cache of stage 1, the same compare      as for mutant 1
+111   ptw_walk_cache of stage 1, the same compare      as for mutant 1
       inverted at its output
-23    ptw_walk_slot of slot 6, bit 0 of s1_level       the load state never waits for a load (section 6), so
+24    ptw_walk_slot of slot 6, bit 0 of s1_level       the load state never waits for a load (section 6), so
       cleared while the load state waits               the held value is never reached
 ====  ===============================================  =======================================================
 
 Mutant 4, bit 2 of the registered stream of the replay read held at 0,
 survived the runs before the trials of section 3.2. It is caught by the
-starve run, as section 3.2 shows.
+starve run, as section 3.2 shows. Counted from the release alone it made
+trial 8 wait 11 cycles. Counted as section 4.2 of the interface description
+states, that wait
+began while rsp_ready was low and would not count, so the first hit in the
+egress of trials 0 to 13 is of stream 15, whose departure starts the wait.

@@ -6,13 +6,18 @@
 -- result handed to the egress keeps its entry until it leaves on the east
 -- port, and that leave shifts the younger entries down and renumbers the
 -- walks that name them. This stands for the fixed ring and its allocation
--- tags. A terminate that names an entry which is not faulted, or carries
+-- tags. A result read by the replay arbiter waits in the read register or
+-- the hand-off queue until it is handed to the egress. The model holds one
+-- read result at a time, so every read is at the order head, and reads
+-- ahead of the head are left to the pipeline model. An invalidate leaves
+-- an abort as it is, so a read abort is handed over at once. A terminate that names an entry which is not faulted, or carries
 -- another tag, changes nothing, so only the matching case is a rule.
 
 const
   STREAMS : 2;
   ENTRIES : 3;
   SLOTS   : 2;
+  IN_HAND : 1;
 
 type
   stream_t   : scalarset(STREAMS);
@@ -20,17 +25,19 @@ type
   position_t : 0 .. ENTRIES - 1;
   count_t    : 0 .. ENTRIES;
 
-  phase_t : enum { FREE, LOOKUP, QUEUED, WALKING, READY, FAULTED, ABORT, EGRESS };
+  phase_t : enum { FREE, LOOKUP, QUEUED, WALKING, READY, FAULTED, ABORT, READ, EGRESS };
 
   -- current is a ghost, never read by a decision of the block. It is true
   -- when the lookup or walk behind the entry read the tables after the last
-  -- invalidate issue.
+  -- invalidate issue. owes marks a read result as owing a walk, as the
+  -- invalidate marks every parked result.
   entry_r : record
     phase        : phase_t;
     forced_miss  : boolean;
     abort        : boolean;
     before_issue : boolean;
     current      : boolean;
+    owes         : boolean;
   end;
 
   slot_r : record
@@ -58,6 +65,7 @@ begin
   undefine entries[s][p].abort;
   undefine entries[s][p].before_issue;
   undefine entries[s][p].current;
+  undefine entries[s][p].owes;
 end;
 
 procedure clear_slot(w : slot_t);
@@ -90,22 +98,55 @@ begin
   return ENTRIES;
 end;
 
+-- The replay pointer is the oldest entry not yet read or handed over
+function replay_pointer(s : stream_t) : count_t;
+begin
+  for p : position_t do
+    if entries[s][p].phase != EGRESS & entries[s][p].phase != READ then
+      return p;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+function results_in_hand() : 0 .. STREAMS * ENTRIES;
+var n : 0 .. STREAMS * ENTRIES;
+begin
+  n := 0;
+  for s : stream_t do
+    for p : position_t do
+      if entries[s][p].phase = READ then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- A direct send hands over a current hit. A read result leaves as it was
+-- read, and one read before an invalidate keeps the sweep running until it
+-- has left.
 procedure hand_over(s : stream_t; p : position_t);
 begin
   assert p = order_head(s) "a result is handed over out of order";
+  entries[s][p].before_issue := false;
   switch entries[s][p].phase
-  case READY, LOOKUP:
+  case LOOKUP:
     assert entries[s][p].current "a result computed before an invalidate is sent";
     entries[s][p].abort := false;
-  case ABORT:
-    entries[s][p].abort := true;
-    entries[s][p].current := true;
+  case READ:
+    if entries[s][p].owes then
+      cover "a result read before an invalidate is handed over" true;
+      entries[s][p].before_issue := true;
+    elsif !entries[s][p].abort then
+      assert entries[s][p].current "a result computed before an invalidate is sent";
+    end;
   else
-    error "hand-over of an entry without a result";
+    error "hand-over of an entry that was not read";
   end;
   entries[s][p].phase := EGRESS;
   undefine entries[s][p].forced_miss;
-  entries[s][p].before_issue := false;
+  undefine entries[s][p].owes;
 end;
 
 -- ============================================================================
@@ -165,9 +206,27 @@ ruleset s : stream_t do
     end;
   end;
 
-  rule "replay"
-    order_head(s) < count[s] &
-    (entries[s][order_head(s)].phase = READY | entries[s][order_head(s)].phase = ABORT)
+  -- No result is read from the issue of an invalidate until its sweep ends
+  rule "replay read"
+    !sweeping & results_in_hand() < IN_HAND & replay_pointer(s) < count[s] &
+    (entries[s][replay_pointer(s)].phase = READY | entries[s][replay_pointer(s)].phase = ABORT)
+  ==>
+  var p : position_t;
+  begin
+    p := replay_pointer(s);
+    entries[s][p].abort := entries[s][p].phase = ABORT;
+    if entries[s][p].abort then
+      entries[s][p].current := true;
+    end;
+    entries[s][p].owes := false;
+    entries[s][p].phase := READ;
+    if entries[s][p].abort then
+      hand_over(s, p);
+    end;
+  end;
+
+  rule "hand-off"
+    order_head(s) < count[s] & entries[s][order_head(s)].phase = READ
   ==>
   begin
     hand_over(s, order_head(s));
@@ -202,6 +261,15 @@ end;
 -- ============================================================================
 -- Walks
 -- ============================================================================
+
+ruleset s : stream_t; p : position_t do
+  rule "dispatch of a read result"
+    !sweeping & entries[s][p].phase = READ & entries[s][p].owes
+  ==>
+  begin
+    error "a result read before an invalidate is walked while the replay holds it";
+  end;
+end;
 
 ruleset w : slot_t; s : stream_t; p : position_t do
   rule "dispatch"
@@ -294,6 +362,11 @@ begin
       case READY:
         entries[s][p].phase := QUEUED;
         undefine entries[s][p].current;
+      case READ:
+        if !entries[s][p].abort then
+          entries[s][p].owes := true;
+          entries[s][p].current := false;
+        end;
       case EGRESS:
         entries[s][p].before_issue := true;
         if !entries[s][p].abort then
@@ -306,11 +379,12 @@ begin
 end;
 
 -- The end of the sweep waits for the east port to take every translation
--- that was handed to the egress before the issue.
+-- that was read or handed to the egress before the issue.
 rule "sweep end"
   sweeping &
   forall s : stream_t do forall p : position_t do
-    !(entries[s][p].phase = EGRESS & entries[s][p].before_issue)
+    !(entries[s][p].phase = EGRESS & entries[s][p].before_issue) &
+    !(entries[s][p].phase = READ & entries[s][p].owes)
   end end
 ==>
 begin
@@ -351,6 +425,12 @@ invariant "a parked result is never older than the last invalidate"
   forall s : stream_t do forall p : position_t do
     entries[s][p].phase = READY -> entries[s][p].current
   end end;
+
+invariant "sent and read entries are the oldest of their stream, sent ahead of read"
+  forall s : stream_t do forall p : position_t do forall q : position_t do
+    (p < q & entries[s][q].phase = EGRESS -> entries[s][p].phase = EGRESS) &
+    (p < q & entries[s][q].phase = READ -> (entries[s][p].phase = EGRESS | entries[s][p].phase = READ))
+  end end end;
 
 invariant "no walk is launched during the sweep"
   forall w : slot_t do

@@ -196,6 +196,8 @@ module ptw_replay
   logic [1:0]  supply_behind;
   logic        p4_free;
   logic        p4_counted;
+  logic        p5_free;
+  logic        p5_counted;
   logic [2:0]  reserved_ahead;
   logic [1:0]  reserved_behind;
   logic [15:0] result_streams;
@@ -244,10 +246,12 @@ module ptw_replay
     if (!rst_n) begin
       supply_behind   <= 2'd2;
       p4_free         <= 1'b1;
+      p5_free         <= 1'b1;
       reserved_behind <= 2'd0;
     end else begin
       supply_behind   <= {1'b0, free_ahead[0]} + {1'b0, free_ahead[1]};
       p4_free         <= free_ahead[2];
+      p5_free         <= p4_free;
       reserved_behind <= {1'b0, recent_grants[0]} + {1'b0, recent_grants[1]} + {1'b0, recent_grants[2]};
     end
   end
@@ -256,11 +260,17 @@ module ptw_replay
   // P4, so that slot counts only when a result is already in hand.
   assign p4_counted = p4_free && (in_hand != 3'd0);
 
+  // A free P5 slot takes the oldest result in the hand-off queue in this
+  // cycle, while that result is still counted in hand. Without it, a lone
+  // result posts a second reservation as its first reserved slot arrives.
+  assign p5_counted = p5_free && offer;
+
   // The post and read_first leave the sweep block out. The ingress grants
   // no replay slot and the park picks no dispatch while it holds, so the
   // far sweep and invalidate flags meet them only at the end.
   assign read_more    = (|candidates) && read_room;
-  assign supply_known = {1'b0, supply_behind} + {2'b00, recent_grants[0]} + {2'b00, p4_counted};
+  assign supply_known = {1'b0, supply_behind} + {2'b00, recent_grants[0]} + {2'b00, p4_counted} +
+                        {2'b00, p5_counted};
 
   // The demand is in_hand plus a read now, and the supply is supply_known
   // plus the P1 slot when it is free. The read and the P1 flag come last,

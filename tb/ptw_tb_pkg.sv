@@ -97,6 +97,7 @@ package ptw_tb_pkg;
       int          accept_cycle;
       int          present_cycle;
       int          leave_cycle;
+      int          low_at_leave;
       logic [3:0]  entry;
       logic [3:0]  tag;
       context_t    used_context;
@@ -165,6 +166,8 @@ package ptw_tb_pkg;
     static bit log_accepts;
     static bit trace;
     static int accept_log         [16][$];
+    static bit log_refusals;
+    static int refusal_log        [$];
 
     // ========================================================================
     // Sampled outputs
@@ -267,6 +270,7 @@ package ptw_tb_pkg;
       request.accept_cycle  = -1;
       request.present_cycle = -1;
       request.leave_cycle   = -1;
+      request.low_at_leave  = -1;
       request.entry         = '0;
       request.tag           = '0;
       request.used_context  = contexts[stream];
@@ -427,6 +431,7 @@ package ptw_tb_pkg;
       check_latency(id);
       requests[id].done = 1'b1;
       requests[id].leave_cycle = cycle;
+      requests[id].low_at_leave = last_ready_low;
       finished[{word[39:36], word[51:40]}] = id;
       translations_total++;
       if (word[52])
@@ -522,6 +527,8 @@ package ptw_tb_pkg;
       seen_rsp_data     = port_rsp_data;
       if (seen_req_ready && first_ready_tick < 0)
         first_ready_tick = cycle;
+      if (log_refusals && !seen_req_ready)
+        refusal_log.push_back(cycle);
 
       // East port rules
       if (held_rsp && awake_ticks > 2) begin
@@ -1158,6 +1165,7 @@ package ptw_tb_pkg;
       awake_ticks        = 0;
       first_ready_tick   = -1;
       log_accepts        = 1'b0;
+      log_refusals       = 1'b0;
       trace              = $test$plusargs("trace");
       seen_req_ready     = 1'b0;
       seen_stream_ready  = '0;

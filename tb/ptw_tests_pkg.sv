@@ -207,15 +207,14 @@ package ptw_tests_pkg;
 
     static task test_starve();
       int          held;
-      int          first_wait;
-      int          second_wait;
-      int          worst;
+      int          waited;
+      int          start;
       logic [35:0] fresh;
       start_up();
       standard_setup();
       warm_pages(16'hFFFF, 2);
       latency_armed = 1'b1;
-      worst = 0;
+      round_waits.delete();
       for (int round = 0; round < 3; round++) begin
         fresh = page_of(15, 'h106 + 'h80 * round);
         map_page(15, fresh, 0);
@@ -229,23 +228,57 @@ package ptw_tests_pkg;
         void'(send(15, page_of(15, 0)));
         void'(send(15, page_of(15, 1)));
         wait_done(held + 2, 3000, "stream 15");
-        first_wait  = requests[held + 1].present_cycle - requests[held].leave_cycle;
-        second_wait = requests[held + 2].present_cycle - requests[held + 1].leave_cycle;
-        if (first_wait > worst)
-          worst = first_wait;
-        if (second_wait > worst)
-          worst = second_wait;
-        if (first_wait > 8 || second_wait > 8)
-          fail($sformatf("stream 15 results waited %0d and %0d cycles behind the previous translation",
-                         first_wait, second_wait));
+        for (int id = held + 1; id <= held + 2; id++) begin
+          start  = wait_start(id, requests[id].accept_cycle + 5);
+          waited = requests[id].leave_cycle - start;
+          round_waits.push_back(waited);
+          if (!ready_through(id, start))
+            fail($sformatf("rsp_ready was low in the wait of %s", describe(id)));
+          else if (waited > WAIT_BOUND)
+            fail($sformatf("%s transferred %0d cycles after its wait began at %0d, more than %0d", describe(id),
+                           waited, start, WAIT_BOUND));
+        end
         if (pending[0].size() == 0)
           fail("stream 15 was tested after the hit traffic had stopped");
         wait_idle(3000, "starve");
       end
-      $display("starve: longest wait of a parked stream 15 result %0d cycles after the previous one", worst);
+      $display("starve: longest wait of a parked stream 15 result behind its slow head %0d cycles", largest(round_waits));
       starve_against_direct();
+      starve_against_own_head();
       starve_against_abort();
     endtask
+
+    // ========================================================================
+    // Wait of a parked translation
+    // ========================================================================
+
+    // Interface section 4.2 bounds the wait from the later of the edge that
+    // writes the result and the transfer of the previous translation of its
+    // stream, to the edge of its own transfer.
+    localparam int WAIT_BOUND = 10;
+
+    static int round_waits [$];
+
+    // Translations of one stream leave in the order of acceptance
+    static function int previous_of(int id);
+      for (int other = id - 1; other >= 0; other--)
+        if (requests[other].stream == requests[id].stream && requests[other].accept_cycle >= 0)
+          return other;
+      return -1;
+    endfunction
+
+    static function int wait_start(int id, int result_edge);
+      int previous;
+      previous = previous_of(id);
+      if (previous >= 0 && requests[previous].leave_cycle > result_edge)
+        return requests[previous].leave_cycle;
+      return result_edge;
+    endfunction
+
+    // rsp_ready high at every edge after start up to the transfer
+    static function bit ready_through(int id, int start);
+      return requests[id].low_at_leave < start;
+    endfunction
 
     // Port evidence of parking: the egress is a FIFO fed in acceptance order,
     // so a result overtaken by a later request of another stream was parked
@@ -300,17 +333,21 @@ package ptw_tests_pkg;
     // In the first 14 trials B parks one result three cycles before the
     // egress has room, and the order of the hits is rotated by one stream
     // per trial, so every stream has a hit in P1 in the cycle that B's result
-    // is read. In the next 2, B's lookup ends one cycle before and in the
-    // cycle that the egress has room again. In the last 8, B parks two to
-    // five results from the start of the back-pressure, and the head of
-    // stream 13 (A) walks slowly. In the last 4 of those, A's misses fill
-    // the rest of the back-pressure and are dispatched around the release,
-    // on the request-word port that B's replay reads.
+    // is read. The first of the three hits in the egress is then of B, so
+    // B's wait starts at its departure. In the next 2, B's lookup ends one
+    // cycle before and in the cycle that the egress has room again. In the
+    // next 8, B parks two to five results from the start of the
+    // back-pressure, and the head of stream 13 (A) walks slowly. In the last
+    // 4 of those, A's misses fill the rest of the back-pressure and are
+    // dispatched around the release, on the request-word port that B's
+    // replay reads. The last 28 repeat each lookup end of trials 14 and 15
+    // with the rotations of the first 14.
     //
     // Trial results are kept in queues because Verilator 5.046 loses updates
     // of a plain variable made inside this loop of waits.
     static int direct_waits [$];
     static int direct_skipped [$];
+    static int direct_refusals [$];
 
     // A later request of another stream that left between from_cycle and the
     // presentation of the result, so a direct send took the egress first
@@ -322,7 +359,8 @@ package ptw_tests_pkg;
       return 1'b0;
     endfunction
 
-    static task direct_trial(int trial, int parked, int first_park, int rotation, int hold, bit slow_head, bit misses);
+    static task direct_trial(int trial, int parked, int first_park, int rotation, int hold, bit slow_head, bit misses,
+                             bit own_front);
       int          background [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14};
       int          slow;
       int          first_b;
@@ -330,7 +368,8 @@ package ptw_tests_pkg;
       int          last_hit;
       int          first_id;
       int          start;
-      int          released;
+      int          low_from;
+      int          refused;
       int          stream;
       int          waited;
       int          since;
@@ -349,7 +388,7 @@ package ptw_tests_pkg;
       end
 
       // Three hits fill the egress, so B's results park ready
-      void'(send(0, page_of(0, 0), start + 29 - cycle));
+      void'(send(own_front ? 15 : 0, page_of(own_front ? 15 : 0, 0), start + 29 - cycle));
       void'(send(2, page_of(2, 0), start + 30 - cycle));
       void'(send(4, page_of(4, 0), start + 31 - cycle));
       first_b = next_id;
@@ -371,41 +410,53 @@ package ptw_tests_pkg;
 
       while (cycle < start + 30)
         core_wait(1);
+      refusal_log.delete();
+      log_refusals = 1'b1;
+      low_from = cycle;
       rsp_hold_low = 1'b1;
       core_wait(hold);
       rsp_hold_low = 1'b0;
-      released = cycle + 2;
       wait_done(last_b, 2000, "parked heads against direct sends");
       wait_done(last_hit, 2000, "direct sends beside parked heads");
       if (slow >= 0 && requests[slow].leave_cycle >= 0 && requests[slow].leave_cycle < requests[last_b].present_cycle)
         fail("slow head of stream 13 finished before the parked results of stream 15 left");
 
-      // A B result waits from the latest of the release, the departure of
-      // the B result ahead of it and the cycle in which it would have been
-      // presented if sent direct. It counts when a direct send left during
-      // its wait and hits were offered until it was presented or 8 cycles
-      // had passed.
-      since = released;
+      // A B result counts when rsp_ready was high through its wait, a direct
+      // send left during it and hits were offered until it left or the bound
+      // had passed. With one B result, req_ready is low for at most one cycle
+      // from the start of the back-pressure until it leaves, for its one
+      // reservation.
       for (int id = first_b; id <= last_b; id++) begin
-        if (requests[id].accept_cycle + 6 > since)
-          since = requests[id].accept_cycle + 6;
-        waited = requests[id].present_cycle - since;
-        busy   = requests[last_hit].accept_cycle >= (waited > 8 ? since + 8 : requests[id].present_cycle);
+        since  = wait_start(id, requests[id].accept_cycle + 5);
+        waited = requests[id].leave_cycle - since;
+        busy   = requests[last_hit].accept_cycle >= (waited > WAIT_BOUND ? since + WAIT_BOUND : requests[id].leave_cycle);
         passed = passed_in_wait(id, first_id, since);
-        if (!busy || !passed || third_waiting(first_id, since, requests[id].present_cycle, 13, 15))
+        if (!ready_through(id, since) || !busy || !passed ||
+            third_waiting(first_id, since, requests[id].leave_cycle, 13, 15))
           direct_skipped.push_back(waited);
         else begin
           direct_waits.push_back(waited);
-          if (waited > 8)
-            fail($sformatf("parked head %s waited %0d cycles from %0d beside a direct send in every cycle, more than 8",
-                           describe(id), waited, since));
+          if (waited > WAIT_BOUND)
+            fail($sformatf("parked head %s transferred %0d cycles after its wait began at %0d beside a direct send in every cycle, more than %0d",
+                           describe(id), waited, since, WAIT_BOUND));
         end
         if (trace)
-          $display("%0d direct trial %0d: %s waited %0d passed %0d busy %0d third %0d", cycle, trial, describe(id),
-                   waited, passed, busy, third_waiting(first_id, since, requests[id].present_cycle, 13, 15));
-        if (requests[id].leave_cycle > since)
-          since = requests[id].leave_cycle;
+          $display("%0d direct trial %0d: %s waited %0d from %0d ready %0d passed %0d busy %0d third %0d", cycle, trial,
+                   describe(id), waited, since, ready_through(id, since), passed, busy,
+                   third_waiting(first_id, since, requests[id].leave_cycle, 13, 15));
       end
+      if (parked == 1 && !third_waiting(first_id, low_from, requests[first_b].leave_cycle, 13, 15)) begin
+        refused = 0;
+        foreach (refusal_log[index])
+          if (refusal_log[index] >= low_from && refusal_log[index] < requests[first_b].leave_cycle) begin
+            refused++;
+            if (trace)
+              $display("%0d direct trial %0d: req_ready low at %0d, back-pressure from %0d, %s leaves %0d", cycle, trial,
+                       refusal_log[index], low_from, describe(first_b), requests[first_b].leave_cycle);
+          end
+        direct_refusals.push_back(refused);
+      end
+      log_refusals = 1'b0;
       wait_idle(3000, "parked heads against direct sends");
     endtask
 
@@ -415,17 +466,126 @@ package ptw_tests_pkg;
       spare_page = 0;
       direct_waits.delete();
       direct_skipped.delete();
+      direct_refusals.delete();
       for (int trial = 0; trial < 14; trial++)
-        direct_trial(trial, 1, 35, trial, 12, 1'b0, 1'b0);
-      direct_trial(14, 1, 37, 0, 12, 1'b0, 1'b0);
-      direct_trial(15, 1, 38, 0, 12, 1'b0, 1'b0);
+        direct_trial(trial, 1, 35, trial, 12, 1'b0, 1'b0, 1'b1);
+      direct_trial(14, 1, 37, 0, 12, 1'b0, 1'b0, 1'b0);
+      direct_trial(15, 1, 38, 0, 12, 1'b0, 1'b0, 1'b0);
       for (int trial = 16; trial < 24; trial++)
-        direct_trial(trial, 2 + trial % 4, 32, 0, trial < 20 ? 12 : 16, 1'b1, trial >= 20);
+        direct_trial(trial, 2 + trial % 4, 32, 0, trial < 20 ? 12 : 16, 1'b1, trial >= 20, 1'b0);
+      for (int trial = 24; trial < 52; trial++)
+        direct_trial(trial, 1, 37 + (trial - 24) / 14, (trial - 24) % 14, 12, 1'b0, 1'b0, 1'b0);
       if (direct_waits.size() < 12)
         fail($sformatf("only %0d parked heads of stream 15 waited alone beside direct sends, at least 12 needed",
                        direct_waits.size()));
       $display("starve: parked head beside direct sends waited at most %0d cycles in %0d cases, %0d cases not counted",
                largest(direct_waits), direct_waits.size(), direct_skipped.size());
+      $display("starve: req_ready low in at most %0d cycles for one parked result, in %0d trials",
+               largest(direct_refusals), direct_refusals.size());
+      if (largest(direct_refusals) > 1)
+        fail($sformatf("req_ready low in %0d cycles for one parked result of stream 15 with nothing else waiting, more than 1",
+                       largest(direct_refusals)));
+      axi_latency_min = 4;
+      axi_latency_max = 12;
+    endtask
+
+    // ========================================================================
+    // Parked results behind their own slow head
+    // ========================================================================
+
+    // Stream 15's head misses on a stage-2 leaf answered 60 cycles late, and
+    // three hits of stream 15 park ready behind it. Once the head has left,
+    // they wait for the replay with rsp_ready high and no other stream
+    // waiting. Around that departure, hits of streams 0 to 7 take the direct
+    // path in every cycle, or slow misses of streams 9, 11 and 13 are
+    // dispatched to the 7 free walk slots on the request-word port of stream
+    // 15's bank, or both. The traffic starts at another offset from the leaf
+    // read in each trial.
+    static int own_waits [$];
+    static int own_skipped [$];
+
+    static task own_head_trial(int trial, int offset, bit hits, bit misses);
+      int          head;
+      int          first_b;
+      int          last_b;
+      int          first_id;
+      int          first_other;
+      int          last_other;
+      int          read_at;
+      int          since;
+      int          waited;
+      int          stream;
+      bit          loaded;
+      string       traffic;
+      logic [35:0] page;
+      logic [47:0] leaf;
+      traffic = hits ? (misses ? "direct sends and walk dispatch" : "direct sends") : "walk dispatch";
+      first_id = next_id;
+      page = page_of(15, 'h300 + trial);
+      map_page(15, page, 0);
+      leaf = s2_leaf_address(15, page, 0);
+      ptw_model::set_delay(leaf, 60);
+      head = send(15, page);
+      first_b = next_id;
+      for (int k = 0; k < 3; k++)
+        void'(send(15, page_of(15, k % 2)));
+      last_b = next_id - 1;
+      while (!axi_read_cycle.exists(leaf) || axi_read_cycle[leaf] < requests[head].accept_cycle)
+        core_wait(1);
+      read_at = axi_read_cycle[leaf];
+
+      // Misses first, so they are accepted in consecutive cycles
+      first_other = next_id;
+      if (misses)
+        for (int k = 0; k < 7; k++) begin
+          stream = 9 + 2 * (k % 3);
+          page = page_of(stream, 'h340 + 8 * trial + k);
+          map_page(stream, page, 0);
+          ptw_model::set_delay(s2_leaf_address(stream, page, 0), 300);
+          void'(send(stream, page, read_at + 58 + offset - cycle));
+        end
+      if (hits)
+        for (int k = 0; k < 40; k++)
+          void'(send(k % 8, page_of(k % 8, (k / 8) % 2), read_at + 56 + offset + (misses ? 8 : 0) - cycle));
+      last_other = next_id - 1;
+      wait_done(last_b, 2000, "parked results behind their own slow head");
+
+      // A wait counts when the other traffic was accepted around it
+      for (int id = first_b; id <= last_b; id++) begin
+        since  = wait_start(id, requests[id].accept_cycle + 5);
+        waited = requests[id].leave_cycle - since;
+        wait_accepted(last_other, 2000, "traffic beside parked results");
+        loaded = requests[first_other].accept_cycle <= requests[id].leave_cycle &&
+                 requests[last_other].accept_cycle + 12 >= since;
+        if (!ready_through(id, since) || !loaded || third_waiting(first_id, since, requests[id].leave_cycle, 15, 15))
+          own_skipped.push_back(waited);
+        else begin
+          own_waits.push_back(waited);
+          if (waited > WAIT_BOUND)
+            fail($sformatf("%s transferred %0d cycles after its wait began at %0d behind its own head beside %s, more than %0d",
+                           describe(id), waited, since, traffic, WAIT_BOUND));
+        end
+        if (trace)
+          $display("%0d own head trial %0d: head left %0d after its leaf read, %s waited %0d from %0d, traffic %0d to %0d, counted %0d",
+                   cycle, trial, requests[head].leave_cycle - read_at, describe(id), waited, since,
+                   requests[first_other].accept_cycle, requests[last_other].accept_cycle,
+                   ready_through(id, since) && loaded && !third_waiting(first_id, since, requests[id].leave_cycle, 15, 15));
+      end
+      wait_idle(3000, "parked results behind their own slow head");
+    endtask
+
+    static task starve_against_own_head();
+      axi_latency_min = 2;
+      axi_latency_max = 2;
+      own_waits.delete();
+      own_skipped.delete();
+      for (int trial = 0; trial < 24; trial++)
+        own_head_trial(trial, 2 * (trial % 8), trial / 8 != 0, trial / 8 != 1);
+      if (own_waits.size() < 36)
+        fail($sformatf("only %0d results of stream 15 waited behind their own head beside other traffic, at least 36 needed",
+                       own_waits.size()));
+      $display("starve: parked result behind its own head waited at most %0d cycles in %0d cases, %0d cases not counted",
+               largest(own_waits), own_waits.size(), own_skipped.size());
       axi_latency_min = 4;
       axi_latency_max = 12;
     endtask
@@ -507,26 +667,25 @@ package ptw_tests_pkg;
         wait_done(first_b + 1, 2000, "parked head beside a terminated head");
         wait_done(first_a, 2000, "terminated head");
 
-        // B2 waits from the release or B1's departure, whichever is later.
-        // When A's abort leaves inside that wait, B2 is due next and alone.
-        since = low + 7;
-        if (requests[first_b].leave_cycle > since)
-          since = requests[first_b].leave_cycle;
-        turn = requests[first_a].leave_cycle;
-        if (!overtaken(first_b + 1, first_id) || turn <= since || turn > requests[first_b + 1].present_cycle ||
-            third_waiting(first_id, since, requests[first_b + 1].present_cycle, 13, 15))
-          abort_skipped.push_back(requests[first_b + 1].present_cycle - since);
+        // B2 waits from the later of its result and B1's departure. When A's
+        // abort leaves inside that wait, B2 is alone from then on.
+        since = wait_start(first_b + 1, requests[first_b + 1].accept_cycle + 5);
+        turn  = requests[first_a].leave_cycle;
+        if (!overtaken(first_b + 1, first_id) || turn <= since || turn > requests[first_b + 1].leave_cycle ||
+            !ready_through(first_b + 1, since) ||
+            third_waiting(first_id, since, requests[first_b + 1].leave_cycle, 13, 15))
+          abort_skipped.push_back(requests[first_b + 1].leave_cycle - since);
         else begin
-          abort_waits.push_back(requests[first_b + 1].present_cycle - turn);
-          abort_totals.push_back(requests[first_b + 1].present_cycle - since);
-          if (requests[first_b + 1].present_cycle - turn > 8)
-            fail($sformatf("%s on the east port %0d cycles after the abort of stream 13 left at %0d, more than 8",
-                           describe(first_b + 1), requests[first_b + 1].present_cycle - turn, turn));
+          abort_waits.push_back(requests[first_b + 1].leave_cycle - turn);
+          abort_totals.push_back(requests[first_b + 1].leave_cycle - since);
+          if (requests[first_b + 1].leave_cycle - turn > WAIT_BOUND)
+            fail($sformatf("%s transferred %0d cycles after the abort of stream 13 left at %0d, more than %0d",
+                           describe(first_b + 1), requests[first_b + 1].leave_cycle - turn, turn, WAIT_BOUND));
         end
         if (trace)
-          $display("%0d abort trial %0d: B2 waits from %0d, abort leaves %0d, B2 presented %0d, parked %0d, third %0d",
-                   cycle, trial, since - low, turn - low, requests[first_b + 1].present_cycle - low,
-                   overtaken(first_b + 1, first_id), third_waiting(first_id, since, requests[first_b + 1].present_cycle, 13, 15));
+          $display("%0d abort trial %0d: B2 waits from %0d, abort leaves %0d, B2 leaves %0d, parked %0d, third %0d",
+                   cycle, trial, since - low, turn - low, requests[first_b + 1].leave_cycle - low,
+                   overtaken(first_b + 1, first_id), third_waiting(first_id, since, requests[first_b + 1].leave_cycle, 13, 15));
         wait_idle(3000, "parked head beside a terminated head");
         while (terminate_acked < 0)
           core_wait(1);
@@ -1062,6 +1221,16 @@ package ptw_tests_pkg;
       $display("invalidate: %0d busy-slot trials, the faulting leaf read before the issue in %0d",
                busy_sweep_waits.size(), busy_trap_read.size());
 
+      // Invalidates against results that the replay has read ahead
+      ahead_before.delete();
+      ahead_after.delete();
+      for (int trial = 0; trial < 3; trial++)
+        invalidate_read_ahead(trial, trial + 1, 6);
+      for (int trial = 3; trial < 19; trial++)
+        invalidate_read_ahead(trial, 3, 29 + trial);
+      $display("invalidate: %0d trials of results read ahead, %0d of their results left before the sweep ended and %0d after",
+               19, ahead_before.size(), ahead_after.size());
+
       // Replacement in full sets, stage 2 alone and then both stages
       replacement_round(1'b1);
       replacement_round(1'b0);
@@ -1160,6 +1329,92 @@ package ptw_tests_pkg;
       axi_latency_min = 4;
       axi_latency_max = 12;
       rsp_ready_pct   = 100;
+    endtask
+
+    // ========================================================================
+    // Invalidate against results read ahead
+    // ========================================================================
+
+    // With rsp_ready low, three hits of stream 0 fill the egress and four
+    // hits of bypass stream 1 park ready behind them, so the replay reads
+    // ahead into its hand-off queue. The pages of both streams are remapped
+    // and an invalidate is written. Once the sweep steps are done, rsp_ready
+    // is high for 1 to 3 cycles and then low for 60, so a sweep that ended
+    // with a result read before the issue still in the egress would show. In
+    // the first 3 trials stream 1's hits are offered 6 cycles after stream
+    // 0's, about 35 cycles before the write. In the next 16 they are offered
+    // from 8 cycles before to 7 cycles after the write starts, so that one of
+    // them is written in the cycles around the issue. Every translation that leaves after the first
+    // acceptance that follows the sweep must carry the new tables.
+    static int ahead_before [$];
+    static int ahead_after [$];
+
+    static task invalidate_read_ahead(int trial, int high, int offer);
+      int    first_b;
+      int    earlier;
+      int    waited;
+      int    first_after;
+      string what;
+      what = $sformatf("invalidate against results read ahead, trial %0d", trial);
+      wait_idle(4000, what);
+      for (int k = 0; k < 4; k++) begin
+        void'(send(0, page_of(0, k)));
+        void'(send(1, page_of(1, k)));
+      end
+      wait_idle(2000, what);
+      core_wait(20);
+      tables_change_begin();
+      for (int k = 0; k < 4; k++) begin
+        map_page(0, page_of(0, k), 2 + trial);
+        map_page(1, page_of(1, k), 2 + trial);
+      end
+      tables_changed();
+      rsp_hold_low = 1'b1;
+      for (int k = 0; k < 3; k++)
+        void'(send(0, page_of(0, k)));
+      first_b = next_id;
+      for (int k = 0; k < 4; k++)
+        void'(send(1, page_of(1, k), offer));
+      core_wait(40);
+
+      // Invalidate while the egress is held. No request is accepted from the
+      // issue on, which comes before the acknowledge.
+      invalidate_active = 1'b1;
+      caches_cleared();
+      reg_write_word(REG_COMMAND, 32'h1);
+      earlier = accepted_total;
+      void'(send(2, page_of(2, 0)));
+      core_wait(160);
+      rsp_hold_low = 1'b0;
+      core_wait(high);
+      rsp_hold_low = 1'b1;
+      core_wait(60);
+      rsp_hold_low = 1'b0;
+
+      // The sweep ends when req_ready rises again
+      waited = 0;
+      while (accepted_total == earlier && waited < 3000) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 3000)
+        fail($sformatf("%s: no request accepted for 3000 cycles after the invalidate", what));
+      first_after = last_accepted;
+      tables_settled();
+      invalidate_active = 1'b0;
+      requests[first_after].expect_miss = 1'b1;
+      wait_idle(3000, what);
+      for (int id = first_b; id < first_b + 4; id++)
+        if (requests[id].accept_cycle >= 0 && requests[id].accept_cycle < requests[first_after].accept_cycle) begin
+          if (requests[id].leave_cycle < requests[first_after].accept_cycle)
+            ahead_before.push_back(id);
+          else
+            ahead_after.push_back(id);
+        end
+      if (trace)
+        $display("%0d %s: stream 1 accepted from %0d, left %0d to %0d, first acceptance after the sweep %0d", cycle, what,
+                 requests[first_b].accept_cycle, requests[first_b].leave_cycle, requests[first_b + 3].leave_cycle,
+                 requests[first_after].accept_cycle);
     endtask
 
     // ========================================================================
@@ -1697,6 +1952,7 @@ package ptw_tests_pkg;
       int extra;
       int first;
       int checks;
+      int since;
       start_up();
       standard_setup();
       warm_pages(16'h0028, 2);
@@ -1729,12 +1985,25 @@ package ptw_tests_pkg;
         fail("stream 5 requests were not accepted one a cycle beside the full queue");
       log_accepts = 1'b0;
 
-      // Resume drains stream 3 in order
+      // Resume drains stream 3 in order. Its 15 parked results are read one
+      // entry a cycle, across the wrap of the entry numbers, so from the
+      // second on they leave in consecutive cycles.
       map_page(3, page_of(3, 'h40), 0);
       resume_stream(3);
       wait_idle(2000, "full queue drain");
       if (requests[extra].accept_cycle < requests[stalled].leave_cycle)
         fail("17th request of stream 3 accepted before an entry was freed");
+      for (int id = stalled + 2; id <= stalled + 15; id++)
+        if (requests[id].leave_cycle != requests[id - 1].leave_cycle + 1)
+          fail($sformatf("%s left %0d cycles after the parked result ahead of it, not 1", describe(id),
+                         requests[id].leave_cycle - requests[id - 1].leave_cycle));
+      since = wait_start(stalled + 1, requests[stalled + 1].accept_cycle + 5);
+      if (requests[stalled + 1].leave_cycle - since > WAIT_BOUND)
+        fail($sformatf("%s transferred %0d cycles after its wait began at %0d, more than %0d", describe(stalled + 1),
+                       requests[stalled + 1].leave_cycle - since, since, WAIT_BOUND));
+      $display("full queue: 15 parked results of stream 3 left over %0d cycles, the first %0d cycles after the head",
+               requests[stalled + 15].leave_cycle - requests[stalled + 1].leave_cycle + 1,
+               requests[stalled + 1].leave_cycle - requests[stalled].leave_cycle);
     endtask
 
     // ========================================================================
