@@ -192,7 +192,7 @@ records no results.
 | RA4   | medium   | Streams 1 to 15 send hits every cycle and    | Interface section 4.2 counts the wait    | test=starve, bound of interface      |
 |       |          | rsp_ready is high. A terminate at edge 0     | from the edge that writes the head's     | section 4.2 in the slow-head rounds, |
 |       |          | marks the faulted head of stream 0 for       | result or marks its abort to the edge of | the direct trials and the own-head   |
-|       |          | abort. The count of section 5.4 finds it in  | its transfer, and gives 9 cycles. The    | trials 8 to 23.                      |
+|       |          | abort. The count of section 5.4 finds it in  | its transfer, and gives 10 cycles. The   | trials 8 to 23.                      |
 |       |          | the summary in cycle 1, so the reservation   | reservation keeps using the registered   |                                      |
 |       |          | is posted then, req_ready is low in cycle 2, | summary, so no logic is added to the     |                                      |
 |       |          | and the reserved slot is in P1 in cycle 3    | path of section 10.3.                    |                                      |
