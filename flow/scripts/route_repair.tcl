@@ -20,6 +20,40 @@ set block  [ord::get_db_block]
 set output $::env(ROUTE_REPAIR_OUTPUT)
 set stem   [file rootname $output]
 
+# Flat names for the tree scripts' cells and nets
+# The clock tree scripts name their buffers and nets after the clock gate
+# or macro that they serve, with its '/', brackets and dots, and a delay
+# buffer shares its name with its output net. A SPEF reader takes '/' as
+# the hierarchy divider and a net node that is named like a cell as a pin,
+# and drops those parasitics (STA-1648, STA-1650, STA-1652), so they are
+# renamed before any extraction.
+proc flat_name {name} {
+    return [string map {"\\\[" _ "\\\]" _ / _ \[ _ \] _ . _} $name]
+}
+
+set flat_names 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(clkdly_|clkbuf_macro_)} $name] && [regexp {[/.\[\]]} $name]} {
+        $inst rename [flat_name $name]
+        incr flat_names
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^(clkdly_|clknet_macro_)} $name]} {
+        set flat [flat_name $name]
+        if {[$block findInst $flat] ne "NULL"} {
+            set flat ${flat}_net
+        }
+        if {$flat ne $name} {
+            $net rename $flat
+            incr flat_names
+        }
+    }
+}
+puts "Route repair: $flat_names tree cells and nets given flat names"
+
 # Fill goes back in at the fill stage
 remove_fillers
 
@@ -59,7 +93,7 @@ proc report_repair {stage} {
         }
         lappend lines [format "%-8s %-10s violations: setup %d, hold %d, slew %d (worst slack %.1f ps), cap %d" \
                            $stage $view [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-                           [sta::max_slew_violation_count] [sta::time_sta_ui [sta::max_slew_check_slack]] \
+                           [sta::max_slew_violation_count] [sta::max_slew_check_slack] \
                            [sta::max_capacitance_violation_count]]
         if {$view eq "functional"} {
             report_checks -path_delay max -scenes slow -group_path_count 10 -format summary > $report
@@ -117,7 +151,8 @@ proc layout_name {master} {
 # ----------------------------------------------------------------------------
 # The SDC counts port budgets from the extracted clock arrival, so it is
 # read once the parasitics are in.
-read_routed_parasitics $::env(ROUTE_REPAIR_INPUT) ${stem}_before.spef $threads
+write_db ${stem}_named.odb
+read_routed_parasitics ${stem}_named.odb ${stem}_before.spef $threads
 
 set ::clock_tree_built 1
 set sdc $::env(FLOW_SDC_FILE)
@@ -130,6 +165,183 @@ report_repair before
 
 set placement_before [placement_state $block]
 set pins_before      [net_pins $block]
+
+# ----------------------------------------------------------------------------
+# Register clock pins
+# ----------------------------------------------------------------------------
+# Two kinds of register clock pin are moved to a nearby leaf net of their
+# own branch: a register left on a trunk net, whose long wire gives it the
+# trunk's slew, and a port register whose arrival lies further from the
+# mean than the skew bar allows less a margin. The leaf whose registers
+# arrive closest to the mean is taken, and the repair below then times
+# the moved registers' paths again.
+set skew_bar    [expr {max(0.05 * 1111.0, 30.0)}]
+set skew_aim    [expr {$skew_bar - 12.0}]
+set leaf_reach  [ord::microns_to_dbu 25.0]
+set leaf_limit  28
+
+# A clock buffer or gate that drives a load; the tree's dummy loads drive none
+proc drives_clock {inst} {
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The clock gate or port at the head of a net's branch
+proc branch_head {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return port
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return none
+        }
+        set net [$input getNet]
+    }
+    return none
+}
+
+# Pins are named as the database names them, with its escapes
+proc db_pin_name {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+set register_pins [dict create]
+set arrival_sum   0.0
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict set register_pins [db_pin_name $pin] $arrival
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+}
+set arrival_mean [expr {$arrival_sum / [dict size $register_pins]}]
+
+# Leaf nets: clock nets whose sinks are registers only
+set leaves [dict create]
+set trunk_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[dict exists $register_pins $pin_name]} {
+            lappend registers $pin_name
+        } elseif {[drives_clock [$iterm getInst]]} {
+            incr buffers
+        }
+    }
+    if {$driver eq "" || ![llength $registers]} {
+        continue
+    }
+    if {$buffers} {
+        lappend trunk_pins {*}$registers
+        continue
+    }
+    set sum 0.0
+    foreach pin_name $registers {
+        set sum [expr {$sum + [dict get $register_pins $pin_name]}]
+    }
+    dict set leaves [$net getName] [list [branch_head $net] [$driver getLocation] \
+                                        [expr {$sum / [llength $registers]}] [llength $registers]]
+}
+
+# Port registers, as the skew bar counts them
+set port_pins {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    if {([$end is_check] || [$end is_latch_check]) && ![$end is_path_delay]} {
+        lappend port_pins [db_pin_name [[$end target_clk_path] pin]]
+    }
+}
+foreach start [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![$start is_top_level_port] && [get_property $start direction] eq "input"} {
+        lappend port_pins [db_pin_name $start]
+    }
+}
+
+# A port register moves to a leaf closer to the mean, a trunk register to
+# any leaf within the aim
+set movers [dict create]
+foreach pin_name [lsort -unique $port_pins] {
+    if {[dict exists $register_pins $pin_name]} {
+        set offset [expr {abs([dict get $register_pins $pin_name] - $arrival_mean)}]
+        if {$offset > $skew_aim} {
+            dict set movers $pin_name $offset
+        }
+    }
+}
+foreach pin_name $trunk_pins {
+    if {![dict exists $movers $pin_name]} {
+        dict set movers $pin_name $skew_aim
+    }
+}
+
+set moved_pins 0
+foreach pin_name [lsort [dict keys $movers]] {
+    set slash    [string last / $pin_name]
+    set inst     [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm    [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set old_net  [$iterm getNet]
+    set head     [branch_head $old_net]
+    lassign [$inst getLocation] x y
+    set best     ""
+    set best_off [dict get $movers $pin_name]
+    dict for {leaf state} $leaves {
+        lassign $state leaf_head location mean count
+        lassign $location leaf_x leaf_y
+        if {$leaf_head ne $head || $leaf eq [$old_net getName] || $count >= $leaf_limit ||
+            abs($leaf_x - $x) + abs($leaf_y - $y) > $leaf_reach} {
+            continue
+        }
+        set offset [expr {abs($mean - $arrival_mean)}]
+        if {$offset < $best_off} {
+            set best     $leaf
+            set best_off $offset
+        }
+    }
+    if {$best eq ""} {
+        puts [format "Route repair: no leaf for %s at %.1f ps (mean %.1f)" $pin_name \
+                  [dict get $register_pins $pin_name] $arrival_mean]
+        continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    lassign [dict get $leaves $best] leaf_head location mean count
+    dict set leaves $best [list $leaf_head $location $mean [expr {$count + 1}]]
+    puts [format "Route repair: %s from %s (%.1f ps) to %s (%.1f ps), mean %.1f ps" $pin_name \
+              [$old_net getName] [dict get $register_pins $pin_name] $best $mean $arrival_mean]
+    incr moved_pins
+}
+puts "Route repair: $moved_pins register clock pins moved to other leaves"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -294,8 +506,8 @@ write_db $output
 read_routed_parasitics $output ${stem}.spef $threads
 report_repair after
 
-set line [format "Route repair: %d cells added, %d resized, %d of threshold flavour only, %d removed, %d hold endpoints mended by hand, %d nets routed again, %d router markers" \
-              $added $resized $flavour $removed $mended $unrouted $markers]
+set line [format "Route repair: %d clock pins moved, %d cells added, %d resized, %d of threshold flavour only, %d removed, %d hold endpoints mended by hand, %d nets routed again, %d router markers" \
+              $moved_pins $added $resized $flavour $removed $mended $unrouted $markers]
 puts $line
 set summary [open [file join $::env(REPORTS_DIR) route_repair_after.rpt] a]
 puts $summary $line
