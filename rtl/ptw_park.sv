@@ -608,6 +608,7 @@ module ptw_park
           logic       to_need;
           logic       to_abort;
           logic       hold;
+          logic [2:0] next_state;
           current         = state[stream][entry];
           faulted         = !current[2] && current[1] && !current[0];
           select_p5       = p5_select[stream][entry];
@@ -616,9 +617,12 @@ module ptw_park
           to_need         = (invalidate_issue && current[0]) || (resume_select[stream] && faulted);
           to_abort        = terminate_select[stream][entry] && faulted;
           hold            = !(select_p5 || select_dispatch || select_handoff || to_need || to_abort);
-          row_state[entry][0] <= (current[0] && hold) || (p5_new_state[0] && select_p5) || select_dispatch || to_need;
-          row_state[entry][1] <= (current[1] && hold) || (p5_new_state[1] && select_p5) || to_abort;
-          row_state[entry][2] <= (current[2] && hold) || (p5_new_state[2] && select_p5) || select_dispatch || to_abort;
+          next_state[0]   = (current[0] && hold) || (p5_new_state[0] && select_p5) || select_dispatch || to_need;
+          next_state[1]   = (current[1] && hold) || (p5_new_state[1] && select_p5) || to_abort;
+          next_state[2]   = (current[2] && hold) || (p5_new_state[2] && select_p5) || select_dispatch || to_abort;
+          // Whole-entry write: Icarus rejects a bit select below a variable
+          // index of a packed array on the left of a nonblocking assignment
+          row_state[entry] <= next_state;
         end
       end
     end
