@@ -49,13 +49,17 @@ own-checks-fail: own-checks-bad
 # database as well, with the flow's extracted parasitics for the clock.
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 
-# A failing own check does not stop the sign-off run; either fails the target.
-# SIGNOFF_FLAGS=--record writes the figures of a full run to runs/signoff.csv.
+# The hand-off views go first, since the sign-off compares the committed
+# ones with them. A failing step does not stop the others; any failure
+# fails the target. SIGNOFF_FLAGS=--record writes the figures of the full
+# run to runs/signoff.csv. The late change's database has no physical flow
+# yet, so only the frozen block is signed off here.
 SIGNOFF_FLAGS ?=
 
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-ptw_top || status=1; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 

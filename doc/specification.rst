@@ -992,6 +992,10 @@ selected by a per-stream request     (3_3): setup slack -89.7 ps at SS          
 register; the late terms of the      from p1_word[50] through the free-slot                  ptw_top
 replay post and slot grant are       count of the replay arbiter to the
 applied last                         slot grants
+Each parking row entry written       four-state reset check                  none            ptw_park
+whole from one next-state value,     (checks/reset_xcheck.sh): Icarus
+not bit by bit                       stops on a bit select below a variable
+                                     entry index of the packed row state
 ===================================  ======================================  ==============  ==================
 
 In the drain-rate run one bypass stream hits at one request per cycle

@@ -3,6 +3,69 @@
 # ============================================================================
 # Inputs: ROUTE_REPAIR_INPUT (routed .odb), ROUTE_REPAIR_SDC (default FLOW_SDC_FILE), ROUTE_REPAIR_OUTPUT (.odb), ROUTE_REPAIR_THREADS (default NUM_CORES), and ORFS's platform and flow settings
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed routing session
+# ----------------------------------------------------------------------------
+# The detailed route of the repaired database runs in a session of its own
+# (this script again, with ROUTE_REPAIR_DROUTE_INPUT set), so that a stop
+# on a pin without access point (DRT-1231) leaves the repair session
+# standing, which then takes the wires off more nets and starts it again.
+# Inputs: ROUTE_REPAIR_DROUTE_INPUT (.odb before detailed routing),
+# ROUTE_REPAIR_DROUTE_GUIDES (global route guides of every net),
+# ROUTE_REPAIR_DROUTE_NETS (nets whose wires are taken off first),
+# ROUTE_REPAIR_DROUTE_RULES (tree nets and their non-default rules, put
+# back after routing), ROUTE_REPAIR_DROUTE_OUTPUT (.odb) and
+# ROUTE_REPAIR_DROUTE_MARKERS (file that receives the router's marker count).
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_DROUTE_INPUT]} {
+    read_db $::env(ROUTE_REPAIR_DROUTE_INPUT)
+    read_guides $::env(ROUTE_REPAIR_DROUTE_GUIDES)
+    set block [ord::get_db_block]
+    set stream [open $::env(ROUTE_REPAIR_DROUTE_NETS)]
+    set names [split [string trim [read $stream]] "\n"]
+    close $stream
+    set destroyed 0
+    foreach name $names {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 941 "Route repair: net $name of the rip-up list is not in the database"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "Route repair: wires taken off $destroyed more nets ahead of detailed routing"
+
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) route_repair_drc.rpt] \
+        -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+
+    set stream [open $::env(ROUTE_REPAIR_DROUTE_RULES)]
+    foreach {name rule} [read $stream] {
+        set ndr [$block findNonDefaultRule $rule]
+        if {$ndr eq "NULL"} {
+            utl::error FLW 942 "Route repair: non-default rule $rule of net $name is not in the database"
+        }
+        [$block findNet $name] setNonDefaultRule $ndr
+    }
+    close $stream
+
+    check_antennas -report_file [file join $::env(REPORTS_DIR) route_repair_antennas.log]
+    if {![design_is_routed]} {
+        utl::error FLW 940 "Design has unrouted nets after the repair"
+    }
+    write_db $::env(ROUTE_REPAIR_DROUTE_OUTPUT)
+    set stream [open $::env(ROUTE_REPAIR_DROUTE_MARKERS) w]
+    puts $stream $markers
+    close $stream
+    exit
+}
+
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ROUTE_REPAIR_INPUT)
@@ -165,6 +228,12 @@ report_repair before
 
 set placement_before [placement_state $block]
 set pins_before      [net_pins $block]
+
+# The global router follows every netlist change from here on, the clock
+# pin moves too: a leaf net that gains a register outside this incremental
+# round keeps its old guide, and its driver is then visited by none
+# (DRT-0222)
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Register clock pins
@@ -354,7 +423,6 @@ set slew_margin_pct 10
 set setup_margin    15
 set hold_margin     10
 
-global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 
 # Setup is repaired by threshold flavour, size and pin order only, which
@@ -460,6 +528,11 @@ foreach name [dict keys $touched] {
 }
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) route_repair_congestion.rpt]
+# The routing session reads the guides from this file: the database keeps
+# the guides of the first global route, not those of the changed nets
+# (DRT-0222 on a moved clock pin's leaf net without it)
+set guides ${stem}_droute.guide
+write_guides $guides
 
 # The global router also takes the wires off the nets that it routes again
 set unrouted 0
@@ -477,28 +550,111 @@ foreach net [$block getNets] {
 # are taken off for this routing and put back after it: read back from the
 # database, the tree's own wires break them at the M1 and M2 pins in several
 # hundred places, which the router would then reroute on the clock nets.
-set tree_rules [dict create]
+set tree_rules {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-        dict set tree_rules [$net getName] [$net getNonDefaultRule]
+        lappend tree_rules [$net getName] [[$net getNonDefaultRule] getName]
         $net setNonDefaultRule NULL
     }
 }
+set rules_file ${stem}_droute_rules.txt
+set stream [open $rules_file w]
+foreach {name rule} $tree_rules {
+    puts $stream [list $name $rule]
+}
+close $stream
+set pre_droute ${stem}_pre_droute.odb
+write_db $pre_droute
 
-detailed_route -output_drc [file join $::env(REPORTS_DIR) route_repair_drc.rpt] \
-    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-set markers [drt::detailed_route_num_drvs]
-
-dict for {name rule} $tree_rules {
-    [$block findNet $name] setNonDefaultRule $rule
+# The router rips up untouched nets around its markers, and one of their
+# pins can then lack an access point: the run stops with DRT-1231 (see
+# 'signoff help closing', asap7 at 20,000 cells and more). The nets on
+# that pin's cell and on every cell within the window around it lose
+# their wires too, and the route starts again from the same database. The
+# window widens with each attempt. Tree nets keep their wires unless they
+# are on the named pin itself.
+proc pin_neighbour_nets {block pin_name window} {
+    set cut [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 943 "Route repair: no cell $inst_name for the router's pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+    set nets {}
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+    }
+    set box  [$inst getBBox]
+    set grow [expr {int($window * [$block getDbUnitsPerMicron])}]
+    set xl [expr {[$box xMin] - $grow}]
+    set yl [expr {[$box yMin] - $grow}]
+    set xh [expr {[$box xMax] + $grow}]
+    set yh [expr {[$box yMax] + $grow}]
+    foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $xl || [$obox xMin] > $xh || [$obox yMax] < $yl || [$obox yMin] > $yh} {
+            continue
+        }
+        foreach it [$other getITerms] {
+            set net [$it getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[lsearch -exact $::route_repair_tree_nets [$net getName]] >= 0} {
+                continue
+            }
+            lappend nets [$net getName]
+        }
+    }
+    return [lsort -unique $nets]
 }
 
-check_antennas -report_file [file join $::env(REPORTS_DIR) route_repair_antennas.log]
-if {![design_is_routed]} {
-    utl::error FLW 940 "Design has unrouted nets after the repair"
+set ::route_repair_tree_nets [dict keys $tree_rules]
+set rip_up   {}
+set attempts 0
+set droute_markers ${stem}_droute_markers.txt
+while 1 {
+    incr attempts
+    set nets_file ${stem}_droute_nets.txt
+    set stream [open $nets_file w]
+    puts $stream [join $rip_up "\n"]
+    close $stream
+    set log [file join $::env(LOG_DIR) 5_2_repair_droute_$attempts.log]
+    puts "Route repair: detailed routing, attempt $attempts, [llength $rip_up] more nets ripped up (log $log)"
+    set failed [catch {
+        exec env ROUTE_REPAIR_DROUTE_INPUT=$pre_droute ROUTE_REPAIR_DROUTE_NETS=$nets_file ROUTE_REPAIR_DROUTE_GUIDES=$guides \
+            ROUTE_REPAIR_DROUTE_RULES=$rules_file ROUTE_REPAIR_DROUTE_OUTPUT=$output \
+            ROUTE_REPAIR_DROUTE_MARKERS=$droute_markers \
+            $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads \
+            $::env(FLOW_SCRIPTS)/route_repair.tcl |& tee $log >@ stdout
+    } message]
+    if {!$failed} {
+        break
+    }
+    if {![file exists $log]} {
+        utl::error FLW 946 "Route repair: detailed routing session did not start ($message)"
+    }
+    set stream [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {[llength $pins] == 0} {
+        utl::error FLW 944 "Route repair: detailed routing stopped without DRT-1231 ($message); see $log"
+    }
+    if {$attempts >= 5} {
+        utl::error FLW 945 "Route repair: detailed routing stopped with DRT-1231 in $attempts attempts; see $log"
+    }
+    set window [expr {1.0 * $attempts}]
+    foreach {match pin} $pins {
+        set nets [pin_neighbour_nets $block $pin $window]
+        puts "Route repair: DRT-1231 on $pin: [llength $nets] nets within $window um lose their wires"
+        set rip_up [lsort -unique [concat $rip_up $nets]]
+    }
 }
-
-write_db $output
+set stream [open $droute_markers]
+set markers [string trim [read $stream]]
+close $stream
+file delete $pre_droute
 
 # ----------------------------------------------------------------------------
 # Result
@@ -506,8 +662,8 @@ write_db $output
 read_routed_parasitics $output ${stem}.spef $threads
 report_repair after
 
-set line [format "Route repair: %d clock pins moved, %d cells added, %d resized, %d of threshold flavour only, %d removed, %d hold endpoints mended by hand, %d nets routed again, %d router markers" \
-              $moved_pins $added $resized $flavour $removed $mended $unrouted $markers]
+set line [format "Route repair: %d clock pins moved, %d cells added, %d resized, %d of threshold flavour only, %d removed, %d hold endpoints mended by hand, %d nets routed again, %d more nets ripped up after DRT-1231 in %d attempts, %d router markers" \
+              $moved_pins $added $resized $flavour $removed $mended $unrouted [llength $rip_up] $attempts $markers]
 puts $line
 set summary [open [file join $::env(REPORTS_DIR) route_repair_after.rpt] a]
 puts $summary $line

@@ -19,13 +19,15 @@ colours the same cells by unit.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 853d5be
-(doc/specification.rst, section 14), and the outline is frozen at a die
-of 244.620 x 122.310 um and a core of 242.460 x 120.150 um. Run 008
-took the frozen RTL through the committed flow to a routed GDS with no
-router marker, and a full `signoff run` on it in the func and shift
-modes at SS, TT and FF passed 23 checks. Every failed item stands in
-signoff/pending with its figure, so the same checks end SIGNOFF OPEN:
+The design is **not signed off**. The outline is frozen at a die of
+244.620 x 122.310 um and a core of 242.460 x 120.150 um. The RTL
+changed after the freeze for the drain rate after back-pressure, the
+read-ahead review findings and the parking rows' register names
+(doc/specification.rst, section 14); the bench passes 16 of 16 on it,
+with drain_rate_pct 99, hit_throughput_pct 100 and bypass latency 6.
+
+The last full `signoff run` is still run 008's, on the frozen RTL. Its
+misses stand in signoff/pending, so the same checks end SIGNOFF OPEN:
 
 - setup at SS misses by 14.7 ps on 5 of 17,975 endpoints, and hold at
   FF by 2.4 ps on two endpoints from axi_arready;
@@ -35,8 +37,17 @@ signoff/pending with its figure, so the same checks end SIGNOFF OPEN:
   port registers lie up to 77.3 ps from the mean against 55.6 ps (the
   own clock check agrees);
 - the sign-off's RTL comparison finds no partner for the parking rows'
-  row_state registers, which synthesis renames, while the netlist
-  equivalence check and the gate-level bench pass.
+  row_state registers, which synthesis renamed.
+
+Run 010 (runs/010_closure.rst) took the final RTL with the designed
+clock tree of run 009 through detailed routing with no router marker:
+2,627 hold buffers ahead of routing against about 9,600 in run 008, and
+on extracted wires setup -11.3 ps at SS (3 endpoints) and hold +2.8 ps
+at FF before the post-route repair. The post-route repair stopped three
+times in its incremental detailed route (DRT-1231, DRT-0222 twice); the
+script is fixed for each, and its last attempt has no recorded result.
+No sign-off has read a run-010 database, so no figure of run 010 is a
+sign-off figure, and signoff/pending still holds run 008's rows.
 
 Run 007, on the flow before the cache ways were spaced apart, had the
 same kinds of misses and 12 router markers, which the spacing removed.
@@ -49,16 +60,17 @@ Known weaknesses, found by runs or by reasoning:
 - Clock gate branches arrive 60 to 80 ps away from the register leaves,
   and the tree has no slew target. That drives most hold buffers and
   the setup, clock slew and port skew misses (runs 006 to 008).
-- No timing repair runs after detailed routing yet. A script for one was
-  tried on run 007 and did not route incrementally (run 007).
-- Parked results of one stream leave at about one every four cycles, so
-  after two or more cycles of east back-pressure a stream that hits
-  every cycle drains at that rate until its traffic has a gap.
+- The post-route repair (flow/scripts/route_repair.tcl) has not yet
+  completed its incremental detailed route on a full database (run 010).
+- The late change (stage-2 parity, eco/) has its RTL and bench patches
+  and passes its bench, but no physical ECO flow on the routed database,
+  no ECO sign-off and no hand-off views of it.
+- The starvation bound between streams is met exactly at its limit of
+  10 cycles in the bench; read-ahead case RA3 is not reached from the
+  ports, and abort waits are not timed.
 - Mutants that survive in the sign-off's draw: sweep-time PLRU updates
   whose result no lookup reads, and one walk-slot level bit that is
   overwritten before it is read.
-- The bench never invalidates while a walk slot waits for a grant
-  (doc/verification.rst, section 6).
 
 ## Targets and results
 
