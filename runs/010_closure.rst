@@ -76,4 +76,29 @@ fixed in route_repair.tcl:
    incremental global route began, so it never saw them. It now begins
    before the pin moves.
 
-The result of the third attempt is given in runs.rst when it has one.
+The third attempt routed in one session with no DRT-1231 and no
+marker: 723 markers after the first iteration, none at the end, about
+15 minutes. The repair's report on the extracted wires of the repaired
+database (flow/scripts/route_repair.tcl, both modes alike):
+
+=========================  ============  ============
+Figure                     before        after
+=========================  ============  ============
+setup WNS, SS              -11.3 ps      +16.4 ps
+setup TNS, SS              -12.5 ps      0
+setup endpoints under 0    3             0
+hold WNS, FF               +2.8 ps       -2.4 ps
+hold endpoints under 0     0             5
+data slew violations       6             0
+cells added                --            133
+nets routed again          --            277
+router markers             0             0
+=========================  ============  ============
+
+The worst hold path after the repair runs from the input req_data[38]
+through its port buffer and one AO21 to u_ingress/p1_word[38] at FF:
+arrival 259.9 ps against 262.3 ps required, with the register's clock
+at 246.2 ps. The hold repair ran on global-route estimates with a 10 ps
+margin, and the rerouted wires and moved clock pins took more than
+that on these input paths. They are open for an ECO round on the
+routed database.

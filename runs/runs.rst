@@ -28,6 +28,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 008    cache ways 2.16 um apart       GDS           -14.7      -0.032       -2.4       0           0      8,606
 009    clock tree by design, trial E  global route  +4.1       0            +15.0      0           --     --
 010    final RTL, tree E, to DR       detailed DR   -11.3      -0.013       +2.8       0           0      --
+010    post-route repair            routed        +16.4      0            -2.4       0           0      --
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -36,8 +37,8 @@ clone of commit 114b11e, run as continuous integration does
 setup WNS +5.1 ps and TNS 0 at SS, utilization 51.51%, eight chains of
 1,035 and 1,036 flops with SCAN PASS, and mutants 26 of 30 and 18 of 20.
 
-Run 010's detailed-route figures are the post-route repair's report on
-extracted wires before any repair (flow, not sign-off).
+Run 010's figures are the post-route repair's reports on extracted
+wires, before and after the repair (flow, not sign-off).
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

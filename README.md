@@ -43,10 +43,11 @@ Run 010 (runs/010_closure.rst) took the final RTL with the designed
 clock tree of run 009 through detailed routing with no router marker:
 2,627 hold buffers ahead of routing against about 9,600 in run 008, and
 on extracted wires setup -11.3 ps at SS (3 endpoints) and hold +2.8 ps
-at FF before the post-route repair. The post-route repair stopped three
-times in its incremental detailed route (DRT-1231, DRT-0222 twice); the
-script is fixed for each, and its last attempt has no recorded result.
-No sign-off has read a run-010 database, so no figure of run 010 is a
+at FF before the post-route repair. After three fixes to its
+incremental detailed route (DRT-1231, DRT-0222 twice), the repair routed
+with no marker and, on its own extracted report, gave setup +16.4 ps at
+SS with no slew violation and hold -2.4 ps at FF on 5 input-port
+endpoints. No sign-off has read a run-010 database, so no figure of run 010 is a
 sign-off figure, and signoff/pending still holds run 008's rows.
 
 Run 007, on the flow before the cache ways were spaced apart, had the
@@ -60,8 +61,8 @@ Known weaknesses, found by runs or by reasoning:
 - Clock gate branches arrive 60 to 80 ps away from the register leaves,
   and the tree has no slew target. That drives most hold buffers and
   the setup, clock slew and port skew misses (runs 006 to 008).
-- The post-route repair (flow/scripts/route_repair.tcl) has not yet
-  completed its incremental detailed route on a full database (run 010).
+- Hold at FF misses by up to 2.4 ps on 5 input-port endpoints after the
+  post-route repair (run 010, flow report); no ECO round follows it yet.
 - The late change (stage-2 parity, eco/) has its RTL and bench patches
   and passes its bench, but no physical ECO flow on the routed database,
   no ECO sign-off and no hand-off views of it.
