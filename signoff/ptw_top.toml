@@ -124,3 +124,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views, written by make handoff and copied by make views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/ptw_top/ptw_top.lef"
+built     = "build/handoff/ptw_top/ptw_top.lef"
+
+[[rebuilt]]
+committed = "views/ptw_top/ptw_top_*.lib"
+built     = "build/handoff/ptw_top/ptw_top_*.lib"
+
+[[rebuilt]]
+committed = "views/ptw_top/ptw_top_pins.txt"
+built     = "build/handoff/ptw_top/ptw_top_pins.txt"
