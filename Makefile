@@ -47,7 +47,7 @@ own-checks-fail: own-checks-bad
 # ----------------------------------------------------------------------------
 # The own checks of scan, threshold share and clock run on the final
 # database as well, with the flow's extracted parasitics for the clock.
-FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
 # The hand-off views go first, since the sign-off compares the committed
 # ones with them. A failing step does not stop the others; any failure

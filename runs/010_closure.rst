@@ -76,7 +76,8 @@ fixed in route_repair.tcl:
    incremental global route began, so it never saw them. It now begins
    before the pin moves.
 
-The third attempt routed in one session with no DRT-1231 and no
+The third attempt routed in one session with no DRT-1231, so the
+retry on DRT-1231 has not been exercised on a database yet, and no
 marker: 723 markers after the first iteration, none at the end, about
 15 minutes. The repair's report on the extracted wires of the repaired
 database (flow/scripts/route_repair.tcl, both modes alike):
@@ -102,3 +103,20 @@ at 246.2 ps. The hold repair ran on global-route estimates with a 10 ps
 margin, and the rerouted wires and moved clock pins took more than
 that on these input paths. They are open for an ECO round on the
 routed database.
+
+Sign-off
+========
+
+``signoff run signoff/ptw_top.toml -j 8 --record`` on the run 010
+database (commit 3df772b, read from a clone outside the project's usual
+place, so the lock check was not applicable there) ended SIGNOFF FAIL
+with 24 checks passed. Its misses: hold at FF -2.1 ps on 5 of 18,163
+endpoints (worst req_data[38] to u_ingress/p1_word[38]), clock pin slew
+83.4 ps at TT against 60 ps on 23 of 8,392 pins (worst
+u_axi_read/axi_araddr[23]), and pending rows of run 008 that no longer
+fail (setup, data slew, port buffers, port skew, RTL registers and
+macros), which signoff/pending no longer holds. Setup, data slew,
+port-register skew, the RTL comparison, DRC, LVS, parasitics and
+gate-level simulation passed. checks/clock_skew.tcl on the final
+database and its SPEF passed at SS and FF. Pictures: 010_routing.png,
+010_congestion.png, 010_units.png (make pictures).

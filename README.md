@@ -26,8 +26,7 @@ read-ahead review findings and the parking rows' register names
 (doc/specification.rst, section 14); the bench passes 16 of 16 on it,
 with drain_rate_pct 99, hit_throughput_pct 100 and bypass latency 6.
 
-The last full `signoff run` is still run 008's, on the frozen RTL. Its
-misses stand in signoff/pending, so the same checks end SIGNOFF OPEN:
+Run 008's full `signoff run`, on the frozen RTL, missed:
 
 - setup at SS misses by 14.7 ps on 5 of 17,975 endpoints, and hold at
   FF by 2.4 ps on two endpoints from axi_arready;
@@ -47,8 +46,11 @@ at FF before the post-route repair. After three fixes to its
 incremental detailed route (DRT-1231, DRT-0222 twice), the repair routed
 with no marker and, on its own extracted report, gave setup +16.4 ps at
 SS with no slew violation and hold -2.4 ps at FF on 5 input-port
-endpoints. No sign-off has read a run-010 database, so no figure of run 010 is a
-sign-off figure, and signoff/pending still holds run 008's rows.
+endpoints. A full `signoff run` of the run 010 database passed 24 checks and
+ended SIGNOFF FAIL on hold at FF (-2.1 ps, 5 input endpoints) and clock
+pin slew at TT (83.4 ps, 23 pins), both in signoff/pending, and on run
+008 rows that no longer fail, now removed. Setup, data slew, port skew,
+the RTL comparison, DRC and LVS passed (runs/010_closure.rst).
 
 Run 007, on the flow before the cache ways were spaced apart, had the
 same kinds of misses and 12 router markers, which the spacing removed.
