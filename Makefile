@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/ptw_top.toml
 JOBS       ?= 8
 
-.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks handoff pictures clean
+.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks eco-checks handoff pictures clean
 
 all: place
 
@@ -52,15 +52,17 @@ FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 # The hand-off views go first, since the sign-off compares the committed
 # ones with them. A failing step does not stop the others; any failure
 # fails the target. SIGNOFF_FLAGS=--record writes the figures of the full
-# run to runs/signoff.csv. The late change's database has no physical flow
-# yet, so only the frozen block is signed off here.
+# runs to runs/signoff.csv. Both databases are signed off: the frozen
+# block and the late change's ECO on it (eco/eco_flow.mk).
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final eco-flow
 	status=0; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-ptw_top || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 final-checks: final
@@ -69,6 +71,15 @@ final-checks: final
 	    SCAN_SHIFT_INPUT=$(FINAL_ODB) VT_SHARE_INPUT=$(FINAL_ODB) \
 	    CLOCK_SKEW_INPUT=$(FINAL_ODB) CLOCK_SKEW_SPEF=$(FINAL_SPEF) || status=1; \
 	python3 checks/floorplan_check.py --db $(FINAL_ODB) --settings flow/config.mk --chains 8 --final || status=1; \
+	exit $$status
+
+# The same checks on the ECO's database
+eco-checks: eco-flow
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-shift vt-share clock-skew OWN_CHECKS_OUT=build/own_checks/eco \
+	    SCAN_SHIFT_INPUT=$(ECO_FLOW_WORK)/6_final.odb VT_SHARE_INPUT=$(ECO_FLOW_WORK)/6_final.odb \
+	    CLOCK_SKEW_INPUT=$(ECO_FLOW_WORK)/6_final.odb CLOCK_SKEW_SPEF=$(ECO_FLOW_WORK)/6_final.spef || status=1; \
+	python3 checks/floorplan_check.py --db $(ECO_FLOW_WORK)/6_final.odb --settings flow/config.mk --chains 8 --final || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -26,3 +26,5 @@ eco-sources:
 # ----------------------------------------------------------------------------
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
+
+include eco/eco_flow.mk

@@ -29,6 +29,7 @@ FLOORPLAN_TCL  = $(addprefix flow/scripts/,floorplan_area.tcl post_floorplan.tcl
 PLACE_TCL      = $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl report_timing.tcl)
 CTS_TCL        = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl cts_leaves.tcl cts_balance.tcl)
 REPAIR_TCL     = $(addprefix flow/scripts/,route_repair.tcl route_repair_extract.tcl)
+ROUTE_ECO_TCL  = $(addprefix flow/scripts/,route_eco.tcl route_repair.tcl route_repair_extract.tcl)
 FINAL_TCL      = $(addprefix flow/scripts/,upper_layer_rc.tcl final_timing.tcl report_timing.tcl)
 
 SYNTH_ODB      = $(FLOW_RESULTS)/1_synth.odb
@@ -36,6 +37,7 @@ FLOORPLAN_ODB  = $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 CTS_ODB        = $(FLOW_RESULTS)/4_cts.odb
 DETAILED_ODB   = $(FLOW_RESULTS)/5_2_detailed.odb
+REPAIRED_ODB   = $(FLOW_RESULTS)/5_2_repaired.odb
 ROUTED_ODB     = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
 
@@ -64,6 +66,8 @@ $(FLOW_STAMPS)/cts.sha256: $(CTS_TCL) flow-always
 	$(flow_digest)
 $(FLOW_STAMPS)/repair.sha256: $(REPAIR_TCL) flow-always
 	$(flow_digest)
+$(FLOW_STAMPS)/route_eco.sha256: $(ROUTE_ECO_TCL) flow-always
+	$(flow_digest)
 $(FLOW_STAMPS)/final.sha256: $(FINAL_TCL) flow-always
 	$(flow_digest)
 
@@ -72,13 +76,14 @@ $(FLOW_STAMPS)/final.sha256: $(FINAL_TCL) flow-always
 # ----------------------------------------------------------------------------
 # Each stage is cleaned and run again when its inputs change, since ORFS
 # itself does not track the hook scripts.
-.PHONY: synth floorplan place cts detailed route final early floorplan-check
+.PHONY: synth floorplan place cts detailed repaired route final early floorplan-check
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 cts: $(CTS_ODB)
 detailed: $(DETAILED_ODB)
+repaired: $(REPAIRED_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB)
 
@@ -108,11 +113,17 @@ $(DETAILED_ODB): $(CTS_ODB)
 	flock $(FLOW_ROUTE_LOCK) $(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
-# Repair after detailed routing, then fill. The repaired database takes
+# Repair after detailed routing on the global router's estimates of the
+# changed nets, then an ECO round on the extracted wires of the repaired
+# database for what that repair left, then fill. The ECO's database takes
 # the place of 5_2_route.odb, which the fill step reads.
-$(ROUTED_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/repair.sha256
+$(REPAIRED_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/repair.sha256
 	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
-	    ROUTE_REPAIR_INPUT=$(DETAILED_ODB) ROUTE_REPAIR_OUTPUT=$(FLOW_RESULTS)/5_2_route.odb
+	    ROUTE_REPAIR_INPUT=$(DETAILED_ODB) ROUTE_REPAIR_OUTPUT=$@
+
+$(ROUTED_ODB): $(REPAIRED_ODB) $(FLOW_STAMPS)/route_eco.sha256
+	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	    ROUTE_ECO_INPUT=$(REPAIRED_ODB) ROUTE_ECO_OUTPUT=$(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha256

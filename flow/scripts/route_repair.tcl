@@ -4,6 +4,16 @@
 # Inputs: ROUTE_REPAIR_INPUT (routed .odb), ROUTE_REPAIR_SDC (default FLOW_SDC_FILE), ROUTE_REPAIR_OUTPUT (.odb), ROUTE_REPAIR_THREADS (default NUM_CORES), and ORFS's platform and flow settings
 source $::env(SCRIPTS_DIR)/util.tcl
 
+# The ECO round on the repaired database (route_eco.tcl) sources this
+# script with ::route_repair_mode set to eco. It keeps the renaming,
+# parasitics, placement and routing steps, and puts its own edits
+# (route_eco_edit) in place of the clock pin moves and the repair.
+set ::repair_mode repair
+if {[info exists ::route_repair_mode]} {
+    set ::repair_mode $::route_repair_mode
+}
+set ::report_stem [dict get {repair route_repair eco route_eco} $::repair_mode]
+
 # ----------------------------------------------------------------------------
 # Detailed routing session
 # ----------------------------------------------------------------------------
@@ -16,8 +26,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # ROUTE_REPAIR_DROUTE_NETS (nets whose wires are taken off first),
 # ROUTE_REPAIR_DROUTE_RULES (tree nets and their non-default rules, put
 # back after routing), ROUTE_REPAIR_DROUTE_OUTPUT (.odb) and
-# ROUTE_REPAIR_DROUTE_MARKERS (file that receives the router's marker count).
+# ROUTE_REPAIR_DROUTE_MARKERS (file that receives the router's marker count),
+# ROUTE_REPAIR_DROUTE_STEM (name stem of its reports).
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_DROUTE_INPUT]} {
+    set droute_stem $::env(ROUTE_REPAIR_DROUTE_STEM)
     read_db $::env(ROUTE_REPAIR_DROUTE_INPUT)
     read_guides $::env(ROUTE_REPAIR_DROUTE_GUIDES)
     set block [ord::get_db_block]
@@ -41,7 +53,7 @@ if {[env_var_exists_and_non_empty ROUTE_REPAIR_DROUTE_INPUT]} {
     }
     puts "Route repair: wires taken off $destroyed more nets ahead of detailed routing"
 
-    detailed_route -output_drc [file join $::env(REPORTS_DIR) route_repair_drc.rpt] \
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) ${droute_stem}_drc.rpt] \
         -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     set markers [drt::detailed_route_num_drvs]
 
@@ -55,7 +67,7 @@ if {[env_var_exists_and_non_empty ROUTE_REPAIR_DROUTE_INPUT]} {
     }
     close $stream
 
-    check_antennas -report_file [file join $::env(REPORTS_DIR) route_repair_antennas.log]
+    check_antennas -report_file [file join $::env(REPORTS_DIR) ${droute_stem}_antennas.log]
     if {![design_is_routed]} {
         utl::error FLW 940 "Design has unrouted nets after the repair"
     }
@@ -140,7 +152,7 @@ proc read_routed_parasitics {odb spef threads} {
 # free) and in functional mode (test pins held low, as sign-off does). The
 # SDC sets no fanout limit, and OpenSTA's fanout count crashes without one.
 proc report_repair {stage} {
-    set report [file join $::env(REPORTS_DIR) route_repair_$stage.rpt]
+    set report [file join $::env(REPORTS_DIR) ${::report_stem}_$stage.rpt]
     set lines  {}
     set test_pins [get_ports {test_mode scan_en}]
     foreach view {flow functional} {
@@ -244,6 +256,8 @@ global_route -start_incremental
 # mean than the skew bar allows less a margin. The leaf whose registers
 # arrive closest to the mean is taken, and the repair below then times
 # the moved registers' paths again.
+set moved_pins 0
+if {$::repair_mode eq "repair"} {
 set skew_bar    [expr {max(0.05 * 1111.0, 30.0)}]
 set skew_aim    [expr {$skew_bar - 12.0}]
 set leaf_reach  [ord::microns_to_dbu 25.0]
@@ -411,6 +425,7 @@ foreach pin_name [lsort [dict keys $movers]] {
     incr moved_pins
 }
 puts "Route repair: $moved_pins register clock pins moved to other leaves"
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -419,6 +434,7 @@ puts "Route repair: $moved_pins register clock pins moved to other leaves"
 # estimate and its detailed wire, and the load that new wires put on their
 # neighbours. The slew margin takes the SDC's 320 ps data limit down to
 # 288 ps.
+if {$::repair_mode eq "repair"} {
 set slew_margin_pct 10
 set setup_margin    15
 set hold_margin     10
@@ -445,6 +461,9 @@ foreach path_end $leftovers {
     insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins [get_full_name $pin]] \
         -buffer_name route_repair_hold_$mended -net_name route_repair_hold_net_$mended
     incr mended
+}
+} else {
+    set mended [route_eco_edit $block $stem $threads]
 }
 
 # ----------------------------------------------------------------------------
@@ -527,7 +546,7 @@ foreach name [dict keys $touched] {
     }
 }
 
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) route_repair_congestion.rpt]
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) ${::report_stem}_congestion.rpt]
 # The routing session reads the guides from this file: the database keeps
 # the guides of the first global route, not those of the changed nets
 # (DRT-0222 on a moved clock pin's leaf net without it)
@@ -620,12 +639,12 @@ while 1 {
     set stream [open $nets_file w]
     puts $stream [join $rip_up "\n"]
     close $stream
-    set log [file join $::env(LOG_DIR) 5_2_repair_droute_$attempts.log]
+    set log [file join $::env(LOG_DIR) 5_2_${::repair_mode}_droute_$attempts.log]
     puts "Route repair: detailed routing, attempt $attempts, [llength $rip_up] more nets ripped up (log $log)"
     set failed [catch {
         exec env ROUTE_REPAIR_DROUTE_INPUT=$pre_droute ROUTE_REPAIR_DROUTE_NETS=$nets_file ROUTE_REPAIR_DROUTE_GUIDES=$guides \
             ROUTE_REPAIR_DROUTE_RULES=$rules_file ROUTE_REPAIR_DROUTE_OUTPUT=$output \
-            ROUTE_REPAIR_DROUTE_MARKERS=$droute_markers \
+            ROUTE_REPAIR_DROUTE_MARKERS=$droute_markers ROUTE_REPAIR_DROUTE_STEM=$::report_stem \
             $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads \
             $::env(FLOW_SCRIPTS)/route_repair.tcl |& tee $log >@ stdout
     } message]
@@ -662,9 +681,12 @@ file delete $pre_droute
 read_routed_parasitics $output ${stem}.spef $threads
 report_repair after
 
-set line [format "Route repair: %d clock pins moved, %d cells added, %d resized, %d of threshold flavour only, %d removed, %d hold endpoints mended by hand, %d nets routed again, %d more nets ripped up after DRT-1231 in %d attempts, %d router markers" \
+set line [format "Route $::repair_mode: %d clock pins moved, %d cells added, %d resized, %d of threshold flavour only, %d removed, %d hold endpoints mended by hand, %d nets routed again, %d more nets ripped up after DRT-1231 in %d attempts, %d router markers" \
               $moved_pins $added $resized $flavour $removed $mended $unrouted [llength $rip_up] $attempts $markers]
 puts $line
-set summary [open [file join $::env(REPORTS_DIR) route_repair_after.rpt] a]
+set summary [open [file join $::env(REPORTS_DIR) ${::report_stem}_after.rpt] a]
 puts $summary $line
 close $summary
+if {$::repair_mode eq "eco"} {
+    route_eco_after $output ${stem}.spef $threads
+}

@@ -1,0 +1,99 @@
+# ============================================================================
+# eco_flow.mk: synthesis and layout of the parity ECO
+# ============================================================================
+ECO_START      ?= $(FINAL_ODB)
+ECO_START_SDC  ?= $(basename $(ECO_START)).sdc
+ECO_START_SPEF ?= $(basename $(ECO_START)).spef
+ECO_RTL        ?= $(ECO_WORK)/rtl
+ECO_SYNTH_WORK ?= $(ECO_WORK)/synth
+ECO_FLOW_WORK  ?= $(ECO_WORK)/flow
+ECO_PICTURES   ?= $(ECO_WORK)/pictures
+ECO_CORES      ?= 8
+ECO_ROUTE_LOCK ?= $(FLOW_ROUTE_LOCK)
+
+ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/ptw_top/base
+ECO_RESULTS       := $(ECO_FLOW_WORK)/results/asap7/ptw_top/base
+ECO_LOGS          := $(ECO_FLOW_WORK)/logs/asap7/ptw_top/base
+ECO_REPORTS       := $(ECO_FLOW_WORK)/reports/asap7/ptw_top/base
+ECO_FINAL         := $(addprefix $(ECO_FLOW_WORK)/6_final.,odb gds spef sdc v)
+
+# The frozen flow's settings, with the ECO's own work folders
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           NUM_CORES=$(ECO_CORES) \
+           DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Run time and peak memory of a step, in LOGS/STEP.time
+eco_time = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' -o $(ECO_LOGS)/$(1).time
+
+# One OpenROAD session on a script of eco/flow, logged by ORFS: script,
+# label, database and extraction. The paths reach the scripts under names
+# that no make variable has, since a sub-make would pass on a relative
+# path given on the command line.
+eco_session = env ECO_DB=$(3) ECO_SPEF=$(4) ECO_LABEL=$(2) ECO_SDC=$(abspath $(ECO_START_SDC)) \
+                  ECO_NETLIST_DB=$(abspath $(ECO_SYNTH_RESULTS))/1_synth.odb \
+              $(call eco_time,$(1)$(if $(2),_$(2))) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) \
+                  run RUN_SCRIPT=$(CURDIR)/eco/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)$(if $(2),_$(2))
+
+.PHONY: eco-synth eco-flow eco-picture
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+eco-synth: $(ECO_FLOW_WORK)/1_2_yosys.v
+
+$(ECO_SYNTH_RESULTS)/1_synth.odb: eco/rtl.patch $(FLOW_RTL) $(FLOW_SETTINGS)
+	$(MAKE) --no-print-directory eco-sources
+	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_SYNTH_WORK)) RTL_DIR=$(abspath $(ECO_RTL)) clean_synth
+	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_SYNTH_WORK)) RTL_DIR=$(abspath $(ECO_RTL)) synth
+
+$(ECO_FLOW_WORK)/1_2_yosys.v: $(ECO_SYNTH_RESULTS)/1_synth.odb
+	mkdir -p $(ECO_FLOW_WORK)
+	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Layout on the frozen routed database
+# ----------------------------------------------------------------------------
+eco-flow: $(ECO_FINAL) $(ECO_FLOW_WORK)/1_2_yosys.v eco-picture
+
+# Timing of the frozen database
+$(ECO_REPORTS)/eco_timing_start.rpt: $(ECO_START) eco/flow/eco_timing.tcl
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(call eco_session,eco_timing,start,$(abspath $(ECO_START)),$(abspath $(ECO_START_SPEF)))
+
+# Splice, place, repair and global route
+$(ECO_RESULTS)/5_1_eco.odb: $(ECO_START) $(ECO_SYNTH_RESULTS)/1_synth.odb eco/flow/eco_edit.tcl \
+                            flow/scripts/scan_rules.tcl $(ECO_REPORTS)/eco_timing_start.rpt
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(call eco_session,eco_edit,edit,$(abspath $(ECO_START)),$(abspath $(ECO_START_SPEF)))
+
+# Detailed route of the nets without wires, on the full database. An
+# attempt that stops with DRT-1231 leaves the pins in eco_route_pins.txt,
+# and the next one routes their nets afresh. Only one detailed route runs
+# on the machine at a time.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_eco.odb eco/flow/eco_route.tcl
+	rm -f $(ECO_REPORTS)/eco_route.rpt
+	: > $(ECO_RESULTS)/eco_route_pins.txt
+	for attempt in 1 2 3; do \
+	  before=$$(wc -l < $(ECO_RESULTS)/eco_route_pins.txt); \
+	  if flock $(ECO_ROUTE_LOCK) $(call eco_session,eco_route,$$attempt); then break; fi; \
+	  after=$$(wc -l < $(ECO_RESULTS)/eco_route_pins.txt); \
+	  if [ $$attempt -eq 3 ] || [ $$after -le $$before ]; then exit 1; fi; \
+	done
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
+
+# The flow's own finishing steps: extraction, reports, GDS
+$(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb
+	$(call eco_time,eco_finish) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call eco_time,eco_gds) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-gds
+	$(call eco_session,eco_timing,final,$(abspath $(ECO_RESULTS))/6_final.odb,$(abspath $(ECO_RESULTS))/6_final.spef)
+	cp $(addprefix $(ECO_RESULTS)/6_final.,odb gds spef sdc v) $(ECO_FLOW_WORK)/
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO region
+# ----------------------------------------------------------------------------
+eco-picture: $(ECO_FLOW_WORK)/6_final.gds
+	mkdir -p $(ECO_PICTURES)
+	$(PYTHON_EXE) eco/flow/eco_picture.py $(ECO_FLOW_WORK)/6_final.gds $(ECO_REPORTS)/eco_edit.rpt \
+	    $(ECO_REPORTS)/eco_cells.txt $(ECO_PICTURES)/eco_region.png

@@ -1,0 +1,264 @@
+# ============================================================================
+# route_eco.tcl: ECO round on the extracted wires of the repaired database
+# ============================================================================
+# Inputs: ROUTE_ECO_INPUT (repaired, routed .odb), ROUTE_ECO_OUTPUT (.odb),
+# ROUTE_ECO_THREADS (default NUM_CORES), and ORFS's platform and flow
+# settings.
+#
+# The post-route repair (route_repair.tcl) times its edits on the global
+# router's estimates of the nets it changes, and the flow loads the slow
+# and fast corners only. This round starts from the repaired database's
+# extracted wires and mends what that repair leaves:
+#   1. clock pin slew at the typical corner, which sign-off judges: each
+#      clock net with a sink over the aim gets a larger driver of the same
+#      family and flavour;
+#   2. hold at the fast corner, by repair_timing -hold and, where it leaves
+#      an endpoint (RSZ-0064), one delay buffer in front of the pin;
+#   3. setup at the slow corner, by threshold flavour, size and pin order,
+#      only if the edits above took it under its margin.
+# Placement of the new and resized cells (every other cell locked), the
+# incremental global route, the detailed route of the touched nets in a
+# session of its own and the reports are route_repair.tcl's, which this
+# script sources with ::route_repair_mode set to eco.
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Clock pin slew aim at the typical corner: sign-off's bar is 60 ps; the
+# margin covers the difference between the flow's extraction and sign-off's
+set ::eco_clock_slew_limit 60.0
+set ::eco_clock_slew_aim   55.0
+set ::eco_hold_margin      5
+set ::eco_setup_margin     5
+
+# ----------------------------------------------------------------------------
+# Clock pin slew at the typical corner, in a session of its own
+# ----------------------------------------------------------------------------
+# Inputs: ROUTE_ECO_SLEW_DB (.odb), ROUTE_ECO_SLEW_SPEF, ROUTE_ECO_SLEW_SDC,
+# ROUTE_ECO_SLEW_OUT (file that receives one line for each clock sink pin,
+# a register, macro or clock gate pin on a clock net: pin, slew in ps,
+# driving cell, its master). The flow's sessions load the
+# slow and fast libraries; this one loads the platform's typical ones and
+# the macros' views (typical-only, so macro figures are estimates).
+if {[env_var_exists_and_non_empty ROUTE_ECO_SLEW_DB]} {
+    foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
+    read_db $::env(ROUTE_ECO_SLEW_DB)
+    read_spef $::env(ROUTE_ECO_SLEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(ROUTE_ECO_SLEW_SDC)
+    set block [ord::get_db_block]
+    set stream [open $::env(ROUTE_ECO_SLEW_OUT) w]
+    set sinks 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin  [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                utl::error FLW 951 "Route ECO: no timing pin for $name"
+            }
+            set slew [get_property $pin slew_max]
+            # The tree's own buffers and inverters are no clock sinks
+            if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            if {$driver eq ""} {
+                puts $stream [list $name $slew port port]
+            } else {
+                puts $stream [list $name $slew [$driver getName] [[$driver getMaster] getName]]
+            }
+            incr sinks
+        }
+    }
+    close $stream
+    if {$sinks == 0} {
+        utl::error FLW 952 "Route ECO: no clock sink pin found"
+    }
+    puts "Route ECO: slew of $sinks clock sink pins written at the typical corner"
+    exit
+}
+
+# A list of {pin slew driver master} for every clock sink pin
+proc eco_clock_slews {odb spef threads} {
+    set out [file rootname $spef]_tt_clock_slew.txt
+    file delete $out
+    exec env ROUTE_ECO_SLEW_DB=$odb ROUTE_ECO_SLEW_SPEF=$spef ROUTE_ECO_SLEW_SDC=$::env(FLOW_SDC_FILE) \
+        ROUTE_ECO_SLEW_OUT=$out \
+        $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads \
+        $::env(FLOW_SCRIPTS)/route_eco.tcl >&@ stdout
+    if {![file exists $out]} {
+        utl::error FLW 953 "Route ECO: the typical-corner slew session wrote no $out"
+    }
+    set stream [open $out]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    return $lines
+}
+
+# Worst slew and the pins over a bar
+proc eco_slew_summary {lines bar} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach line $lines {
+        lassign $line pin slew
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $pin
+        }
+        if {$slew > $bar} {
+            incr over
+        }
+    }
+    return [list $worst $worst_pin $over [llength $lines]]
+}
+
+# The next larger master of a clock driver's family and flavour, or ""
+proc eco_larger_master {master steps} {
+    if {![regexp {^(BUF|ICG)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family size fast suffix]} {
+        return ""
+    }
+    set ladder [dict get {BUF {4 8 12 16f 24} ICG {1 2 3 4 5}} $family]
+    set at [lsearch -exact $ladder $size$fast]
+    if {$at < 0} {
+        set at [lsearch -exact $ladder $size]
+    }
+    if {$at < 0} {
+        return ""
+    }
+    set next [lindex $ladder [expr {min($at + $steps, [llength $ladder] - 1)}]]
+    if {$next eq "$size$fast" || $next eq ""} {
+        return ""
+    }
+    set name ${family}x${next}_$suffix
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
+}
+
+proc eco_report_line {line} {
+    puts $line
+    set stream [open [file join $::env(REPORTS_DIR) route_eco_after.rpt] a]
+    puts $stream $line
+    close $stream
+}
+
+# ----------------------------------------------------------------------------
+# The ECO's edits, called by route_repair.tcl with the extracted parasitics
+# and the SDC read; returns the count of hold endpoints mended by hand
+# ----------------------------------------------------------------------------
+proc route_eco_edit {block stem threads} {
+    file delete [file join $::env(REPORTS_DIR) route_eco_after.rpt]
+
+    # 1. Clock pin slew at the typical corner. A driver whose worst sink
+    # lies over the aim by more than a quarter steps two sizes up. The
+    # database that the session reads is written with each round's
+    # masters; the wires keep their extracted parasitics.
+    set resized {}
+    set odb ${stem}_named.odb
+    for {set round 1} {$round <= 2} {incr round} {
+        set lines [eco_clock_slews $odb ${stem}_before.spef $threads]
+        lassign [eco_slew_summary $lines $::eco_clock_slew_limit] worst worst_pin over count
+        eco_report_line [format "Route ECO: clock slew at TT, round %d: worst %.1f ps at %s, %d of %d sink pins over %.0f ps" \
+                             $round $worst $worst_pin $over $count $::eco_clock_slew_limit]
+        if {$round == 1} {
+            set ::eco_clock_slew_before [list $worst $worst_pin $over $count]
+        }
+        set drivers [dict create]
+        foreach line $lines {
+            lassign $line pin slew driver master
+            if {$slew <= $::eco_clock_slew_aim} {
+                continue
+            }
+            if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew} {
+                dict set drivers $driver $slew
+            }
+        }
+        if {[dict size $drivers] == 0} {
+            break
+        }
+        set changed 0
+        dict for {driver slew} $drivers {
+            set inst [$block findInst $driver]
+            if {$inst eq "NULL"} {
+                eco_report_line "Route ECO: clock sink over the aim behind $driver, which is no cell: not mended"
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set steps [expr {$slew > 1.25 * $::eco_clock_slew_aim ? 2 : 1}]
+            set larger [eco_larger_master $master $steps]
+            if {$larger eq ""} {
+                eco_report_line [format "Route ECO: %s (%s) drives a clock sink at %.1f ps and has no larger size: not mended" \
+                                     $driver $master $slew]
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $larger]
+            eco_report_line [format "Route ECO: %s from %s to %s (worst sink %.1f ps)" $driver $master $larger $slew]
+            lappend resized $driver
+            incr changed
+        }
+        if {$changed == 0} {
+            break
+        }
+        set odb ${stem}_eco_round_$round.odb
+        write_db $odb
+    }
+    set ::eco_resized_drivers [lsort -unique $resized]
+
+    # 2. Hold at the fast corner, on the extracted wires of every net that
+    # the edits leave alone
+    repair_timing -hold -hold_margin $::eco_hold_margin
+    set leftovers [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set mended 0
+    foreach path_end $leftovers {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin is_port]} {
+            eco_report_line "Route ECO: hold miss at the port [get_full_name $pin] is not mended here"
+            continue
+        }
+        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins [get_full_name $pin]] \
+            -buffer_name route_eco_hold_$mended -net_name route_eco_hold_net_$mended
+        incr mended
+    }
+
+    # 3. Setup at the slow corner, only where the edits took it under margin
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup < $::eco_setup_margin} {
+        eco_report_line [format "Route ECO: setup %.1f ps after the edits, repaired by flavour, size and pin order" $setup]
+        repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap,sizeup,swap
+    }
+    return $mended
+}
+
+# The clock slew of the routed result, against the figure before the round
+proc route_eco_after {odb spef threads} {
+    set lines [eco_clock_slews $odb $spef $threads]
+    lassign [eco_slew_summary $lines $::eco_clock_slew_limit] worst worst_pin over count
+    lassign $::eco_clock_slew_before before_worst before_pin before_over
+    eco_report_line [format "Route ECO: clock slew at TT after routing: worst %.1f ps at %s, %d of %d sink pins over %.0f ps (before: %.1f ps, %d pins); %d clock drivers resized" \
+                         $worst $worst_pin $over $count $::eco_clock_slew_limit $before_worst $before_over \
+                         [llength $::eco_resized_drivers]]
+}
+
+# ----------------------------------------------------------------------------
+# The round
+# ----------------------------------------------------------------------------
+set ::env(ROUTE_REPAIR_INPUT)  $::env(ROUTE_ECO_INPUT)
+set ::env(ROUTE_REPAIR_OUTPUT) $::env(ROUTE_ECO_OUTPUT)
+if {[env_var_exists_and_non_empty ROUTE_ECO_THREADS]} {
+    set ::env(ROUTE_REPAIR_THREADS) $::env(ROUTE_ECO_THREADS)
+}
+set ::route_repair_mode eco
+source $::env(FLOW_SCRIPTS)/route_repair.tcl
