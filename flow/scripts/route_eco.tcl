@@ -9,9 +9,10 @@
 # router's estimates of the nets it changes, and the flow loads the slow
 # and fast corners only. This round starts from the repaired database's
 # extracted wires and mends what that repair leaves:
-#   1. clock pin slew at the typical corner, which sign-off judges: each
+#   1. clock pin slew at the typical corner, which sign-off judges: a
 #      clock net with a sink over the aim gets a larger driver of the same
-#      family and flavour;
+#      family and flavour, or, where the wire and not the driver sets the
+#      slew, a buffer of its own for its far sinks;
 #   2. hold at the fast corner, by repair_timing -hold and, where it leaves
 #      an endpoint (RSZ-0064), one delay buffer in front of the pin;
 #   3. setup at the slow corner, by threshold flavour, size and pin order,
@@ -26,6 +27,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # margin covers the difference between the flow's extraction and sign-off's
 set ::eco_clock_slew_limit 60.0
 set ::eco_clock_slew_aim   55.0
+set ::eco_clock_split_cell BUFx8_ASAP7_75t_L
 set ::eco_hold_margin      5
 set ::eco_setup_margin     5
 
@@ -43,6 +45,8 @@ if {[env_var_exists_and_non_empty ROUTE_ECO_SLEW_DB]} {
         read_liberty $lib
     }
     read_db $::env(ROUTE_ECO_SLEW_DB)
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
     read_spef $::env(ROUTE_ECO_SLEW_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(ROUTE_ECO_SLEW_SDC)
@@ -89,7 +93,9 @@ if {[env_var_exists_and_non_empty ROUTE_ECO_SLEW_DB]} {
     exit
 }
 
-# A list of {pin slew driver master} for every clock sink pin
+# A list of {pin slew driver master} for every clock sink pin. Nets that
+# the extraction does not hold (those of new buffers) get a placement
+# estimate.
 proc eco_clock_slews {odb spef threads} {
     set out [file rootname $spef]_tt_clock_slew.txt
     file delete $out
@@ -163,10 +169,14 @@ proc route_eco_edit {block stem threads} {
     file delete [file join $::env(REPORTS_DIR) route_eco_after.rpt]
 
     # 1. Clock pin slew at the typical corner. A driver whose worst sink
-    # lies over the aim by more than a quarter steps two sizes up. The
+    # lies within a quarter over the aim steps one size up. Beyond that the
+    # wire sets the slew (the repair's clock pin moves bring far registers
+    # onto a leaf), so the sinks over 85% of the aim get a buffer of their
+    # own at their centre, which also delays them by one buffer. The
     # database that the session reads is written with each round's
-    # masters; the wires keep their extracted parasitics.
+    # changes; unchanged wires keep their extracted parasitics.
     set resized {}
+    set splits  0
     set odb ${stem}_named.odb
     for {set round 1} {$round <= 2} {incr round} {
         set lines [eco_clock_slews $odb ${stem}_before.spef $threads]
@@ -175,38 +185,73 @@ proc route_eco_edit {block stem threads} {
                              $round $worst $worst_pin $over $count $::eco_clock_slew_limit]
         if {$round == 1} {
             set ::eco_clock_slew_before [list $worst $worst_pin $over $count]
+        } elseif {$count != [lindex $::eco_clock_slew_before 3]} {
+            utl::error FLW 954 "Route ECO: $count clock sink pins measured after the edits, [lindex $::eco_clock_slew_before 3] before"
         }
-        set drivers [dict create]
+        set sinks [dict create]
         foreach line $lines {
             lassign $line pin slew driver master
-            if {$slew <= $::eco_clock_slew_aim} {
-                continue
-            }
-            if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew} {
-                dict set drivers $driver $slew
-            }
-        }
-        if {[dict size $drivers] == 0} {
-            break
+            dict lappend sinks $driver [list $pin $slew]
         }
         set changed 0
-        dict for {driver slew} $drivers {
+        dict for {driver pins} $sinks {
+            set worst_sink [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
+            if {$worst_sink <= $::eco_clock_slew_aim} {
+                continue
+            }
             set inst [$block findInst $driver]
             if {$inst eq "NULL"} {
                 eco_report_line "Route ECO: clock sink over the aim behind $driver, which is no cell: not mended"
                 continue
             }
             set master [[$inst getMaster] getName]
-            set steps [expr {$slew > 1.25 * $::eco_clock_slew_aim ? 2 : 1}]
-            set larger [eco_larger_master $master $steps]
-            if {$larger eq ""} {
-                eco_report_line [format "Route ECO: %s (%s) drives a clock sink at %.1f ps and has no larger size: not mended" \
-                                     $driver $master $slew]
+            set larger [eco_larger_master $master 1]
+            if {$worst_sink <= 1.25 * $::eco_clock_slew_aim && $larger ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $larger]
+                eco_report_line [format "Route ECO: %s from %s to %s (worst sink %.1f ps)" $driver $master $larger $worst_sink]
+                lappend resized $driver
+                incr changed
                 continue
             }
-            $inst swapMaster [[ord::get_db] findMaster $larger]
-            eco_report_line [format "Route ECO: %s from %s to %s (worst sink %.1f ps)" $driver $master $larger $slew]
-            lappend resized $driver
+
+            # Far sinks onto a buffer of their own
+            set far {}
+            set sum_x 0
+            set sum_y 0
+            foreach entry $pins {
+                lassign $entry pin slew
+                if {$slew > 0.85 * $::eco_clock_slew_aim} {
+                    set sink [sta::find_pin $pin]
+                    if {$sink eq "NULL" || $sink eq ""} {
+                        utl::error FLW 955 "Route ECO: no timing pin for the clock sink $pin"
+                    }
+                    lappend far $sink
+                    lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+            }
+            set name route_eco_clkbuf_$splits
+            insert_buffer -buffer_cell $::eco_clock_split_cell -load_pins $far \
+                -buffer_name $name -net_name route_eco_clknet_$splits
+            # The resizer may number the name it is given, so the buffer is
+            # found as the new driver of the far sinks
+            set buffer ""
+            foreach iterm [[[sta::sta_to_db_pin [lindex $far 0]] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            if {$buffer eq "" || [[$buffer getMaster] getName] ne $::eco_clock_split_cell} {
+                utl::error FLW 956 "Route ECO: the clock buffer $name was not inserted"
+            }
+            set name [$buffer getName]
+            $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            $buffer setPlacementStatus PLACED
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            eco_report_line [format "Route ECO: %d sinks of %s (worst %.1f ps) moved onto %s (%s)" \
+                                 [llength $far] $driver $worst_sink $name $::eco_clock_split_cell]
+            incr splits
             incr changed
         }
         if {$changed == 0} {
@@ -216,6 +261,7 @@ proc route_eco_edit {block stem threads} {
         write_db $odb
     }
     set ::eco_resized_drivers [lsort -unique $resized]
+    set ::eco_clock_splits $splits
 
     # 2. Hold at the fast corner, on the extracted wires of every net that
     # the edits leave alone
@@ -246,10 +292,13 @@ proc route_eco_edit {block stem threads} {
 proc route_eco_after {odb spef threads} {
     set lines [eco_clock_slews $odb $spef $threads]
     lassign [eco_slew_summary $lines $::eco_clock_slew_limit] worst worst_pin over count
-    lassign $::eco_clock_slew_before before_worst before_pin before_over
-    eco_report_line [format "Route ECO: clock slew at TT after routing: worst %.1f ps at %s, %d of %d sink pins over %.0f ps (before: %.1f ps, %d pins); %d clock drivers resized" \
+    lassign $::eco_clock_slew_before before_worst before_pin before_over before_count
+    eco_report_line [format "Route ECO: clock slew at TT after routing: worst %.1f ps at %s, %d of %d sink pins over %.0f ps (before: %.1f ps, %d pins); %d clock drivers resized, %d clock buffers added" \
                          $worst $worst_pin $over $count $::eco_clock_slew_limit $before_worst $before_over \
-                         [llength $::eco_resized_drivers]]
+                         [llength $::eco_resized_drivers] $::eco_clock_splits]
+    if {$count != $before_count} {
+        utl::error FLW 957 "Route ECO: $count clock sink pins measured after routing, $before_count before"
+    }
 }
 
 # ----------------------------------------------------------------------------
