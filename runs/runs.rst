@@ -28,7 +28,8 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 008    cache ways 2.16 um apart       GDS           -14.7      -0.032       -2.4       0           0      8,606
 009    clock tree by design, trial E  global route  +4.1       0            +15.0      0           --     --
 010    final RTL, tree E, to DR       detailed DR   -11.3      -0.013       +2.8       0           0      --
-010    post-route repair            routed        +16.4      0            -2.4       0           0      --
+010    post-route repair              routed        +16.4      0            -2.4       0           0      --
+011    ECO round after the repair     GDS           +15.9      0            +1.3       0           0      7,841
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -38,7 +39,9 @@ setup WNS +5.1 ps and TNS 0 at SS, utilization 51.51%, eight chains of
 1,035 and 1,036 flops with SCAN PASS, and mutants 26 of 30 and 18 of 20.
 
 Run 010's figures are the post-route repair's reports on extracted
-wires, before and after the repair (flow, not sign-off).
+wires, before and after the repair (flow, not sign-off). Run 011's come
+from its full sign-off, which passed every check of ptw_top
+(011_closure.rst).
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts
@@ -46,6 +49,6 @@ the router's markers, and their overflow column is global routing's.
 The sign-off's full verdict is in each record, and signoff/pending
 lists the misses of run 008.
 
-runs/signoff.csv holds the main figures of run 008 as written by
-``signoff run --record``, and the sign-off's record check compares later
-full runs with it.
+runs/signoff.csv holds the main figures of the latest full sign-off as
+written by ``signoff run --record``, and the sign-off's record check
+compares later full runs with it.
