@@ -85,18 +85,18 @@ pending rows of run 010, under which nothing failed any more. They were
 removed, so signoff/pending is empty. The following table gives its
 figures against run 010's.
 
-================================  ====================  ====================
-Figure (sign-off)                 run 010               run 011
-================================  ====================  ====================
-setup WNS, SS                     +16.4 ps              +15.9 ps
-hold WNS, FF                      -2.1 ps (5 endpoints)  +1.3 ps
-hold WNS, TT and SS               --                    +7.2 ps, +20.1 ps
-clock pin slew, TT                83.4 ps (23 pins)     42.7 ps
-port register skew, SS            --                    41.4 ps (bar 55.6)
-data slew, SS                     --                    0.287 ns (limit 0.32)
-cell area                         --                    7,840.7 um2
-power on the workload             --                    109.1 mW (estimate)
-================================  ====================  ====================
+================================  ======================  ====================
+Figure (sign-off)                 run 010                 run 011
+================================  ======================  ====================
+setup WNS, SS                     +16.4 ps                +15.9 ps
+hold WNS, FF                      -2.1 ps (5 endpoints)   +1.3 ps
+hold WNS, TT and SS               --                      +7.2 ps, +20.1 ps
+clock pin slew, TT                83.4 ps (23 pins)       42.7 ps
+port register skew, SS            --                      41.4 ps (bar 55.6)
+data slew, SS                     --                      0.287 ns (limit 0.32)
+cell area                         --                      7,840.7 um2
+power on the workload             --                      109.1 mW (estimate)
+================================  ======================  ====================
 
 The worst hold path at FF runs from ``u_axi_read/skid_address[36]`` to
 the scan input of ``u_axi_read/axi_araddr[23]``, one of the registers
