@@ -14,11 +14,10 @@ register host to its north. The block runs its core at 900 MHz and its
 register port at 250 MHz, uses M1 to M7 for signals and M8 and M9 for its
 supply, and contains 22 SRAM macros.
 
-The block is not signed off yet. The views committed in views/ptw_top
-were written from the routed database of run 008 and must be written
-again from the final database before they are used for a release. The
-views of the late change, in views/ptw_top_eco, are written once its
-database exists (section 7).
+The frozen block passes its full sign-off (run 011). The views
+committed in views/ptw_top were written from that routed database, and
+those of the late change, in views/ptw_top_eco, from the ECO database
+built on it (section 7).
 
 1 Views
 =======
@@ -74,8 +73,7 @@ Liberty        write_timing_model, in one session a corner, on the SPEF below, f
                free, so the views carry the scan arcs as well. The arcs hold no OCV
                derate and no clock uncertainty, which the top applies.
 SPEF           OpenRCX with the kit's extraction rules. The kit has one set of rules,
-               with no minimum or maximum RC, so one file serves SS and FF (the
-               sign-off of run 008 read 99.13 pF of wire at SS, TT and FF alike).
+               with no minimum or maximum RC, so one file serves SS and FF.
 SDC            the block's own sign-off constraints. They source the sign-off command's
                sdc.tcl, which places port delays at the mean clock arrival of the port
                registers, so they serve as the record of the budgets in section 2.
@@ -90,13 +88,14 @@ SDC            the block's own sign-off constraints. They source the sign-off co
 The block has two clocks, asynchronous to each other, and only its
 register bridge crosses between them. The clocks and their insertion
 delays in the timing views (the views' minimum and maximum clock tree
-paths, run 008) are given below.
+paths, run 011, as flow/handoff/arc_table.py prints them) are given
+below.
 
 =========  ===========  ======================  ====================  ====================
 Clock      Period (ps)  Uncertainty (ps)        Insertion, SS (ps)    Insertion, FF (ps)
 =========  ===========  ======================  ====================  ====================
-clk_core   1,111        35 setup, 8 hold        248.1 to 431.8        149.3 to 282.2
-clk_reg    4,000        100 setup, 8 hold       93.1 to 111.5         58.7 to 74.9
+clk_core   1,111        35 setup, 8 hold        278.7 to 475.3        163.5 to 300.2
+clk_reg    4,000        100 setup, 8 hold       68.7 to 110.2         43.7 to 60.1
 =========  ===========  ======================  ====================  ====================
 
 In scan shift both clock pins take the tester's 100 MHz clock in phase,
@@ -109,9 +108,9 @@ The port budgets of the functional mode are given below. An input
 budget is the time that the neighbour may take from its clock edge to
 the pin, and an output budget is the time that it may take from the pin
 to its register, setup included. Both count from the mean clock arrival
-at the block's port registers, which was 364.3 ps at SS and 213.3 ps at
-FF for clk_core and 136.4 ps and 78.6 ps for clk_reg in the sign-off of
-run 008 (with a BUFx2 driver on each clock pin and 5% OCV). Every
+at the block's port registers, which was 383.7 ps at SS and 222.8 ps at
+FF for clk_core and 95.6 ps and 56.6 ps for clk_reg in the sign-off of
+run 011 (with a BUFx2 driver on each clock pin and 5% OCV). Every
 minimum is 0 ps.
 
 ====================  ======================================  ======  ========  ==========  ===========
@@ -137,23 +136,24 @@ hold the insertion delay of section 2.1. A top that clocks each
 neighbour's port registers at the mean arrival of the block's port
 registers sees the budgets of section 2.2. The worst arc of each group
 is given in the following table, in ps, with outputs at a load of 10 fF
-(run 008).
+(run 011, printed by flow/handoff/arc_table.py from the committed
+views).
 
 ============================  ========  =========  =========  =========  ==================  ==================
 Group                         Clock     Setup, SS  Hold, SS   Hold, FF   Clock to output,    Clock to output,
                                                                          SS, latest          FF, earliest
 ============================  ========  =========  =========  =========  ==================  ==================
-req_valid, req_data           clk_core  113.7      255.5      165.0
-req_ready, req_stream_ready   clk_core                                   585.6               280.1
-rsp_ready                     clk_core  60.9       205.5      136.7
-rsp_valid, rsp_data           clk_core                                   561.9               275.9
-axi inputs                    clk_core  22.6       245.5      166.7
-axi outputs                   clk_core                                   638.0               278.1
-reg inputs                    clk_reg   105.3      35.3       28.9
-reg_ack, reg_rdata            clk_reg                                    275.3               130.4
-irq_guest, irq_hyp            clk_core                                   726.7               415.1
-scan_in                       both      -46.8      300.1      174.9
-scan_out                      clk_core                                   558.2               227.4
+req_valid, req_data           clk_core  152.6      276.6      167.4
+req_ready, req_stream_ready   clk_core                                   579.5               260.7
+rsp_ready                     clk_core  103.1      233.9      147.3
+rsp_valid, rsp_data           clk_core                                   597.0               281.5
+axi inputs                    clk_core  26.1       219.4      152.4
+axi outputs                   clk_core                                   636.7               269.7
+reg inputs                    clk_reg   72.1       11.7       15.7
+reg_ack, reg_rdata            clk_reg                                    283.2               115.6
+irq_guest, irq_hyp            clk_core                                   529.7               266.2
+scan_in                       both      38.7       272.2      157.5
+scan_out                      clk_core                                   556.0               266.1
 ============================  ========  =========  =========  =========  ==================  ==================
 
 2.4 Test pins
@@ -164,7 +164,7 @@ and both 1 in scan shift. The top holds them by case analysis. The views
 give scan_en a setup of 2,500 ps at SS against clk_core, because it
 reaches every scan flop and clock gate, so it must settle that long
 before the first clock edge after a change. The flops form 8 chains of
-1,035 and 1,036 flops (run 008). Chain 0 starts with the clk_reg flops
+1,048 flops (run 011). Chain 0 starts with the clk_reg flops
 at scan_in[0] and passes to the clk_core flops behind a lockup latch.
 When test_mode is 1 the reset synchronizers are bypassed, so each reset
 pin drives its domain's reset directly.
@@ -263,17 +263,17 @@ pitch and offsets and feed every one of them.
 
 The specification allows 3% of static IR drop per rail, from the
 supply to the cells, and the drops of the levels add. The block's own
-share was measured by the sign-off of run 008 with ideal supplies on
-every M9 pin shape, at 0.7 V and the workload's 110.3 mW (about
-158 mA), of which 98.8 mW is macro power from the typical-only model,
-so both figures are estimates. The SoC grid must deliver each rail to
+share was measured by the sign-off of run 011 with ideal supplies on
+every M9 pin shape, at 0.7 V and the workload's 109.1 mW (about
+156 mA), most of it macro power from the typical-only model, so both
+figures are estimates. The SoC grid must deliver each rail to
 the block's M9 straps within the remainder, as given below.
 
 =====  =================  ==========================================  =====================
 Rail   Block's drop       Worst point                                 Left to the SoC grid
 =====  =================  ==========================================  =====================
 VDD    14.3 mV (2.04%)    macro u_park/u_rsp_bank1, (205.87, 90.38)   0.96% (6.7 mV)
-VSS    13.8 mV (1.97%)    macro u_park/u_rsp_bank1, (205.87, 90.00)   1.03% (7.2 mV)
+VSS    13.7 mV (1.96%)    macro u_park/u_rsp_bank1, (205.87, 90.00)   1.04% (7.3 mV)
 =====  =================  ==========================================  =====================
 
 6 Building the views
