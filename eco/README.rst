@@ -181,6 +181,29 @@ The [frozen] table starts from
 build/flow/results/asap7/ptw_top/base/6_final.odb and keeps the pins,
 their order, the outline and the placement of every frozen cell.
 
+``make eco-flow`` (eco_flow.mk) builds them. It synthesizes the patched
+RTL with the frozen flow's settings and runs the scripts of eco/flow on
+the frozen routed database, as given in the following table.
+
+====================  ==========================================================================
+Script                Step
+====================  ==========================================================================
+eco_timing.tcl        slack of the frozen database and, at the end, of the ECO database, with P4
+                      from the stage-2 macros and into the hit register
+eco_edit.tcl          copies the new units' cells from the patched netlist, makes the cuts,
+                      connects the unit inputs to the nearest frozen copy of each net, gives a
+                      new sink more than 15 um from a frozen driver a buffer at that driver,
+                      stitches the new flops into a chain, places the new cells with every frozen
+                      cell locked, repairs the nets of the new cells and puts the fill back
+eco_route.tcl         detailed route of the nets without a wire; an attempt that stops with
+                      DRT-1231 leaves the pin, and the next attempt also routes afresh the nets
+                      of every cell in the new cells' rows (three attempts at most)
+eco_picture.py        the layout picture of the stage-2 channel with the new cells outlined
+====================  ==========================================================================
+
+The flow's own finishing steps (extraction, final report, GDS) follow
+the route.
+
 5 Bench
 =======
 
