@@ -83,8 +83,10 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_eco.odb eco/flow/eco_route.tcl
 	done
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
 
-# The flow's own finishing steps: extraction, reports, GDS
-$(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb
+# The flow's own finishing steps: extraction, reports, GDS, after nets
+# that repeat a cell's name are renamed
+$(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb eco/flow/eco_names.tcl
+	$(call eco_session,eco_names,,,)
 	$(call eco_time,eco_finish) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_time,eco_gds) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-gds
 	$(call eco_session,eco_timing,final,$(abspath $(ECO_RESULTS))/6_final.odb,$(abspath $(ECO_RESULTS))/6_final.spef)
