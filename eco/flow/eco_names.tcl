@@ -1,32 +1,64 @@
 # ============================================================================
-# eco_names.tcl: one Verilog namespace for cells and nets
+# eco_names.tcl: flat names for the new units' cells and nets
 # ============================================================================
-# Nets of the patched netlist keep their names in the routed database, and
-# one of them can repeat the name of a frozen cell (_01_ in run 012).
-# Verilog gives cells and nets of a module one namespace, so such a net is
-# renamed with the prefix eco_ before any netlist is written.
+# The frozen database keeps the synthesized hierarchy, and its cells and
+# nets are found under their module instances. The new units have no
+# module instance in it, so a reader that splits a name at '/' (the SPEF
+# reader: STA-1648, STA-1650) finds none of their cells and nets, and
+# they lose their parasitics. Names whose path has no module instance are
+# made flat. Verilog gives cells and nets of a module one namespace, so a
+# net that repeats a cell's name (_01_ in run 012) is renamed as well.
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 
-set cells [dict create]
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] 1
+set paths [dict create]
+foreach mod_inst [$block getModInsts] {
+    dict set paths [$mod_inst getHierarchicalName] 1
 }
 
-set renamed 0
+proc flat_name {name} {
+    return [string map {/ _ . _} $name]
+}
+
+# A '/' with a backslash before it is part of a flat name (the tree's
+# buffers are named after the gates they serve)
+proc without_path {name} {
+    for {set cut [expr {[string length $name] - 1}]} {$cut > 0} {incr cut -1} {
+        if {[string index $name $cut] eq "/" && [string index $name [expr {$cut - 1}]] ne "\\"} {
+            return [expr {![dict exists $::paths [string range $name 0 [expr {$cut - 1}]]]}]
+        }
+    }
+    return 0
+}
+
+proc free_name {block name} {
+    while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        set name eco_$name
+    }
+    return $name
+}
+
+set cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[without_path $name]} {
+        $inst rename [free_name $block [flat_name $name]]
+        incr cells
+    }
+}
+
+set nets 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $cells $name]} {
-        continue
+    if {[without_path $name] || [$block findInst $name] ne "NULL"} {
+        set new [flat_name $name]
+        if {$new eq $name} {
+            set new eco_$name
+        }
+        $net rename [free_name $block $new]
+        incr nets
     }
-    set new eco_$name
-    while {[$block findNet $new] ne "NULL" || [dict exists $cells $new]} {
-        set new eco_$new
-    }
-    $net rename $new
-    puts "ECO names: net $name renamed $new"
-    incr renamed
 }
-puts "ECO names: $renamed nets renamed"
+puts "ECO names: $cells cells and $nets nets given flat or free names"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
