@@ -198,11 +198,14 @@ eco_edit.tcl          copies the new units' cells from the patched netlist, make
 eco_route.tcl         detailed route of the nets without a wire; an attempt that stops with
                       DRT-1231 leaves the pin, and the next attempt also routes afresh the nets
                       of every cell in the new cells' rows (three attempts at most)
+eco_names.tcl         flat names for the new units' cells and nets, which have no module instance
+                      in the frozen database's hierarchy, and a free name for a net that repeats
+                      a cell's name
 eco_picture.py        the layout picture of the stage-2 channel with the new cells outlined
 ====================  ==========================================================================
 
 The flow's own finishing steps (extraction, final report, GDS) follow
-the route.
+eco_names.tcl.
 
 5 Bench
 =======
