@@ -299,25 +299,51 @@ PARITY_ERRORS (register 0x03). Its logic lies beside the stage-2 macros,
 and it keeps the outline, the pins and their order. The patched block's
 behaviour is given in beachcomber-ptw interface description, section 7,
 and its design in beachcomber-ptw specification, section 12. The ECO
-database has not been built yet, so every figure of the ECO that needs
-it is open. The differences are given in the following table.
+database is the frozen routed database of run 011 with the change
+spliced in (run 012). The differences are given in the following table.
 
 ===============================  ===============================  ===============================================
 Item                             Frozen, ptw_top                  ECO, ptw_top_eco
 ===============================  ===============================  ===============================================
 cell name in every view          ptw_top                          ptw_top
-outline                          244.620 x 122.310 um             the same, held by the ECO's sign-off
-pins, edges and order            section 4                        the same, held by the ECO's sign-off, with
-                                                                  the pin order file open
-supply straps                    section 5.1                      open
+outline                          244.620 x 122.310 um             the same
+pins, edges and order            section 4                        the same (the two pin order files differ
+                                                                  only in their title line)
+LEF abstract                     views/ptw_top/ptw_top.lef        the same apart from its title line
+supply straps                    section 5.1                      the same (the ECO adds no strap)
 stage-2 lookup                   parity bit written, never read   parity checked, and a failing matching way
                                                                   is a miss
 register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups, saturating
-added cells                      none                             about 610 estimated, the count open
-bypass latency, stage-2 hit      6 cycles (run 008)               open, with a goal of at most 6
-setup at SS, hold at FF          -14.7 ps, -2.4 ps (run 008)      open
-port arcs (section 2.3)          run 008                          open
-static IR drop, VDD and VSS      2.04%, 1.97% (run 008)           open
-power on the workload            110.3 mW (estimate, run 008)     open
-LEF abstract                     views/ptw_top/ptw_top.lef        open
+added cells                      none                             716, no frozen cell moved
+clock insertion, clk_core        SS 278.7 to 475.3 ps,            SS 284.6 to 481.5 ps,
+                                 FF 163.5 to 300.2 ps             FF 167.2 to 304.5 ps
+setup at SS, hold at FF          +15.9 ps, +1.3 ps (run 011)      +3.4 ps, +1.3 ps (run 012)
+data slew at SS                  0.287 ns                         0.371 ns on 13 pins, over the 0.32 ns limit
+clock pin slew at TT             42.7 ps                          42.7 ps
+static IR drop, VDD and VSS      2.04%, 1.96%                     2.04%, 1.96% (estimates)
+power on the workload            109.1 mW (estimate)              109.2 mW (estimate)
+sign-off                         SIGNOFF PASS (run 011)           not signed off: data slew and the parity
+                                                                  cases at gate level (signoff/pending)
 ===============================  ===============================  ===============================================
+
+The ECO's port arcs follow those of section 2.3 within 11 ps, since
+its clock tree carries the new registers. They are given below in the
+same form, printed by flow/handoff/arc_table.py from the committed ECO
+views.
+
+============================  ========  =========  =========  =========  ==================  ==================
+Group                         Clock     Setup, SS  Hold, SS   Hold, FF   Clock to output,    Clock to output,
+                                                                         SS, latest          FF, earliest
+============================  ========  =========  =========  =========  ==================  ==================
+req_valid, req_data           clk_core  142.1      282.2      171.0
+req_ready, req_stream_ready   clk_core                                   588.0               264.7
+rsp_ready                     clk_core  97.4       239.5      150.8
+rsp_valid, rsp_data           clk_core                                   602.7               285.0
+axi inputs                    clk_core  20.3       225.0      156.0
+axi outputs                   clk_core                                   642.4               273.2
+reg inputs                    clk_reg   72.1       11.7       15.7
+reg_ack, reg_rdata            clk_reg                                    283.2               115.6
+irq_guest, irq_hyp            clk_core                                   535.9               270.0
+scan_in                       both      38.7       282.3      164.6
+scan_out                      clk_core                                   566.9               269.8
+============================  ========  =========  =========  =========  ==================  ==================

@@ -30,6 +30,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 010    final RTL, tree E, to DR       detailed DR   -11.3      -0.013       +2.8       0           0      --
 010    post-route repair              routed        +16.4      0            -2.4       0           0      --
 011    ECO round after the repair     GDS           +15.9      0            +1.3       0           0      7,841
+012    stage-2 parity ECO on 011      GDS           +3.4       0            +1.3       0           0      7,950
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -41,7 +42,8 @@ setup WNS +5.1 ps and TNS 0 at SS, utilization 51.51%, eight chains of
 Run 010's figures are the post-route repair's reports on extracted
 wires, before and after the repair (flow, not sign-off). Run 011's come
 from its full sign-off, which passed every check of ptw_top
-(011_closure.rst).
+(011_closure.rst), and run 012's from the sign-off of the ECO database
+(012_parity_eco.rst).
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

@@ -9,65 +9,71 @@ stage-1 faults to the guest and stage-2 faults to the hypervisor. It is
 one flat hard block, `ptw_top`, in ASAP7 at 900 MHz, with 22 SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of ptw_top](runs/008_routing.png)
+![Routed layout of ptw_top](runs/010_routing.png)
 
-The picture shows the routed block of run 008 as the flow's final
-report draws it: the stage-1 and stage-2 cache columns across the
-middle, the parking macros in the east, the syndrome log in the
-north-west corner and the walker in the south band. runs/008_units.png
-colours the same cells by unit.
+The picture shows the routed block as the flow's final report draws it
+(run 010; run 011 differs from it by 10 cells): the stage-1 and stage-2
+cache columns across the middle, the parking macros in the east, the
+syndrome log in the north-west corner and the walker in the south band.
+runs/010_units.png colours the same cells by unit.
 
 ## Status
 
-The design is **not signed off**. The outline is frozen at a die of
-244.620 x 122.310 um and a core of 242.460 x 120.150 um. The RTL
-changed after the freeze for the drain rate after back-pressure, the
-read-ahead review findings and the parking rows' register names
-(doc/specification.rst, section 14); the bench passes 16 of 16 on it,
-with drain_rate_pct 99, hit_throughput_pct 100 and bypass latency 6.
+The frozen block **ptw_top passes its full sign-off** in run 011
+(runs/011_closure.rst): `signoff run signoff/ptw_top.toml` passed every
+check on the database that `make final` rebuilt from an empty build/
+folder, and `signoff run signoff/ptw_top.toml --release` on the same
+database gave SIGNOFF PASS with 30 checks passed and nothing pending.
+The own checks (scan shift, SLVT share, clock skew at SS and FF,
+floorplan) pass on the same database.
+The outline is frozen at a die of 244.620 x 122.310 um and a core of
+242.460 x 120.150 um. The RTL changed after the freeze for the drain
+rate after back-pressure, the read-ahead review findings and the
+parking rows' register names (doc/specification.rst, section 14).
 
-Run 008's full `signoff run`, on the frozen RTL, missed:
+The late change (stage-2 parity check and PARITY_ERRORS, eco/) is
+built as an ECO on that database by `make eco-flow` (run 012,
+runs/012_parity_eco.rst): 716 cells added beside the stage-2 macros and
+at the drivers they tap, no frozen cell moved, 2,730 nets routed again
+with no router marker, setup +15.1 ps at SS and hold +1.3 ps at FF on
+the flow's extraction (+3.4 ps and +1.3 ps in sign-off), and P4 at
+249.3 ps against the 150 ps held for the change. Its full `signoff run signoff/ptw_top_eco.toml --record`
+passed 28 checks (the [frozen] check among them: no pin, outline or
+placement change) and failed two, now listed in signoff/pending. Data
+slew at SS reaches 0.371 ns against 0.32 ns on 13 pins of the new units
+and of a frozen driver whose net now reaches the counter in the stage-2
+channel. The parity cases fail in gate-level simulation on both
+netlists, because the patched bench finds the tag macro's model by its
+RTL path, which the netlists do not keep, and injects no flip. The own
+checks on the ECO database pass except the chain balance of
+checks/floorplan_check.py: the 17 new flops all joined chain 3 (1,065
+flops against 1,048), which the shift simulation passes. **The ECO
+database is therefore not signed off, and release 1.0 is not marked.**
 
-- setup at SS misses by 14.7 ps on 5 of 17,975 endpoints, and hold at
-  FF by 2.4 ps on two endpoints from axi_arready;
-- data slew reaches 0.383 ns at SS against 0.32 ns on 19 walker pins,
-  and three scan_in ports meet their first flop with no buffer;
-- clock pin slew reaches 230.7 ps at TT against 60 ps, and 4 clk_core
-  port registers lie up to 77.3 ps from the mean against 55.6 ps (the
-  own clock check agrees);
-- the sign-off's RTL comparison finds no partner for the parking rows'
-  row_state registers, which synthesis renamed.
-
-Run 010 (runs/010_closure.rst) took the final RTL with the designed
-clock tree of run 009 through detailed routing with no router marker:
-2,627 hold buffers ahead of routing against about 9,600 in run 008, and
-on extracted wires setup -11.3 ps at SS (3 endpoints) and hold +2.8 ps
-at FF before the post-route repair. After three fixes to its
-incremental detailed route (DRT-1231, DRT-0222 twice), the repair routed
-with no marker and, on its own extracted report, gave setup +16.4 ps at
-SS with no slew violation and hold -2.4 ps at FF on 5 input-port
-endpoints. A full `signoff run` of the run 010 database passed 24 checks and
-ended SIGNOFF FAIL on hold at FF (-2.1 ps, 5 input endpoints) and clock
-pin slew at TT (83.4 ps, 23 pins), both in signoff/pending, and on run
-008 rows that no longer fail, now removed. Setup, data slew, port skew,
-the RTL comparison, DRC and LVS passed (runs/010_closure.rst).
-
-Run 007, on the flow before the cache ways were spaced apart, had the
-same kinds of misses and 12 router markers, which the spacing removed.
+Run 011 closed the last two misses of run 010 with an ECO round on the
+extracted wires of the repaired database (flow/scripts/route_eco.tcl),
+a stage of its own after the post-route repair. The repair's clock pin
+moves had loaded one leaf with 23 far AXI address registers (83.4 ps of
+clock pin slew at TT) and left 4 input paths 1.7 ps short of hold at FF.
+The round gave those registers a clock buffer of their own and repaired
+hold on extracted parasitics: 10 cells, 22 nets routed again, no router
+marker.
 
 Known weaknesses, found by runs or by reasoning:
 
-- The placed count (70,099 cells after routing, about 9,600 of them hold
-  buffers) is well above the planned 48,000; the synthesized count is
-  55,541 at the smallest accepted slot count.
-- Clock gate branches arrive 60 to 80 ps away from the register leaves,
-  and the tree has no slew target. That drives most hold buffers and
-  the setup, clock slew and port skew misses (runs 006 to 008).
-- Hold at FF misses by up to 2.4 ps on 5 input-port endpoints after the
-  post-route repair (run 010, flow report); no ECO round follows it yet.
-- The late change (stage-2 parity, eco/) has its RTL and bench patches
-  and passes its bench, but no physical ECO flow on the routed database,
-  no ECO sign-off and no hand-off views of it.
+- The ECO database misses data slew at SS on 13 pins and the parity
+  cases at gate level, and its scan chains are not balanced
+  (signoff/pending). No repair round has run on the routed ECO yet.
+- Hold at FF passes by 1.3 ps, on the scan input of a register behind
+  the ECO round's clock buffer. Flat timing in an SoC top may read a
+  few picoseconds worse than the block alone.
+- The synthesized count (56,004 cells) and the routed count (59,396
+  without taps and fill) lie above the planned 48,000, below the
+  96,000 ceiling.
+- Timing through the macros, macro power and IR drop rest on the
+  typical-only SRAM views and are estimates.
+- The sign-off's DRC judges 65 of the die's 325 windows, and its LVS
+  traces metal to the cells' pins without a device deck.
 - The starvation bound between streams is met exactly at its limit of
   10 cycles in the bench; read-ahead case RA3 is not reached from the
   ports, and abort waits are not timed.
@@ -78,42 +84,68 @@ Known weaknesses, found by runs or by reasoning:
 ## Targets and results
 
 The table gives each target of the specification with the figure
-measured and the run that gave it. Sign-off figures come from the full
-`signoff run` of run 008 on the routed database, with extracted
-parasitics. Timing through the macros and macro power rest on their
-typical-only views and are estimates.
+measured and the run that gave it. Figures of run 011 come from its
+full `signoff run` on the routed database with extracted parasitics,
+or from the own checks where named. Timing through the macros, power
+and IR drop rest on the typical-only macro views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | -14.7 ps (5 endpoints, TNS -31.9 ps); TT +161.1 ps, FF +225.3 ps | 008 |
-| hold | >= 0 at SS, TT and FF | +4.2 / +4.9 / -2.4 ps (2 endpoints at FF) | 008 |
-| register clock | 4,000 ps, 100 ps uncertainty | met in both modes | 008 |
-| shift mode | 10 ns, 2 ns port budgets | setup +251.6 ps at SS; hold as in func | 008 |
-| port register skew | within 5% of the period or 30 ps of the mean | clk_core 77.3 ps at SS (bar 55.6), 4 of 716 registers | 008 |
-| clock insertion | reported | clk_core mean 389.2 ps at SS, 227.3 ps at FF (own check) | 008 |
-| bypass latency, stage-2 hit | at most 6 cycles | 6 (`bench_bypass_latency_cycles`) | 008 |
-| hit throughput | 100 per 100 cycles | 100 (`bench_hit_throughput_pct`) | 008 |
-| outline | 2:1 east-west, frozen at RTL freeze | die 244.620 x 122.310 um, core 242.460 x 120.150 um | 008 |
-| starting utilization | 52% | 51.58% at global placement; 56.2% after routing | 008 |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | 008 |
-| scan | 8 chains, full scan | 8 chains of 1,035 and 1,036 flops, SCAN PASS on the routed netlist | 008 |
-| cells | about 48,000 placed (ceiling 96,000) | 55,541 synthesized, 70,099 after routing | 008 |
-| signal routing | M1 to M7 | M2 to M7, no global overflow, no router marker | 008 |
-| static IR drop | 3% per rail at 1.5 mW per macro | 2.04% (14.3 mV), estimate | 008 |
-| DRC, LVS | sign-off checks | DRC 0 judged markers on 65 of 325 windows; LVS pass (pins traced, no device deck) | 008 |
-| power, workload | reported | 110.3 mW, 98.8 mW of it macros (estimate) | 008 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 008 |
-| coverage | 90% lines and branches from RTL freeze | 98.7% lines, 96.1% branches | 008 |
+| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | +15.9 ps; TT +151.5 ps, FF +217.6 ps | 011 |
+| hold | >= 0 at SS, TT and FF | +20.1 / +7.2 / +1.3 ps | 011 |
+| register clock | 4,000 ps, 100 ps uncertainty | met in both modes | 011 |
+| shift mode | 10 ns, 2 ns port budgets | met (sign-off slack check) | 011 |
+| clock pin slew | at most 60 ps at TT | 42.7 ps, 0 of 8,392 pins over | 011 |
+| data slew | at most 0.32 ns | 0.287 ns at SS | 011 |
+| port register skew | within 5% of the period or 30 ps of the mean | clk_core 41.4 ps at SS (bar 55.6), 0 of 732 registers over | 011 |
+| clock insertion | reported | clk_core mean 410.1 ps at SS (353.5 to 498.9), 237.6 ps at FF (own check) | 011 |
+| hold buffers | project target: half of run 008's 9,600 or fewer | 2,760 | 011 |
+| bypass latency, stage-2 hit | at most 6 cycles | 6 (`bench_bypass_latency_cycles`) | 011 |
+| hit throughput | 100 per 100 cycles | 100 (`bench_hit_throughput_pct`) | 011 |
+| drain rate after back-pressure | at least 95 per 100 cycles | 99 (`bench_drain_rate_pct`) | 011 |
+| outline | 2:1 east-west, frozen at RTL freeze | die 244.620 x 122.310 um (29,919 um2), core 242.460 x 120.150 um | 011 |
+| starting utilization | 52% | 51.58% at global placement | 008 |
+| SLVT share | at most 28% | 0% (LVT 35.5%, RVT 64.5%) | 011 |
+| scan | 8 chains, full scan | 8 chains of 1,048 flops, SCAN PASS on the routed netlist | 011 |
+| cells | about 48,000 placed (ceiling 96,000) | 56,004 synthesized; after routing 59,396 without taps and fill (70,099 in run 008), 50,353 without buffers and ties as sign-off counts | 011 |
+| signal routing | M1 to M7 | M2 to M7, no global overflow, no router marker | 011 |
+| static IR drop | 3% per rail at 1.5 mW per macro | VDD 2.04% (14.3 mV), VSS 1.96% (13.7 mV), estimate | 011 |
+| DRC, LVS | sign-off checks | passed; DRC on 65 of 325 windows, LVS pins traced, no device deck | 011 |
+| power, workload | reported | 109.1 mW (estimate) | 011 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 011 |
+| coverage | 90% lines and branches from RTL freeze | 99.8% lines, 99.0% branches | 011 |
+
+The ECO database (ptw_top_eco) holds the same limits. Its figures, from
+its full `signoff run` (run 012) and the own checks, are given below
+where they differ from the frozen block's.
+
+| Target | Specification | Measured, ECO | Run |
+|---|---|---|---|
+| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | +3.4 ps; TT +148.3 ps, FF +215.3 ps | 012 |
+| hold | >= 0 at SS, TT and FF | +20.2 / +7.2 / +1.3 ps | 012 |
+| data slew | at most 0.32 ns | **0.371 ns at SS on 13 pins (miss)**; 0.276 ns at TT | 012 |
+| clock pin slew | at most 60 ps at TT | 42.7 ps, 0 of 8,411 pins over | 012 |
+| port register skew | within 5% of the period or 30 ps of the mean | clk_core 40.9 ps at SS (bar 55.6) | 012 |
+| parity goals | `bench_parity_errors_counted` at least 1, `bench_parity_hit_latency_cycles` at most 6 | 1 and 6 | 012 |
+| bypass latency, hit throughput, drain rate | 6 cycles, 100, 95 | 6, 100, 99 | 012 |
+| frozen layout | pins, pin order, outline and placement kept | 0 changes; 716 cells added, none moved, 2,595 nets routed again | 012 |
+| P4 slack kept for the change | 150 ps at SS | 249.3 ps (flow report) | 012 |
+| gate-level simulation | bench on both netlists | **parity cases fail on both netlists (bench injection, miss)**; the other 20 items pass | 012 |
+| cells | ceiling 96,000 | 56,956 synthesized, 51,258 without buffers and ties | 012 |
+| static IR drop, power | 3% per rail | VDD 2.04%, VSS 1.96%; 109.2 mW (estimates) | 012 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 99.8% lines, 99.1% branches | 012 |
+| own checks | scan shift, SLVT share, clock skew, floorplan | SCAN PASS, VT PASS, CLOCK SKEW PASS; **chain balance fails (1,065 against 1,048 flops)** | 012 |
 
 ## Build
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing: bench, coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the four-state reset check, each own check on its bad inputs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan, threshold share and scan checks |
+| `make ci` | the checks of every landing: bench, coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the ECO's bench (`signoff run signoff/ptw_top_eco.toml --only lock,design,bench`), the four-state reset check, each own check on its bad inputs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan, threshold share and scan checks |
 | `make place` | synthesis, floorplan and global placement (flow/) |
-| `make final` | the flow to the routed database and GDS |
-| `make signoff` | the flow to GDS, the own checks on the routed database (`make final-checks`) and a full `signoff run signoff/ptw_top.toml` |
-| `make handoff` | GDS, netlist, SPEF, LEF abstract, one Liberty view per corner and both SDC files in build/handoff |
+| `make final` | the flow to the routed database and GDS, with the post-route repair and ECO round |
+| `make eco-flow` | the late change: the patched RTL synthesized and spliced into the frozen routed database, routed and written to GDS (build/eco/flow) |
+| `make signoff` | both databases to GDS, the own checks on each (`make final-checks`, `make eco-checks`), the hand-off views, and a full `signoff run` of signoff/ptw_top.toml and signoff/ptw_top_eco.toml |
+| `make handoff` | GDS, netlist, SPEF, LEF abstract, one Liberty view per corner (each in a session of its own), both SDC files and the pin order of each database in build/handoff; `make views` copies the committed ones to views/ |
 | `make pictures` | the routing, congestion and unit pictures of the routed block |
 | `make model` | the Murphi models of the parking rules (outside CI, needs the `rumur` package) |
 
@@ -126,7 +158,8 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; `signoff help` describes it), OpenROAD-flow-scripts
 with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`,
 OpenROAD, Verilator 5, Icarus Verilog 13, Python 3, KLayout's Python
-module in `$PYTHON_EXE` and ImageMagick's `convert` for the pictures.
+module in `$PYTHON_EXE`, GNU `patch` for the ECO's sources and
+ImageMagick's `convert` for the pictures.
 `make model` also needs Rumur (Debian package `rumur`).
 
 ## Documents
@@ -137,4 +170,7 @@ module in `$PYTHON_EXE` and ImageMagick's `convert` for the pictures.
 | doc/interface.rst | ports, formats, registers and behaviour at the ports |
 | doc/design_review.rst | review findings of the plan and the test or run that covers each |
 | doc/verification.rst | the test plan of the bench |
+| doc/integration.rst | integration notes for the SoC: views, clocks, budgets, pins, supply, and the frozen and ECO views |
+| eco/README.rst | the late change: patches, splice points, the ECO flow and its bench |
+| views/ | the committed LEF, Liberty and pin order files of both databases, generated by `make views` |
 | runs/ | the table of runs and a record of each run that decided something |
