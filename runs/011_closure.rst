@@ -82,7 +82,7 @@ router markers                 --              0
 
 The full sign-off of this database passed every check except two
 pending rows of run 010, under which nothing failed any more. They were
-removed, so signoff/pending is empty. The following table gives its
+removed, so signoff/pending holds no row of ptw_top. The following table gives its
 figures against run 010's.
 
 ================================  ======================  ====================
