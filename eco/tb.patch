@@ -1,6 +1,6 @@
 diff -ruN a/fakeram7_128x64.sv b/fakeram7_128x64.sv
 --- a/fakeram7_128x64.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/fakeram7_128x64.sv	2026-12-22 02:20:11.484044381 +0000
++++ b/fakeram7_128x64.sv	2026-12-23 02:59:23.531337287 +0000
 @@ -0,0 +1,50 @@
 +// ============================================================================
 +// fakeram7_128x64.sv: 128x64 single-port RAM model with a bench port
@@ -54,7 +54,7 @@ diff -ruN a/fakeram7_128x64.sv b/fakeram7_128x64.sv
 +endmodule
 diff -ruN a/ptw_macro_port_pkg.sv b/ptw_macro_port_pkg.sv
 --- a/ptw_macro_port_pkg.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/ptw_macro_port_pkg.sv	2026-12-22 02:20:11.483983397 +0000
++++ b/ptw_macro_port_pkg.sv	2026-12-23 02:59:23.531461560 +0000
 @@ -0,0 +1,37 @@
 +// ============================================================================
 +// ptw_macro_port_pkg.sv: bench access to the macro model words
@@ -95,8 +95,8 @@ diff -ruN a/ptw_macro_port_pkg.sv b/ptw_macro_port_pkg.sv
 +endpackage
 diff -ruN a/ptw_parity_tests_pkg.sv b/ptw_parity_tests_pkg.sv
 --- a/ptw_parity_tests_pkg.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/ptw_parity_tests_pkg.sv	2026-12-22 02:20:11.484098002 +0000
-@@ -0,0 +1,922 @@
++++ b/ptw_parity_tests_pkg.sv	2026-12-23 02:59:30.830494840 +0000
+@@ -0,0 +1,932 @@
 +// ============================================================================
 +// ptw_parity_tests_pkg.sv: stage-2 parity check and PARITY_ERRORS tests
 +// ============================================================================
@@ -133,18 +133,28 @@ diff -ruN a/ptw_parity_tests_pkg.sv b/ptw_parity_tests_pkg.sv
 +      return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
 +    endfunction
 +
++    // The RTL names a model ptw_tb.dut.u_s2_cache.u_tag0.u_macro. The
++    // gate-level run flattens the netlist into one instance name with a
++    // prefix of its own (ptw_tb.dut.u_u_s2_cache.u_tag0.u_macro in the
++    // ECO's sign-off), so the path may follow a dot or an underscore.
++    // Exactly one model must match either way.
 +    static function string model_of(string macro);
 +      string found;
++      string names;
 +      int    found_count;
 +      found = "";
++      names = "";
 +      found_count = 0;
-+      foreach (ptw_macro_port_pkg::macro_names[index])
-+        if (ends_with(ptw_macro_port_pkg::macro_names[index], {".", macro, ".u_macro"})) begin
++      foreach (ptw_macro_port_pkg::macro_names[index]) begin
++        if (ends_with(ptw_macro_port_pkg::macro_names[index], {".", macro, ".u_macro"}) ||
++            ends_with(ptw_macro_port_pkg::macro_names[index], {"_", macro, ".u_macro"})) begin
 +          found = ptw_macro_port_pkg::macro_names[index];
 +          found_count++;
 +        end
++        names = {names, " ", ptw_macro_port_pkg::macro_names[index]};
++      end
 +      if (found_count != 1)
-+        fail($sformatf("%0d macro models named %s, expected 1", found_count, macro));
++        fail($sformatf("%0d macro models named %s, expected 1; models:%s", found_count, macro, names));
 +      return found;
 +    endfunction
 +
@@ -1020,8 +1030,8 @@ diff -ruN a/ptw_parity_tests_pkg.sv b/ptw_parity_tests_pkg.sv
 +
 +endpackage
 diff -ruN a/ptw_tb.sv b/ptw_tb.sv
---- a/ptw_tb.sv	2026-12-22 02:20:11.478571522 +0000
-+++ b/ptw_tb.sv	2026-12-22 02:20:11.626143244 +0000
+--- a/ptw_tb.sv	2026-12-23 02:59:23.523628752 +0000
++++ b/ptw_tb.sv	2026-12-23 02:59:23.532284120 +0000
 @@ -12,6 +12,7 @@
    import ptw_model_pkg::*;
    import ptw_tb_pkg::*;
