@@ -80,7 +80,7 @@ load_ff = 10
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch where scan chain 0 passes from the clk_reg flops to the clk_core flops"
+reason = "lockup latches: where scan chain 0 passes from the clk_reg flops to the clk_core flops, and in front of the new flops in each chain, since the gated counter clock arrives after the clock of the frozen flops"
 
 [[allow]]
 what   = "constant_output"
