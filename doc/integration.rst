@@ -14,10 +14,11 @@ register host to its north. The block runs its core at 900 MHz and its
 register port at 250 MHz, uses M1 to M7 for signals and M8 and M9 for its
 supply, and contains 22 SRAM macros.
 
-The frozen block passes its full sign-off (run 011). The views
-committed in views/ptw_top were written from that routed database, and
-those of the late change, in views/ptw_top_eco, from the ECO database
-built on it (section 7).
+The frozen block passes its full sign-off (run 011), and so does the
+ECO database of the late change (run 014, release 1.0). The views
+committed in views/ptw_top were written from the frozen routed
+database, and those of the late change, in views/ptw_top_eco, from the
+ECO database built on it (run 013, section 7).
 
 1 Views
 =======
@@ -166,6 +167,10 @@ reaches every scan flop and clock gate, so it must settle that long
 before the first clock edge after a change. The flops form 8 chains of
 1,048 flops (run 011). Chain 0 starts with the clk_reg flops
 at scan_in[0] and passes to the clk_core flops behind a lockup latch.
+In the ECO database each chain also holds two or three of the change's
+17 flops, behind a lockup latch of its own: chain 4 has 1,051 flops and
+the others 1,050 (run 013). A tester's patterns for the frozen block do
+not serve the ECO database.
 When test_mode is 1 the reset synchronizers are bypassed, so each reset
 pin drives its domain's reset directly.
 
@@ -300,7 +305,8 @@ and it keeps the outline, the pins and their order. The patched block's
 behaviour is given in beachcomber-ptw interface description, section 7,
 and its design in beachcomber-ptw specification, section 12. The ECO
 database is the frozen routed database of run 011 with the change
-spliced in (run 012). The differences are given in the following table.
+spliced in (run 013, the second layout of the change), signed off in
+run 014. The differences are given in the following table.
 
 ===============================  ===============================  ===============================================
 Item                             Frozen, ptw_top                  ECO, ptw_top_eco
@@ -314,20 +320,22 @@ supply straps                    section 5.1                      the same (the 
 stage-2 lookup                   parity bit written, never read   parity checked, and a failing matching way
                                                                   is a miss
 register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups, saturating
-added cells                      none                             716, no frozen cell moved
-clock insertion, clk_core        SS 278.7 to 475.3 ps,            SS 284.6 to 481.5 ps,
-                                 FF 163.5 to 300.2 ps             FF 167.2 to 304.5 ps
-setup at SS, hold at FF          +15.9 ps, +1.3 ps (run 011)      +3.4 ps, +1.3 ps (run 012)
-data slew at SS                  0.287 ns                         0.371 ns on 13 pins, over the 0.32 ns limit
+added cells                      none                             719, no frozen cell moved
+scan chains                      8 chains of 1,048 flops          8 chains of 1,050 and 1,051 flops, with 9
+                                                                  more lockup latches (section 2.4)
+clock insertion, clk_core        SS 278.7 to 475.3 ps,            SS 282.2 to 482.2 ps,
+                                 FF 163.5 to 300.2 ps             FF 165.8 to 305.0 ps
+setup at SS, hold at FF          +15.9 ps, +1.3 ps (run 011)      +1.8 ps, +1.3 ps (run 013)
+data slew at SS                  0.287 ns                         0.308 ns
 clock pin slew at TT             42.7 ps                          42.7 ps
 static IR drop, VDD and VSS      2.04%, 1.96%                     2.04%, 1.96% (estimates)
-power on the workload            109.1 mW (estimate)              109.2 mW (estimate)
-sign-off                         SIGNOFF PASS (run 011)           not signed off: data slew and the parity
-                                                                  cases at gate level (signoff/pending)
+power on the workload            109.1 mW (estimate)              109.2 mW (estimate, run 014)
+sign-off                         SIGNOFF PASS (runs 011 and 014)  SIGNOFF PASS (run 014), release 1.0
 ===============================  ===============================  ===============================================
 
-The ECO's port arcs follow those of section 2.3 within 11 ps, since
-its clock tree carries the new registers. They are given below in the
+The ECO's port arcs follow those of section 2.3 within 11.1 ps (the
+hold of scan_in at SS), since its clock tree carries the new registers
+and the ECO route laid signal wires beside the clk_core root (runs/013_eco_closure.rst). They are given below in the
 same form, printed by flow/handoff/arc_table.py from the committed ECO
 views.
 
@@ -335,15 +343,15 @@ views.
 Group                         Clock     Setup, SS  Hold, SS   Hold, FF   Clock to output,    Clock to output,
                                                                          SS, latest          FF, earliest
 ============================  ========  =========  =========  =========  ==================  ==================
-req_valid, req_data           clk_core  142.1      282.2      171.0
-req_ready, req_stream_ready   clk_core                                   588.0               264.7
-rsp_ready                     clk_core  97.4       239.5      150.8
-rsp_valid, rsp_data           clk_core                                   602.7               285.0
-axi inputs                    clk_core  20.3       225.0      156.0
-axi outputs                   clk_core                                   642.4               273.2
+req_valid, req_data           clk_core  157.2      279.4      169.4
+req_ready, req_stream_ready   clk_core                                   582.2               263.1
+rsp_ready                     clk_core  99.9       237.2      149.6
+rsp_valid, rsp_data           clk_core                                   600.2               283.6
+axi inputs                    clk_core  22.8       222.1      154.6
+axi outputs                   clk_core                                   639.9               271.6
 reg inputs                    clk_reg   72.1       11.7       15.7
 reg_ack, reg_rdata            clk_reg                                    283.2               115.6
-irq_guest, irq_hyp            clk_core                                   535.9               270.0
-scan_in                       both      38.7       282.3      164.6
-scan_out                      clk_core                                   566.9               269.8
+irq_guest, irq_hyp            clk_core                                   533.1               268.4
+scan_in                       both      38.7       283.3      165.4
+scan_out                      clk_core                                   565.2               270.6
 ============================  ========  =========  =========  =========  ==================  ==================

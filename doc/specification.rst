@@ -816,6 +816,13 @@ ECO taps it and adds no cell for it. The splice points in the frozen
 netlist and the nets that the ECO re-points are given in the
 description of the ECO that is kept with its patches.
 
+In the layout the parity check and the counter's flops stand in the
+stage-2 channel, beside the macros they read, and the read of 0x03
+stands beside the register bridge and the register file, between which
+it lies, so that only the 16 count bits and the address decode cross
+the die (run 013). The change's 17 flops join all eight scan chains, two
+or three to a chain.
+
 13 Protocol models
 ==================
 

@@ -153,7 +153,7 @@ ptw_parity_counter     92      12.4        16 flip-flops, 1 clock gate (ICGx1)
 The longest path of ptw_parity_check, from a read-data bit to the hit,
 is 9 cells and 251 ps at SS without wires. The 17 new flip-flops are
 not scan flops in the synthesized units, so the ECO script maps them
-to scan flops and stitches them into a chain, or the scan targets
+to scan flops and stitches them into the chains, or the scan targets
 cannot hold.
 
 4 Build
@@ -193,19 +193,42 @@ eco_timing.tcl        slack of the frozen database and, at the end, of the ECO d
 eco_edit.tcl          copies the new units' cells from the patched netlist, makes the cuts,
                       connects the unit inputs to the nearest frozen copy of each net, gives a
                       new sink more than 15 um from a frozen driver a buffer at that driver,
-                      stitches the new flops into a chain, places the new cells with every frozen
-                      cell locked, repairs the nets of the new cells and puts the fill back
+                      spreads the new flops over the 8 chains (section 4.1), places the new
+                      cells with every frozen cell locked, repairs the nets of the new cells
+                      with the frozen flow's slew and capacitance margins and puts the fill
+                      back
 eco_route.tcl         detailed route of the nets without a wire; an attempt that stops with
                       DRT-1231 leaves the pin, and the next attempt also routes afresh the nets
                       of every cell in the new cells' rows (three attempts at most)
 eco_names.tcl         flat names for the new units' cells and nets, which have no module instance
                       in the frozen database's hierarchy, and a free name for a net that repeats
                       a cell's name
-eco_picture.py        the layout picture of the stage-2 channel with the new cells outlined
+eco_picture.py        the layout pictures of the stage-2 channel and of the whole die, with the
+                      new cells outlined
 ====================  ==========================================================================
 
 The flow's own finishing steps (extraction, final report, GDS) follow
 eco_names.tcl.
+
+4.1 Placement and scan rules of the splice
+------------------------------------------
+
+Each new cell starts at the mean of the frozen pins that it connects
+to and of the new cells beside it, held inside the stage-2 channel.
+A cell that drives frozen sinks whose mean lies more than 40 um outside
+the channel stands at the mean of its frozen pins instead, unheld.
+These are the counter's register read multiplexer and its inverters
+(32 cells in run 013): they join access_rdata between the context unit
+and the register bridge, both about 90 um west of the channel, so that
+only the 16 count bits and the address decode cross to them.
+
+The new flops keep the chains balanced within one flop: each goes to
+the chain that is shortest at that moment, the nearest first when
+chains are equal. A chain takes its share in front of the frozen flop
+where it passes nearest to the new flops, at a link between two flops
+of the clk_core port, and each group of new flops that shares a clock
+net follows a lockup latch (DLLx1) clocked like the member before it.
+The script stops (FLW-0964) if the chains end more than one flop apart.
 
 5 Bench
 =======
@@ -221,3 +244,13 @@ bench_parity_errors_counted        min 1   ``FIGURE parity_errors_counted N``
 bench_parity_hit_latency_cycles    max 6   ``FIGURE parity_hit_latency_cycles N``, hits
                                            on a refilled entry
 =================================  ======  ==============================================
+
+The parity cases flip bits of the stage-2 entries through a bench port
+of the macro model (tb.patch: fakeram7_128x64.sv and
+ptw_macro_port_pkg.sv), which each model serves under its instance
+name. A case finds the model of a way by the end of that name: the RTL
+gives ``ptw_tb.dut.u_s2_cache.u_tag0.u_macro``, and the sign-off's
+flattened netlists give ``ptw_tb.dut.u_u_s2_cache.u_tag0.u_macro``, so
+the path may follow a dot or an underscore, and exactly one model must
+match. The same cases therefore run on the RTL and on both netlists
+(runs/013_eco_closure.rst, section 2.2).

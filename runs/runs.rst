@@ -31,6 +31,8 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 010    post-route repair              routed        +16.4      0            -2.4       0           0      --
 011    ECO round after the repair     GDS           +15.9      0            +1.3       0           0      7,841
 012    stage-2 parity ECO on 011      GDS           +3.4       0            +1.3       0           0      7,950
+013    parity ECO, second layout      GDS           +1.8       0            +1.3       0           0      7,951
+014    release 1.0 sign-off (013)     sign-off      +1.8       0            +1.3       0           0      7,951
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -43,7 +45,10 @@ Run 010's figures are the post-route repair's reports on extracted
 wires, before and after the repair (flow, not sign-off). Run 011's come
 from its full sign-off, which passed every check of ptw_top
 (011_closure.rst), and run 012's from the sign-off of the ECO database
-(012_parity_eco.rst).
+(012_parity_eco.rst). Run 013 is the ECO's second layout, with the
+misses of run 012 mended (013_eco_closure.rst); its row gives the
+sign-off's figures of run 014, the release run (014_release.rst), which
+signed off both databases.
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

@@ -46,3 +46,11 @@ view.insert_layer(view.end_layers(), properties)
 view.zoom_box(region)
 view.save_image(png, width, int(width * region.height() / region.width()))
 print(f"{png}: {count} new cells outlined in {region}")
+
+# The whole die beside it (NAME_die.png), since the register read
+# multiplexer and the scan lockup latches stand outside the channel
+die_png = re.sub(r"\.png$", "", png) + "_die.png"
+die = top_cell.dbbox()
+view.zoom_box(die)
+view.save_image(die_png, 2 * width, int(2 * width * die.height() / die.width()))
+print(f"{die_png}: {count} new cells outlined in {die}")

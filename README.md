@@ -32,23 +32,33 @@ rate after back-pressure, the read-ahead review findings and the
 parking rows' register names (doc/specification.rst, section 14).
 
 The late change (stage-2 parity check and PARITY_ERRORS, eco/) is
-built as an ECO on that database by `make eco-flow` (run 012,
-runs/012_parity_eco.rst): 716 cells added beside the stage-2 macros and
-at the drivers they tap, no frozen cell moved, 2,730 nets routed again
-with no router marker, setup +15.1 ps at SS and hold +1.3 ps at FF on
-the flow's extraction (+3.4 ps and +1.3 ps in sign-off), and P4 at
-249.3 ps against the 150 ps held for the change. Its full `signoff run signoff/ptw_top_eco.toml --record`
-passed 28 checks (the [frozen] check among them: no pin, outline or
-placement change) and failed two, now listed in signoff/pending. Data
-slew at SS reaches 0.371 ns against 0.32 ns on 13 pins of the new units
-and of a frozen driver whose net now reaches the counter in the stage-2
-channel. The parity cases fail in gate-level simulation on both
-netlists, because the patched bench finds the tag macro's model by its
-RTL path, which the netlists do not keep, and injects no flip. The own
-checks on the ECO database pass except the chain balance of
-checks/floorplan_check.py: the 17 new flops all joined chain 3 (1,065
-flops against 1,048), which the shift simulation passes. **The ECO
-database is therefore not signed off, and release 1.0 is not marked.**
+built as an ECO on that database by `make eco-flow` (run 013,
+runs/013_eco_closure.rst): 719 cells added beside the stage-2 macros,
+beside the register bridge (the counter's read multiplexer) and at the
+drivers and chain links they tap, no frozen cell moved, 2,683 nets
+routed again with no router marker, and P4 at 257.3 ps against the
+150 ps held for the change. **The ECO database ptw_top_eco passes its
+full sign-off**: `make signoff SIGNOFF_FLAGS=--record` (run 014,
+runs/014_release.rst) gave SIGNOFF PASS for ptw_top (29 checks) and
+ptw_top_eco (30 checks, the [frozen] check among them: no pin, outline
+or placement change), and the own checks of both databases pass. Run
+013 mended the three misses of run 012 at their causes: data slew
+(the read multiplexer had stood in the channel, 90 um from both its
+source and its sinks), the gate-level parity cases (the bench's flip
+injection searched for the macro model by its RTL name) and the chain
+balance (the new flops now spread over all 8 chains).
+
+**Release 1.0** is the design, flow, views and sign-off record of
+commit b4b07c1: `signoff run --release` passed for ptw_top (30
+checks) and for ptw_top_eco (31 checks) on the databases that `make
+signoff` built from it (run 014), and the own checks of both pass.
+Later commits change documents and run records, and let the ECO's
+picture script also draw the whole die (runs/013_eco_die.png); none
+changes an input of the databases, the views or the sign-off. The
+frozen database was rebuilt by `make final` from an empty build/
+folder (run 011), and the ECO database by `make eco-flow` on it from
+the committed scripts (run 013); the release run rebuilt neither, as
+their inputs had not changed.
 
 Run 011 closed the last two misses of run 010 with an ECO round on the
 extracted wires of the repaired database (flow/scripts/route_eco.tcl),
@@ -61,17 +71,27 @@ marker.
 
 Known weaknesses, found by runs or by reasoning:
 
-- The ECO database misses data slew at SS on 13 pins and the parity
-  cases at gate level, and its scan chains are not balanced
-  (signoff/pending). No repair round has run on the routed ECO yet.
-- Hold at FF passes by 1.3 ps, on the scan input of a register behind
-  the ECO round's clock buffer. Flat timing in an SoC top may read a
-  few picoseconds worse than the block alone.
+- The ECO database passes setup at SS by 1.8 ps in sign-off, against
+  15.0 ps in the flow's own report: its worst path, from req_data[50]
+  into u_ingress, lies far from the change, but the ECO route laid
+  signal wires beside the clk_core root with the tree's spacing rule
+  off, and the clock arrival that the port budgets count from rose by
+  16 ps. A route that keeps the root's spacing is not tried yet.
+- Hold at FF passes by 1.3 ps in both databases, on the scan input of
+  a register behind the ECO round's clock buffer. Flat timing in an
+  SoC top may read a few picoseconds worse than the block alone.
+- The ECO route stops once with DRT-1231 on the same frozen pin
+  (u_s2_cache/fill_key_q[26]/SI) before its second attempt routes clean,
+  which costs about 18 minutes of each ECO build.
 - The synthesized count (56,004 cells) and the routed count (59,396
   without taps and fill) lie above the planned 48,000, below the
   96,000 ceiling.
 - Timing through the macros, macro power and IR drop rest on the
   typical-only SRAM views and are estimates.
+- The sign-off's equivalence check passes both databases but is not a
+  full proof: 14 of 27,276 compare points of the frozen block and 17 of
+  27,336 of the ECO (the stage-2 fill parity and hit registers among
+  them) rest on 20,000 random cycles.
 - The sign-off's DRC judges 65 of the die's 325 windows, and its LVS
   traces metal to the cells' pins without a device deck.
 - The starvation bound between streams is met exactly at its limit of
@@ -116,25 +136,27 @@ and IR drop rest on the typical-only macro views and are estimates.
 | coverage | 90% lines and branches from RTL freeze | 99.8% lines, 99.0% branches | 011 |
 
 The ECO database (ptw_top_eco) holds the same limits. Its figures, from
-its full `signoff run` (run 012) and the own checks, are given below
-where they differ from the frozen block's.
+its full `signoff run` (run 014, on the database of run 013) and the own
+checks, are given below where they differ from the frozen block's.
 
 | Target | Specification | Measured, ECO | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | +3.4 ps; TT +148.3 ps, FF +215.3 ps | 012 |
-| hold | >= 0 at SS, TT and FF | +20.2 / +7.2 / +1.3 ps | 012 |
-| data slew | at most 0.32 ns | **0.371 ns at SS on 13 pins (miss)**; 0.276 ns at TT | 012 |
-| clock pin slew | at most 60 ps at TT | 42.7 ps, 0 of 8,411 pins over | 012 |
-| port register skew | within 5% of the period or 30 ps of the mean | clk_core 40.9 ps at SS (bar 55.6) | 012 |
-| parity goals | `bench_parity_errors_counted` at least 1, `bench_parity_hit_latency_cycles` at most 6 | 1 and 6 | 012 |
-| bypass latency, hit throughput, drain rate | 6 cycles, 100, 95 | 6, 100, 99 | 012 |
-| frozen layout | pins, pin order, outline and placement kept | 0 changes; 716 cells added, none moved, 2,595 nets routed again | 012 |
-| P4 slack kept for the change | 150 ps at SS | 249.3 ps (flow report) | 012 |
-| gate-level simulation | bench on both netlists | **parity cases fail on both netlists (bench injection, miss)**; the other 20 items pass | 012 |
-| cells | ceiling 96,000 | 56,956 synthesized, 51,258 without buffers and ties | 012 |
-| static IR drop, power | 3% per rail | VDD 2.04%, VSS 1.96%; 109.2 mW (estimates) | 012 |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 99.8% lines, 99.1% branches | 012 |
-| own checks | scan shift, SLVT share, clock skew, floorplan | SCAN PASS, VT PASS, CLOCK SKEW PASS; **chain balance fails (1,065 against 1,048 flops)** | 012 |
+| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | +1.8 ps; TT +146.6 ps, FF +214.3 ps | 014 |
+| hold | >= 0 at SS, TT and FF | +18.1 / +7.2 / +1.3 ps | 014 |
+| data slew | at most 0.32 ns | 0.308 ns at SS | 014 |
+| clock pin slew | at most 60 ps at TT | 42.7 ps | 014 |
+| port register skew | within 5% of the period or 30 ps of the mean | clk_core 43.4 ps at SS (bar 55.6) | 014 |
+| clock insertion | reported | clk_core mean 425.6 ps at SS (364.1 to 513.9), 245.3 ps at FF (own check) | 013 |
+| parity goals | `bench_parity_errors_counted` at least 1, `bench_parity_hit_latency_cycles` at most 6 | 1 and 6, on RTL and both netlists | 014 |
+| bypass latency, hit throughput, drain rate | 6 cycles, 100, 95 | 6, 100, 99 | 014 |
+| frozen layout | pins, pin order, outline and placement kept | 0 changes; 719 cells added, none moved or resized, 2,587 nets routed again | 014 |
+| P4 slack kept for the change | 150 ps at SS | 257.3 ps (flow report) | 013 |
+| gate-level simulation | bench on both netlists | 24 of 24 items pass, the parity cases among them | 014 |
+| scan | 8 chains, full scan | 7 chains of 1,050 flops and one of 1,051, SCAN PASS, chain balance passes | 013 |
+| cells | ceiling 96,000 | 56,956 synthesized, 51,258 without buffers and ties | 014 |
+| static IR drop, power | 3% per rail | 2.04% worst rail; 109.2 mW (estimates) | 014 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 99.8% lines, 99.1% branches | 014 |
+| own checks | scan shift, SLVT share, clock skew, floorplan | SCAN PASS, VT PASS (0% SLVT), CLOCK SKEW PASS, floorplan checks pass | 013 |
 
 ## Build
 
@@ -173,4 +195,4 @@ ImageMagick's `convert` for the pictures.
 | doc/integration.rst | integration notes for the SoC: views, clocks, budgets, pins, supply, and the frozen and ECO views |
 | eco/README.rst | the late change: patches, splice points, the ECO flow and its bench |
 | views/ | the committed LEF, Liberty and pin order files of both databases, generated by `make views` |
-| runs/ | the table of runs and a record of each run that decided something |
+| runs/ | the table of runs, a record of each run that decided something, and the release run (runs/014_release.rst) |
