@@ -74,9 +74,11 @@ Known weaknesses, found by runs or by reasoning:
 - The ECO database passes setup at SS by 1.8 ps in sign-off, against
   15.0 ps in the flow's own report: its worst path, from req_data[50]
   into u_ingress, lies far from the change, but the ECO route laid
-  signal wires beside the clk_core root with the tree's spacing rule
-  off, and the clock arrival that the port budgets count from rose by
-  16 ps. A route that keeps the root's spacing is not tried yet.
+  signal wires beside the clk_core tree with the tree's spacing rule
+  off, the tree arrives 10 to 15 ps later than in the frozen block, and
+  the port budget's reference clock moved more than the endpoint's
+  (runs/013_eco_closure.rst, section 3). A route that keeps the tree's
+  spacing is not tried yet.
 - Hold at FF passes by 1.3 ps in both databases, on the scan input of
   a register behind the ECO round's clock buffer. Flat timing in an
   SoC top may read a few picoseconds worse than the block alone.
