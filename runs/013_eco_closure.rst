@@ -88,6 +88,11 @@ lockup latch (eco/README.rst, section 4.1). eco_edit.rpt:
    Scan chain lengths before: 1048 1048 1048 1048 1048 1048 1048 1048
    Scan chain lengths after:  1050 1050 1050 1050 1051 1050 1050 1050
 
+eco_edit.tcl also stops (FLW-0964) when the chains end more than one
+flop apart. That guard has not been seen to fail; the chain rule of
+checks/floorplan_check.py, which judges the same on the final
+database, failed on the database of run 012.
+
 The chains that pass far from the channel (0, 1 and 7) take two long
 shift wires each; the repair buffered them, and the worst data slew of
 the database is now on one of them (section 3).
