@@ -229,6 +229,12 @@ where it passes nearest to the new flops, at a link between two flops
 of the clk_core port, and each group of new flops that shares a clock
 net follows a lockup latch (DLLx1) clocked like the member before it.
 The script stops (FLW-0964) if the chains end more than one flop apart.
+``make eco-guard-fail`` shows that stop on a bad start database: it
+cuts chain 0 of the frozen database 40 flops short
+(tests/cases/eco_scan_guard/chain_short.tcl), which the 17 new flops
+cannot make up, and expects the splice to fail with FLW-0964. On the
+run 011 database the splice stopped with chains of 1,025 and 1,048
+flops. The target needs the frozen database, so it runs outside CI.
 
 5 Bench
 =======

@@ -35,7 +35,7 @@ eco_session = env ECO_DB=$(3) ECO_SPEF=$(4) ECO_LABEL=$(2) ECO_SDC=$(abspath $(E
               $(call eco_time,$(1)$(if $(2),_$(2))) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) \
                   run RUN_SCRIPT=$(CURDIR)/eco/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)$(if $(2),_$(2))
 
-.PHONY: eco-synth eco-flow eco-picture
+.PHONY: eco-synth eco-flow eco-picture eco-guard-fail
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -99,3 +99,22 @@ eco-picture: $(ECO_FLOW_WORK)/6_final.gds
 	mkdir -p $(ECO_PICTURES)
 	$(PYTHON_EXE) eco/flow/eco_picture.py $(ECO_FLOW_WORK)/6_final.gds $(ECO_REPORTS)/eco_edit.rpt \
 	    $(ECO_REPORTS)/eco_cells.txt $(ECO_PICTURES)/eco_region.png
+
+# ----------------------------------------------------------------------------
+# Scan guard of the splice on a bad start database
+# ----------------------------------------------------------------------------
+# Chain 0 of the start is cut 40 flops short, more than the 17 new flops
+# can make up, so eco_edit.tcl must stop with FLW-0964.
+ECO_GUARD := build/eco_guard
+
+eco-guard-fail: $(FINAL_ODB) $(ECO_SYNTH_RESULTS)/1_synth.odb
+	rm -rf $(ECO_GUARD)
+	mkdir -p $(ECO_GUARD)
+	GUARD_START=$(FINAL_ODB) GUARD_OUTPUT=$(abspath $(ECO_GUARD))/start.odb GUARD_DROPPED=40 \
+	  openroad -no_init -no_splash -exit tests/cases/eco_scan_guard/chain_short.tcl > $(ECO_GUARD)/chain_short.log 2>&1
+	if $(MAKE) --no-print-directory ECO_START=$(ECO_GUARD)/start.odb ECO_START_SDC=$(basename $(FINAL_ODB)).sdc \
+	     ECO_START_SPEF=$(FINAL_SPEF) ECO_FLOW_WORK=$(ECO_GUARD)/flow ECO_CORES=4 \
+	     $(ECO_GUARD)/flow/results/asap7/ptw_top/base/5_1_eco.odb > $(ECO_GUARD)/eco_edit.log 2>&1; then \
+	  echo "eco_edit.tcl passed a start database whose chain 0 is 40 flops short"; exit 1; \
+	fi
+	grep -H "FLW-0964" $(ECO_GUARD)/flow/logs/asap7/ptw_top/base/eco_edit_edit.log

@@ -89,9 +89,11 @@ lockup latch (eco/README.rst, section 4.1). eco_edit.rpt:
    Scan chain lengths after:  1050 1050 1050 1050 1051 1050 1050 1050
 
 eco_edit.tcl also stops (FLW-0964) when the chains end more than one
-flop apart. That guard has not been seen to fail; the chain rule of
-checks/floorplan_check.py, which judges the same on the final
-database, failed on the database of run 012.
+flop apart. That guard was not seen to fail in this run. A later
+``make eco-guard-fail`` on the run 011 database, with chain 0 cut 40
+flops short, stopped the splice with FLW-0964 (chains of 1,025 and
+1,048 flops). The chain rule of checks/floorplan_check.py, which judges
+the same on the final database, failed on the database of run 012.
 
 The chains that pass far from the channel (0, 1 and 7) take two long
 shift wires each; the repair buffered them, and the worst data slew of
