@@ -174,6 +174,34 @@ not serve the ECO database.
 When test_mode is 1 the reset synchronizers are bypassed, so each reset
 pin drives its domain's reset directly.
 
+2.5 Internal margins
+--------------------
+
+The block's internal paths pass sign-off with little hold margin at FF,
+and the ECO database with little setup margin at SS. A top that times
+the block flat, with its own clock source and extraction, can read hold
+inside the block a few picoseconds worse than the block's own sign-off
+does, so the paths below are the first to check there. The endpoints
+with less than 6 ps of hold at FF or 10 ps of setup at SS in the
+functional mode of the run 014 sign-off are counted in the following
+table.
+
+==========================  ==================  ==================  ==============================================
+Database                    Hold under 6 ps,    Setup under 10 ps,  Worst endpoints
+                            FF                  SS
+==========================  ==================  ==================  ==============================================
+ptw_top                     7                   0                   u_axi_read/axi_araddr[23] and [20] SI, +1.3 and
+                                                                    +1.4 ps hold
+ptw_top_eco                 33                  2                   the same hold endpoints; u_context stored bases
+                                                                    and u_walker slot bases from +2.7 ps; setup
+                                                                    +1.8 ps from req_data[50] to
+                                                                    u_ingress/req_stream_ready[3]
+==========================  ==================  ==================  ==============================================
+
+The two setup endpoints of the ECO database start at the input port
+req_data[50], so their margin also depends on the top's own arrival
+at that pin against the input budget of section 2.2.
+
 3 Resets
 ========
 
