@@ -33,6 +33,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 012    stage-2 parity ECO on 011      GDS           +3.4       0            +1.3       0           0      7,950
 013    parity ECO, second layout      GDS           +1.8       0            +1.3       0           0      7,951
 014    release 1.0 sign-off (013)     sign-off      +1.8       0            +1.3       0           0      7,951
+015    make signoff, clean checkout   sign-off      +1.8       0            +1.3       0           0      7,951
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -48,7 +49,8 @@ from its full sign-off, which passed every check of ptw_top
 (012_parity_eco.rst). Run 013 is the ECO's second layout, with the
 misses of run 012 mended (013_eco_closure.rst); its row gives the
 sign-off's figures of run 014, the release run (014_release.rst), which
-signed off both databases.
+signed off both databases. Run 015 rebuilt both from a clean checkout
+with one ``make signoff`` and gave the same figures (015_clean_checkout.rst).
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

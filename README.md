@@ -60,6 +60,16 @@ folder (run 011), and the ECO database by `make eco-flow` on it from
 the committed scripts (run 013); the release run rebuilt neither, as
 their inputs had not changed.
 
+Run 015 (runs/015_clean_checkout.rst) repeated the sign-off from a
+fresh clone of commit cebcdf2 with an empty build/ folder: one `make
+signoff SIGNOFF_FLAGS=--record` rebuilt the frozen block and the ECO
+to GDS in 3 h 31 min on 8 threads, and gave SIGNOFF PASS for ptw_top and
+ptw_top_eco with the own checks passing; `signoff run --release` then
+passed for both. The databases and figures equal those of runs 011, 013
+and 014. Commits after cebcdf2 change documents, run records and the
+ECO's scan guard test (`make eco-guard-fail`), and no input of a
+database, a view or the sign-off.
+
 Run 011 closed the last two misses of run 010 with an ECO round on the
 extracted wires of the repaired database (flow/scripts/route_eco.tcl),
 a stage of its own after the post-route repair. The repair's clock pin
