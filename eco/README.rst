@@ -202,13 +202,19 @@ eco_route.tcl         detailed route of the nets without a wire; an attempt that
                       of every cell in the new cells' rows (three attempts at most)
 eco_names.tcl         flat names for the new units' cells and nets, which have no module instance
                       in the frozen database's hierarchy, and a free name for a net that repeats
-                      a cell's name
+                      a cell's name; it runs after the route and again after the margin round
+eco_margin.tcl        margin round on the extracted wires of the routed ECO (section 4.2):
+                      setup at SS by threshold flavour, hold at FF by delay buffers, then the
+                      frozen round's placement, incremental global route and detailed route of
+                      the touched nets (flow/scripts/route_repair.tcl in its eco mode)
+eco_fill.tcl          lists the cells and fill of the routed ECO before the margin round, and
+                      puts the fill back after it under its own names where no new cell lies
 eco_picture.py        the layout pictures of the stage-2 channel and of the whole die, with the
                       new cells outlined
 ====================  ==========================================================================
 
 The flow's own finishing steps (extraction, final report, GDS) follow
-eco_names.tcl.
+the second run of eco_names.tcl.
 
 4.1 Placement and scan rules of the splice
 ------------------------------------------
@@ -235,6 +241,39 @@ cuts chain 0 of the frozen database 40 flops short
 cannot make up, and expects the splice to fail with FLW-0964. On the
 run 011 database the splice stopped with chains of 1,025 and 1,048
 flops. The target needs the frozen database, so it runs outside CI.
+
+4.2 Margin round
+----------------
+
+The ECO route of run 013 left the ECO database with 1.8 ps of setup at
+SS and 1.3 ps of hold at FF in sign-off. The setup path runs from the
+input port req_data[50] into u_ingress, far from the change; its input
+budget counts from the clock tree's mean arrival, which the ECO route
+moved about 15 ps later (runs/013_eco_closure.rst, section 3). A top
+that times the block flat can read hold inside it a few picoseconds
+worse than the block's own sign-off does (doc/integration.rst, section
+2.5). eco_margin.tcl therefore times the routed ECO database on its
+own extracted wires, with the flow's SDC, whose port budgets follow
+the extracted clock arrival as sign-off's do, and aims at 15 ps of
+setup at SS and 10 ps of hold at FF in that timing:
+
+1. setup by threshold flavour only (RVT to LVT), which keeps each
+   cell's footprint and place;
+2. hold by ``repair_timing -hold``, which adds delay buffers and takes
+   no setup slack below the setup aim, then one delay buffer in front
+   of each endpoint left under the hold aim whose setup has 30 ps more
+   than the setup aim.
+
+It stops (FLW-0971, FLW-0972) if a repair removed a frozen cell or
+changed its footprint, and locks every cell that changed flavour, so
+that only the new buffers are placed. The placement, the incremental
+global route, the detailed route of the touched nets with its DRT-1231
+retries and the extraction for the report are the frozen round's
+(flow/scripts/route_repair.tcl, in its eco mode). That script removes
+every fill cell; eco_fill.tcl lists the fill before the round and puts
+each cell back under its own name where no new buffer lies, and fills
+the rest of its span beside the new buffers, since the [frozen] check
+counts a frozen fill cell that is gone as a removed cell.
 
 5 Bench
 =======

@@ -35,7 +35,7 @@ eco_session = env ECO_DB=$(3) ECO_SPEF=$(4) ECO_LABEL=$(2) ECO_SDC=$(abspath $(E
               $(call eco_time,$(1)$(if $(2),_$(2))) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) \
                   run RUN_SCRIPT=$(CURDIR)/eco/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)$(if $(2),_$(2))
 
-.PHONY: eco-synth eco-flow eco-picture eco-guard-fail
+.PHONY: eco-synth eco-flow eco-picture eco-guard-fail eco-fill-guard-fail
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -72,7 +72,7 @@ $(ECO_RESULTS)/5_1_eco.odb: $(ECO_START) $(ECO_SYNTH_RESULTS)/1_synth.odb eco/fl
 # attempt that stops with DRT-1231 leaves the pins in eco_route_pins.txt,
 # and the next one routes their nets afresh. Only one detailed route runs
 # on the machine at a time.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_eco.odb eco/flow/eco_route.tcl
+$(ECO_RESULTS)/5_2_eco.odb: $(ECO_RESULTS)/5_1_eco.odb eco/flow/eco_route.tcl
 	rm -f $(ECO_REPORTS)/eco_route.rpt
 	: > $(ECO_RESULTS)/eco_route_pins.txt
 	for attempt in 1 2 3; do \
@@ -81,12 +81,34 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_eco.odb eco/flow/eco_route.tcl
 	  after=$$(wc -l < $(ECO_RESULTS)/eco_route_pins.txt); \
 	  if [ $$attempt -eq 3 ] || [ $$after -le $$before ]; then exit 1; fi; \
 	done
+
+# Flat names for the new units' cells and nets, ahead of any extraction
+$(ECO_RESULTS)/5_2_eco_named.odb: $(ECO_RESULTS)/5_2_eco.odb eco/flow/eco_names.tcl
+	ECO_NAMES_IN=$(abspath $<) ECO_NAMES_OUT=$(abspath $@) $(call eco_session,eco_names,route,,)
+
+# Margin round on the extracted wires: setup by threshold flavour, hold
+# by delay buffers, a detailed route of the touched nets (through the
+# frozen round's flow/scripts/route_repair.tcl), then the fill cells back
+# under their own names and flat names for the new cells
+ECO_MARGIN_TCL := eco/flow/eco_margin.tcl flow/scripts/route_repair.tcl flow/scripts/route_repair_extract.tcl
+
+$(ECO_RESULTS)/5_2_margin.odb: $(ECO_RESULTS)/5_2_eco_named.odb $(ECO_MARGIN_TCL)
+	rm -f $(ECO_REPORTS)/eco_margin.rpt $(ECO_RESULTS)/5_2_margin_locked.txt
+	flock $(ECO_ROUTE_LOCK) $(call eco_session,eco_margin,,$(abspath $<),)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_margin.odb $(ECO_RESULTS)/5_2_eco_named.odb eco/flow/eco_fill.tcl eco/flow/eco_names.tcl
+	ECO_FILL_MODE=dump ECO_FILL_LIST=$(abspath $(ECO_RESULTS))/eco_margin_cells.txt \
+	  $(call eco_session,eco_fill,dump,$(abspath $(ECO_RESULTS))/5_2_eco_named.odb,)
+	ECO_FILL_MODE=restore ECO_FILL_LIST=$(abspath $(ECO_RESULTS))/eco_margin_cells.txt \
+	  ECO_FILL_LOCKED=$(abspath $(ECO_RESULTS))/5_2_margin_locked.txt \
+	  ECO_FILL_OUTPUT=$(abspath $(ECO_RESULTS))/5_2_filled.odb \
+	  $(call eco_session,eco_fill,restore,$(abspath $(ECO_RESULTS))/5_2_margin.odb,)
+	ECO_NAMES_IN=$(abspath $(ECO_RESULTS))/5_2_filled.odb ECO_NAMES_OUT=$(abspath $@) \
+	  $(call eco_session,eco_names,margin,,)
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
 
-# The flow's own finishing steps: extraction, reports, GDS, after nets
-# that repeat a cell's name are renamed
-$(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb eco/flow/eco_names.tcl
-	$(call eco_session,eco_names,,,)
+# The flow's own finishing steps: extraction, reports, GDS
+$(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb
 	$(call eco_time,eco_finish) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_time,eco_gds) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-gds
 	$(call eco_session,eco_timing,final,$(abspath $(ECO_RESULTS))/6_final.odb,$(abspath $(ECO_RESULTS))/6_final.spef)
@@ -118,3 +140,24 @@ eco-guard-fail: $(FINAL_ODB) $(ECO_SYNTH_RESULTS)/1_synth.odb
 	  echo "eco_edit.tcl passed a start database whose chain 0 is 40 flops short"; exit 1; \
 	fi
 	grep -H "FLW-0964" $(ECO_GUARD)/flow/logs/asap7/ptw_top/base/eco_edit_edit.log
+
+# ----------------------------------------------------------------------------
+# Fill guard of the margin round on a bad input
+# ----------------------------------------------------------------------------
+# eco_fill.tcl puts fill back only into a database that the margin round
+# left without fill; given the routed ECO, which still holds its fill, it
+# must stop with FLW-0974.
+ECO_FILL_GUARD := build/eco_fill_guard
+
+eco-fill-guard-fail: $(ECO_RESULTS)/5_2_eco_named.odb
+	rm -rf $(ECO_FILL_GUARD)
+	mkdir -p $(ECO_FILL_GUARD)
+	ECO_FILL_MODE=dump ECO_DB=$(abspath $<) ECO_FILL_LIST=$(abspath $(ECO_FILL_GUARD))/cells.txt \
+	  openroad -no_init -no_splash -exit eco/flow/eco_fill.tcl > $(ECO_FILL_GUARD)/dump.log 2>&1
+	if ECO_FILL_MODE=restore ECO_DB=$(abspath $<) ECO_FILL_LIST=$(abspath $(ECO_FILL_GUARD))/cells.txt \
+	     ECO_FILL_LOCKED=$(abspath $(ECO_FILL_GUARD))/locked.txt ECO_FILL_OUTPUT=$(abspath $(ECO_FILL_GUARD))/out.odb \
+	     REPORTS_DIR=$(abspath $(ECO_FILL_GUARD)) FILL_CELLS=FILLERxp5_ASAP7_75t_R \
+	     openroad -no_init -no_splash -exit eco/flow/eco_fill.tcl > $(ECO_FILL_GUARD)/restore.log 2>&1; then \
+	  echo "eco_fill.tcl put fill back into a database that still holds its fill"; exit 1; \
+	fi
+	grep -H "FLW-0974" $(ECO_FILL_GUARD)/restore.log

@@ -8,7 +8,9 @@
 # they lose their parasitics. Names whose path has no module instance are
 # made flat. Verilog gives cells and nets of a module one namespace, so a
 # net that repeats a cell's name (_01_ in run 012) is renamed as well.
-read_db $::env(RESULTS_DIR)/5_route.odb
+# It runs on the ECO route's database, ahead of the margin round's
+# extraction, and again on the margin round's (ECO_NAMES_IN, ECO_NAMES_OUT).
+read_db $::env(ECO_NAMES_IN)
 set block [ord::get_db_block]
 
 set paths [dict create]
@@ -61,4 +63,4 @@ foreach net [$block getNets] {
 }
 puts "ECO names: $cells cells and $nets nets given flat or free names"
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(ECO_NAMES_OUT)

@@ -168,4 +168,4 @@ if {![design_is_routed]} {
     utl::error FLW 963 "The design has unrouted nets after the ECO route."
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_2_eco.odb
