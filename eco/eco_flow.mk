@@ -35,7 +35,7 @@ eco_session = env ECO_DB=$(3) ECO_SPEF=$(4) ECO_LABEL=$(2) ECO_SDC=$(abspath $(E
               $(call eco_time,$(1)$(if $(2),_$(2))) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) \
                   run RUN_SCRIPT=$(CURDIR)/eco/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)$(if $(2),_$(2))
 
-.PHONY: eco-synth eco-flow eco-picture eco-guard-fail eco-fill-guard-fail
+.PHONY: eco-synth eco-flow eco-picture eco-margin-picture eco-guard-fail eco-fill-guard-fail
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -121,6 +121,15 @@ eco-picture: $(ECO_FLOW_WORK)/6_final.gds
 	mkdir -p $(ECO_PICTURES)
 	$(PYTHON_EXE) eco/flow/eco_picture.py $(ECO_FLOW_WORK)/6_final.gds $(ECO_REPORTS)/eco_edit.rpt \
 	    $(ECO_REPORTS)/eco_cells.txt $(ECO_PICTURES)/eco_region.png
+
+# The cells of the margin round on the whole die (eco_margin_die.png)
+eco-margin-picture: $(ECO_FLOW_WORK)/6_final.gds
+	mkdir -p $(ECO_PICTURES)
+	ECO_DB=$(abspath $(ECO_FLOW_WORK))/6_final.odb ECO_FILL_LIST=$(abspath $(ECO_RESULTS))/eco_margin_cells.txt \
+	  ECO_MARGIN_OUTLINES=$(abspath $(ECO_PICTURES))/eco_margin_cells.txt \
+	  openroad -no_init -no_splash -exit eco/flow/eco_margin_cells.tcl
+	$(PYTHON_EXE) eco/flow/eco_picture.py $(ECO_FLOW_WORK)/6_final.gds $(ECO_REPORTS)/eco_edit.rpt \
+	    $(ECO_PICTURES)/eco_margin_cells.txt $(ECO_PICTURES)/eco_margin.png
 
 # ----------------------------------------------------------------------------
 # Scan guard of the splice on a bad start database
