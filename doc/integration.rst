@@ -15,10 +15,10 @@ register port at 250 MHz, uses M1 to M7 for signals and M8 and M9 for its
 supply, and contains 22 SRAM macros.
 
 The frozen block passes its full sign-off (run 011), and so does the
-ECO database of the late change (run 014, release 1.0). The views
+ECO database of the late change (run 016, release 1.1). The views
 committed in views/ptw_top were written from the frozen routed
 database, and those of the late change, in views/ptw_top_eco, from the
-ECO database built on it (run 013, section 7).
+ECO database built on it (runs 013 and 016, section 7).
 
 1 Views
 =======
@@ -177,14 +177,16 @@ pin drives its domain's reset directly.
 2.5 Internal margins
 --------------------
 
-The block's internal paths pass sign-off with little hold margin at FF,
-and the ECO database with little setup margin at SS. A top that times
-the block flat, with its own clock source and extraction, can read hold
-inside the block a few picoseconds worse than the block's own sign-off
-does, so the paths below are the first to check there. The endpoints
-with less than 6 ps of hold at FF or 10 ps of setup at SS in the
-functional mode of the run 014 sign-off are counted in the following
-table.
+A top that times the block flat, with its own clock source and
+extraction, can read hold inside the block a few picoseconds worse than
+the block's own sign-off does. The frozen block's internal paths pass
+its sign-off with little hold margin at FF. The ECO database went
+through a margin round on its extracted wires (eco/README.rst, section
+4.2; run 016), which left no endpoint under 6 ps of hold at FF or
+10 ps of setup at SS. The endpoints under those margins in the
+functional mode of the sign-off (run 011's figures for ptw_top,
+repeated in run 016; run 016 for ptw_top_eco) are counted in the
+following table; they are the first paths to check in a flat top.
 
 ==========================  ==================  ==================  ==============================================
 Database                    Hold under 6 ps,    Setup under 10 ps,  Worst endpoints
@@ -192,15 +194,15 @@ Database                    Hold under 6 ps,    Setup under 10 ps,  Worst endpoi
 ==========================  ==================  ==================  ==============================================
 ptw_top                     7                   0                   u_axi_read/axi_araddr[23] and [20] SI, +1.3 and
                                                                     +1.4 ps hold
-ptw_top_eco                 33                  2                   the same hold endpoints; u_context stored bases
-                                                                    and u_walker slot bases from +2.7 ps; setup
-                                                                    +1.8 ps from req_data[50] to
-                                                                    u_ingress/req_stream_ready[3]
+ptw_top_eco                 0                   0                   hold +6.7 and +6.8 ps at
+                                                                    u_walker/g_slot[7].u_slot/s2_base[27] and
+                                                                    g_slot[1].u_slot/s2_base[33] D; setup +15.9 ps
+                                                                    at u_walker/completion_page[21] D
 ==========================  ==================  ==================  ==============================================
 
-The two setup endpoints of the ECO database start at the input port
-req_data[50], so their margin also depends on the top's own arrival
-at that pin against the input budget of section 2.2.
+Before the margin round (run 013's database, signed off in run 014) the
+ECO database had 33 endpoints under 6 ps of hold at FF and 2 under
+10 ps of setup at SS, the worst at +1.3 and +1.8 ps.
 
 3 Resets
 ========
@@ -333,8 +335,9 @@ and it keeps the outline, the pins and their order. The patched block's
 behaviour is given in beachcomber-ptw interface description, section 7,
 and its design in beachcomber-ptw specification, section 12. The ECO
 database is the frozen routed database of run 011 with the change
-spliced in (run 013, the second layout of the change), signed off in
-run 014. The differences are given in the following table.
+spliced in (run 013, the second layout of the change) and a margin
+round on its extracted wires (run 016), signed off in run 016. The
+differences are given in the following table.
 
 ===============================  ===============================  ===============================================
 Item                             Frozen, ptw_top                  ECO, ptw_top_eco
@@ -348,38 +351,47 @@ supply straps                    section 5.1                      the same (the 
 stage-2 lookup                   parity bit written, never read   parity checked, and a failing matching way
                                                                   is a miss
 register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups, saturating
-added cells                      none                             719, no frozen cell moved
+added cells                      none                             827: 719 of the change and 108 hold
+                                                                  buffers of the margin round; no frozen
+                                                                  cell moved, 6 given LVT in place of RVT
 scan chains                      8 chains of 1,048 flops          8 chains of 1,050 and 1,051 flops, with 9
                                                                   more lockup latches (section 2.4)
 clock insertion, clk_core        SS 278.7 to 475.3 ps,            SS 282.2 to 482.2 ps,
                                  FF 163.5 to 300.2 ps             FF 165.8 to 305.0 ps
-setup at SS, hold at FF          +15.9 ps, +1.3 ps (run 011)      +1.8 ps, +1.3 ps (run 013)
+setup at SS, hold at FF          +15.9 ps, +1.3 ps (run 011)      +15.9 ps, +6.7 ps (run 016)
 data slew at SS                  0.287 ns                         0.308 ns
 clock pin slew at TT             42.7 ps                          42.7 ps
 static IR drop, VDD and VSS      2.04%, 1.96%                     2.04%, 1.96% (estimates)
-power on the workload            109.1 mW (estimate)              109.2 mW (estimate, run 014)
-sign-off                         SIGNOFF PASS (runs 011 and 014)  SIGNOFF PASS (run 014), release 1.0
+power on the workload            109.1 mW (estimate)              109.2 mW (estimate, run 016)
+sign-off                         SIGNOFF PASS (runs 011, 014 and  SIGNOFF PASS (run 016), release 1.1
+                                 016)
 ===============================  ===============================  ===============================================
 
-The ECO's port arcs follow those of section 2.3 within 11.1 ps (the
-hold of scan_in at SS), since its clock tree carries the new registers
-and the ECO route laid signal wires beside the clk_core root (runs/013_eco_closure.rst). They are given below in the
-same form, printed by flow/handoff/arc_table.py from the committed ECO
-views.
+The ECO's port arcs follow those of section 2.3 within 18.1 ps. The
+largest difference is the setup of req_valid and req_data at SS,
+134.5 ps against 152.6 ps: the margin round gave six cells in
+u_ingress and u_axi_read LVT in place of RVT, three of them on the
+input paths from req_data[50] and axi_arready, so the ECO asks less of
+the top there. The others lie within 11.1 ps (the hold
+of scan_in at SS), since the ECO's clock tree carries the new registers
+and the ECO route laid signal wires beside the clk_core root
+(runs/013_eco_closure.rst). They are given below in the same form,
+printed by flow/handoff/arc_table.py from the committed ECO views
+(run 016).
 
 ============================  ========  =========  =========  =========  ==================  ==================
 Group                         Clock     Setup, SS  Hold, SS   Hold, FF   Clock to output,    Clock to output,
                                                                          SS, latest          FF, earliest
 ============================  ========  =========  =========  =========  ==================  ==================
-req_valid, req_data           clk_core  157.2      279.4      169.4
-req_ready, req_stream_ready   clk_core                                   582.2               263.1
+req_valid, req_data           clk_core  134.5      279.8      168.9
+req_ready, req_stream_ready   clk_core                                   582.3               263.2
 rsp_ready                     clk_core  99.9       237.2      149.6
 rsp_valid, rsp_data           clk_core                                   600.2               283.6
-axi inputs                    clk_core  22.8       222.1      154.6
-axi outputs                   clk_core                                   639.9               271.6
+axi inputs                    clk_core  17.3       224.8      154.6
+axi outputs                   clk_core                                   640.1               271.9
 reg inputs                    clk_reg   72.1       11.7       15.7
 reg_ack, reg_rdata            clk_reg                                    283.2               115.6
-irq_guest, irq_hyp            clk_core                                   533.1               268.4
-scan_in                       both      38.7       283.3      165.4
+irq_guest, irq_hyp            clk_core                                   533.2               268.5
+scan_in                       both      38.7       283.3      165.3
 scan_out                      clk_core                                   565.2               270.6
 ============================  ========  =========  =========  =========  ==================  ==================

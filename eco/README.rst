@@ -209,6 +209,9 @@ eco_margin.tcl        margin round on the extracted wires of the routed ECO (sec
                       the touched nets (flow/scripts/route_repair.tcl in its eco mode)
 eco_fill.tcl          lists the cells and fill of the routed ECO before the margin round, and
                       puts the fill back after it under its own names where no new cell lies
+eco_budgets.tcl       slack of the final ECO database with the flow's SDC, whose port budgets
+                      follow the database's own extracted clock tree as the sign-off's do
+                      (eco_timing_budgets.rpt); eco_timing.tcl reads the frozen database's SDC
 eco_picture.py        the layout pictures of the stage-2 channel and of the whole die, with the
                       new cells outlined
 ====================  ==========================================================================
@@ -274,6 +277,14 @@ every fill cell; eco_fill.tcl lists the fill before the round and puts
 each cell back under its own name where no new buffer lies, and fills
 the rest of its span beside the new buffers, since the [frozen] check
 counts a frozen fill cell that is gone as a removed cell.
+
+eco_fill.tcl stops (FLW-0974) when the database that it fills still
+holds fill cells. ``make eco-fill-guard-fail`` gives it the routed ECO
+database before the round, which holds its fill, and expects that
+stop; it needs the ECO's routed database, so it runs outside CI. The
+stops of eco_margin.tcl (FLW-0971, FLW-0972) have not been seen to
+fail. ``make eco-margin-picture`` outlines the round's cells on the
+whole die (build/eco/pictures/eco_margin_die.png).
 
 5 Bench
 =======

@@ -54,7 +54,7 @@ $(ECO_FLOW_WORK)/1_2_yosys.v: $(ECO_SYNTH_RESULTS)/1_synth.odb
 # ----------------------------------------------------------------------------
 # Layout on the frozen routed database
 # ----------------------------------------------------------------------------
-eco-flow: $(ECO_FINAL) $(ECO_FLOW_WORK)/1_2_yosys.v eco-picture
+eco-flow: $(ECO_FINAL) $(ECO_FLOW_WORK)/1_2_yosys.v $(ECO_REPORTS)/eco_timing_budgets.rpt eco-picture
 
 # Timing of the frozen database
 $(ECO_REPORTS)/eco_timing_start.rpt: $(ECO_START) eco/flow/eco_timing.tcl
@@ -113,6 +113,11 @@ $(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb
 	$(call eco_time,eco_gds) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-gds
 	$(call eco_session,eco_timing,final,$(abspath $(ECO_RESULTS))/6_final.odb,$(abspath $(ECO_RESULTS))/6_final.spef)
 	cp $(addprefix $(ECO_RESULTS)/6_final.,odb gds spef sdc v) $(ECO_FLOW_WORK)/
+
+# Slack with the port budgets of the final database's own clock tree,
+# as sign-off counts them
+$(ECO_REPORTS)/eco_timing_budgets.rpt: $(ECO_FINAL) eco/flow/eco_budgets.tcl
+	$(call eco_session,eco_budgets,,$(abspath $(ECO_FLOW_WORK))/6_final.odb,$(abspath $(ECO_FLOW_WORK))/6_final.spef)
 
 # ----------------------------------------------------------------------------
 # Picture of the ECO region

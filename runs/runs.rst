@@ -34,6 +34,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 013    parity ECO, second layout      GDS           +1.8       0            +1.3       0           0      7,951
 014    release 1.0 sign-off (013)     sign-off      +1.8       0            +1.3       0           0      7,951
 015    make signoff, clean checkout   sign-off      +1.8       0            +1.3       0           0      7,951
+016    ECO margin round, release 1.1  sign-off      +15.9      0            +6.7       0           0      7,959
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -51,6 +52,10 @@ misses of run 012 mended (013_eco_closure.rst); its row gives the
 sign-off's figures of run 014, the release run (014_release.rst), which
 signed off both databases. Run 015 rebuilt both from a clean checkout
 with one ``make signoff`` and gave the same figures (015_clean_checkout.rst).
+Run 016 added a margin round to the ECO flow and rebuilt the ECO
+database on the same frozen block; its row gives the ECO's sign-off,
+the run of release 1.1 (016_eco_margin.rst). Rows 013 to 016 give the
+ECO database's figures; the frozen block's stay those of run 011.
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

@@ -48,6 +48,30 @@ source and its sinks), the gate-level parity cases (the bench's flip
 injection searched for the macro model by its RTL name) and the chain
 balance (the new flops now spread over all 8 chains).
 
+Run 016 (runs/016_eco_margin.rst) added a margin round to the ECO flow
+(eco/README.rst, section 4.2): on the routed ECO's extracted wires, six
+cells went from RVT to LVT in place and 108 hold buffers were added,
+and 233 nets were routed again with no router marker. The ECO
+database's setup at SS rose from +1.8 to +15.9 ps and its hold at FF
+from +1.3 to +6.7 ps in sign-off, with no endpoint left under 6 ps of
+hold at FF or 10 ps of setup at SS, so that a top that times the block
+flat keeps some hold margin. `make signoff SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS for ptw_top (29 checks) and ptw_top_eco (30 checks; the
+[frozen] check counts 827 cells added, none moved or removed, and the
+6 flavour swaps as resized).
+
+**Release 1.1** is the design, flow, views and sign-off record of
+commit f8956c1: the frozen block of release 1.0 and the ECO database
+with the margin round (run 016). `signoff run --release` passed for
+ptw_top (30 checks) and for ptw_top_eco (31 checks)
+on the databases that `make signoff` built from it, and the own checks
+of both pass. The ECO database was rebuilt from the frozen routed
+database by `make eco-flow` from the committed scripts; the frozen
+database was not rebuilt, as its inputs had not changed since runs 011
+and 015. Later commits add documents, the run record and a second
+final timing report of the ECO flow (eco/flow/eco_budgets.tcl); none
+changes a database, a view or an input of the sign-off.
+
 **Release 1.0** is the design, flow, views and sign-off record of
 commit b4b07c1: `signoff run --release` passed for ptw_top (30
 checks) and for ptw_top_eco (31 checks) on the databases that `make
@@ -66,9 +90,12 @@ signoff SIGNOFF_FLAGS=--record` rebuilt the frozen block and the ECO
 to GDS in 3 h 31 min on 8 threads, and gave SIGNOFF PASS for ptw_top and
 ptw_top_eco with the own checks passing; `signoff run --release` then
 passed for both. The databases and figures equal those of runs 011, 013
-and 014. Commits after cebcdf2 change documents, run records and the
-ECO's scan guard test (`make eco-guard-fail`), and no input of a
-database, a view or the sign-off.
+and 014. The commits after cebcdf2 up to 2d35a44 change documents, run
+records and the ECO's scan guard test (`make eco-guard-fail`), and no
+input of a database, a view or the sign-off; run 016 then changed the
+ECO flow, its database and its views (release 1.1). A clean-checkout
+rebuild of release 1.1 has not been run: its frozen block is that of
+run 015, and its ECO database was rebuilt on it by `make eco-flow`.
 
 Run 011 closed the last two misses of run 010 with an ECO round on the
 extracted wires of the repaired database (flow/scripts/route_eco.tcl),
@@ -81,17 +108,24 @@ marker.
 
 Known weaknesses, found by runs or by reasoning:
 
-- The ECO database passes setup at SS by 1.8 ps in sign-off, against
-  15.0 ps in the flow's own report: its worst path, from req_data[50]
-  into u_ingress, lies far from the change, but the ECO route laid
-  signal wires beside the clk_core tree with the tree's spacing rule
-  off, the tree arrives 10 to 15 ps later than in the frozen block, and
-  the port budget's reference clock moved more than the endpoint's
-  (runs/013_eco_closure.rst, section 3). A route that keeps the tree's
-  spacing is not tried yet.
-- Hold at FF passes by 1.3 ps in both databases, on the scan input of
-  a register behind the ECO round's clock buffer. Flat timing in an
-  SoC top may read a few picoseconds worse than the block alone.
+- The frozen block passes hold at FF by 1.3 ps, on the scan input of a
+  register behind the ECO round's clock buffer, with 7 endpoints under
+  6 ps. Flat timing in an SoC top may read a few picoseconds worse than
+  the block alone. Its flow stays as frozen; the ECO database, which
+  went through the margin round, passes by 6.7 ps (run 016).
+- The ECO route still lays signal wires beside the clk_core tree with
+  the tree's spacing rule off, and the ECO's tree arrives 10 to 15 ps
+  later than the frozen block's (runs/013_eco_closure.rst, section 3);
+  the margin round recovered the setup that this cost at the ports,
+  but a route that keeps the tree's spacing is not tried yet.
+- The ECO flow's first final report (eco_timing_final.rpt) reads the
+  frozen database's static input delays and shows +3.4 ps of hold at
+  FF where the sign-off reads +6.7 ps (run 016). Its second
+  (eco_timing_budgets.rpt, eco/flow/eco_budgets.tcl) counts the port
+  budgets from the database's own extracted tree, as the sign-off does,
+  and reads +15.9 ps and +6.7 ps, equal to the sign-off's.
+- The margin round's stops on a removed frozen cell or a changed
+  footprint (FLW-0971, FLW-0972) have not been seen to fail.
 - The ECO route stops once with DRT-1231 on the same frozen pin
   (u_s2_cache/fill_key_q[26]/SI) before its second attempt routes clean,
   which costs about 18 minutes of each ECO build.
@@ -148,27 +182,29 @@ and IR drop rest on the typical-only macro views and are estimates.
 | coverage | 90% lines and branches from RTL freeze | 99.8% lines, 99.0% branches | 011 |
 
 The ECO database (ptw_top_eco) holds the same limits. Its figures, from
-its full `signoff run` (run 014, on the database of run 013) and the own
-checks, are given below where they differ from the frozen block's.
+its full `signoff run` (run 016, on the database with the margin round)
+and the own checks, are given below where they differ from the frozen
+block's. Run 014 signed off run 013's database, before the margin round,
+with +1.8 ps of setup at SS and +1.3 ps of hold at FF.
 
 | Target | Specification | Measured, ECO | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | +1.8 ps; TT +146.6 ps, FF +214.3 ps | 014 |
-| hold | >= 0 at SS, TT and FF | +18.1 / +7.2 / +1.3 ps | 014 |
-| data slew | at most 0.32 ns | 0.308 ns at SS | 014 |
-| clock pin slew | at most 60 ps at TT | 42.7 ps | 014 |
-| port register skew | within 5% of the period or 30 ps of the mean | clk_core 43.4 ps at SS (bar 55.6) | 014 |
-| clock insertion | reported | clk_core mean 425.6 ps at SS (364.1 to 513.9), 245.3 ps at FF (own check) | 013 |
-| parity goals | `bench_parity_errors_counted` at least 1, `bench_parity_hit_latency_cycles` at most 6 | 1 and 6, on RTL and both netlists | 014 |
-| bypass latency, hit throughput, drain rate | 6 cycles, 100, 95 | 6, 100, 99 | 014 |
-| frozen layout | pins, pin order, outline and placement kept | 0 changes; 719 cells added, none moved or resized, 2,587 nets routed again | 014 |
-| P4 slack kept for the change | 150 ps at SS | 257.3 ps (flow report) | 013 |
-| gate-level simulation | bench on both netlists | 24 of 24 items pass, the parity cases among them | 014 |
-| scan | 8 chains, full scan | 7 chains of 1,050 flops and one of 1,051, SCAN PASS, chain balance passes | 013 |
-| cells | ceiling 96,000 | 56,956 synthesized, 51,258 without buffers and ties | 014 |
-| static IR drop, power | 3% per rail | 2.04% worst rail; 109.2 mW (estimates) | 014 |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 99.8% lines, 99.1% branches | 014 |
-| own checks | scan shift, SLVT share, clock skew, floorplan | SCAN PASS, VT PASS (0% SLVT), CLOCK SKEW PASS, floorplan checks pass | 013 |
+| core clock, setup at SS | 1,111 ps, 35 ps uncertainty, slack >= 0 | +15.9 ps; TT +147.1 ps, FF +214.5 ps | 016 |
+| hold | >= 0 at SS, TT and FF | +18.8 / +17.5 / +6.7 ps | 016 |
+| data slew | at most 0.32 ns | 0.308 ns at SS | 016 |
+| clock pin slew | at most 60 ps at TT | 42.7 ps | 016 |
+| port register skew | within 5% of the period or 30 ps of the mean | clk_core 42.9 ps at SS (bar 55.6) | 016 |
+| clock insertion | reported | clk_core mean 425.6 ps at SS (364.5 to 514.0), 245.3 ps at FF (own check) | 016 |
+| parity goals | `bench_parity_errors_counted` at least 1, `bench_parity_hit_latency_cycles` at most 6 | 1 and 6, on RTL and both netlists | 016 |
+| bypass latency, hit throughput, drain rate | 6 cycles, 100, 95 | 6, 100, 99 | 016 |
+| frozen layout | pins, pin order, outline and placement kept | 0 changes; 827 cells added (719 of the change, 108 hold buffers), none moved or removed, 6 changed threshold flavour in place, 2,837 nets routed again | 016 |
+| P4 slack kept for the change | 150 ps at SS | 257.3 ps (flow report) | 016 |
+| gate-level simulation | bench on both netlists | 24 of 24 items pass, the parity cases among them | 016 |
+| scan | 8 chains, full scan | 7 chains of 1,050 flops and one of 1,051, SCAN PASS, chain balance passes | 016 |
+| cells | ceiling 96,000 | 56,956 synthesized, 51,258 without buffers and ties | 016 |
+| static IR drop, power | 3% per rail | 2.04% worst rail; 109.2 mW (estimates) | 016 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 99.8% lines, 99.1% branches | 016 |
+| own checks | scan shift, SLVT share, clock skew, floorplan | SCAN PASS, VT PASS (0% SLVT), CLOCK SKEW PASS, floorplan checks pass | 016 |
 
 ## Build
 
@@ -207,4 +243,4 @@ ImageMagick's `convert` for the pictures.
 | doc/integration.rst | integration notes for the SoC: views, clocks, budgets, pins, supply, and the frozen and ECO views |
 | eco/README.rst | the late change: patches, splice points, the ECO flow and its bench |
 | views/ | the committed LEF, Liberty and pin order files of both databases, generated by `make views` |
-| runs/ | the table of runs, a record of each run that decided something, and the release run (runs/014_release.rst) |
+| runs/ | the table of runs, a record of each run that decided something, and the release runs (runs/014_release.rst for release 1.0, runs/016_eco_margin.rst for release 1.1) |
