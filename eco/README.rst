@@ -217,7 +217,10 @@ eco_picture.py        the layout pictures of the stage-2 channel and of the whol
 ====================  ==========================================================================
 
 The flow's own finishing steps (extraction, final report, GDS) follow
-the second run of eco_names.tcl.
+the second run of eco_names.tcl. As in the frozen flow, each step runs
+again when the content of its scripts or sources changes, not their
+dates: eco_flow.mk keeps a digest of each step's inputs in
+build/eco/flow/stamps and rewrites it only when the digest differs.
 
 4.1 Placement and scan rules of the splice
 ------------------------------------------

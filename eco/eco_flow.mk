@@ -35,14 +35,48 @@ eco_session = env ECO_DB=$(3) ECO_SPEF=$(4) ECO_LABEL=$(2) ECO_SDC=$(abspath $(E
               $(call eco_time,$(1)$(if $(2),_$(2))) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) \
                   run RUN_SCRIPT=$(CURDIR)/eco/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)$(if $(2),_$(2))
 
-.PHONY: eco-synth eco-flow eco-picture eco-margin-picture eco-guard-fail eco-fill-guard-fail
+# ----------------------------------------------------------------------------
+# Input digests
+# ----------------------------------------------------------------------------
+# As in the frozen flow (flow/flow.mk), a step runs again when the content
+# of its scripts and sources changes, not their dates: each digest file is
+# rewritten only when the digest differs, so a checkout that rewrites the
+# same files redoes no step.
+ECO_STAMPS := $(ECO_FLOW_WORK)/stamps
+
+define eco_digest
+	@mkdir -p $(ECO_STAMPS)
+	@sha256sum $(sort $(filter-out flow-always,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of ECO step $(notdir $(basename $@)) changed"; fi
+endef
+
+ECO_MARGIN_TCL := eco/flow/eco_margin.tcl flow/scripts/route_repair.tcl flow/scripts/route_repair_extract.tcl
+
+$(ECO_STAMPS)/synth.sha256: eco/rtl.patch $(FLOW_RTL) $(FLOW_SETTINGS) flow-always
+	$(eco_digest)
+$(ECO_STAMPS)/timing.sha256: eco/flow/eco_timing.tcl flow-always
+	$(eco_digest)
+$(ECO_STAMPS)/edit.sha256: eco/flow/eco_edit.tcl flow/scripts/scan_rules.tcl flow-always
+	$(eco_digest)
+$(ECO_STAMPS)/route.sha256: eco/flow/eco_route.tcl flow-always
+	$(eco_digest)
+$(ECO_STAMPS)/names.sha256: eco/flow/eco_names.tcl flow-always
+	$(eco_digest)
+$(ECO_STAMPS)/margin.sha256: $(ECO_MARGIN_TCL) flow-always
+	$(eco_digest)
+$(ECO_STAMPS)/fill.sha256: eco/flow/eco_fill.tcl eco/flow/eco_names.tcl flow-always
+	$(eco_digest)
+$(ECO_STAMPS)/budgets.sha256: eco/flow/eco_budgets.tcl flow-always
+	$(eco_digest)
+
+.PHONY: eco-synth eco-flow eco-picture eco-margin-picture eco-guard-fail eco-fill-guard-fail eco-margin-guard-fail
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 eco-synth: $(ECO_FLOW_WORK)/1_2_yosys.v
 
-$(ECO_SYNTH_RESULTS)/1_synth.odb: eco/rtl.patch $(FLOW_RTL) $(FLOW_SETTINGS)
+$(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth.sha256
 	$(MAKE) --no-print-directory eco-sources
 	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_SYNTH_WORK)) RTL_DIR=$(abspath $(ECO_RTL)) clean_synth
 	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_SYNTH_WORK)) RTL_DIR=$(abspath $(ECO_RTL)) synth
@@ -57,13 +91,13 @@ $(ECO_FLOW_WORK)/1_2_yosys.v: $(ECO_SYNTH_RESULTS)/1_synth.odb
 eco-flow: $(ECO_FINAL) $(ECO_FLOW_WORK)/1_2_yosys.v $(ECO_REPORTS)/eco_timing_budgets.rpt eco-picture
 
 # Timing of the frozen database
-$(ECO_REPORTS)/eco_timing_start.rpt: $(ECO_START) eco/flow/eco_timing.tcl
+$(ECO_REPORTS)/eco_timing_start.rpt: $(ECO_START) $(ECO_STAMPS)/timing.sha256
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	$(call eco_session,eco_timing,start,$(abspath $(ECO_START)),$(abspath $(ECO_START_SPEF)))
 
 # Splice, place, repair and global route
-$(ECO_RESULTS)/5_1_eco.odb: $(ECO_START) $(ECO_SYNTH_RESULTS)/1_synth.odb eco/flow/eco_edit.tcl \
-                            flow/scripts/scan_rules.tcl $(ECO_REPORTS)/eco_timing_start.rpt
+$(ECO_RESULTS)/5_1_eco.odb: $(ECO_START) $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_STAMPS)/edit.sha256 \
+                            $(ECO_REPORTS)/eco_timing_start.rpt
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	$(call eco_session,eco_edit,edit,$(abspath $(ECO_START)),$(abspath $(ECO_START_SPEF)))
@@ -72,7 +106,7 @@ $(ECO_RESULTS)/5_1_eco.odb: $(ECO_START) $(ECO_SYNTH_RESULTS)/1_synth.odb eco/fl
 # attempt that stops with DRT-1231 leaves the pins in eco_route_pins.txt,
 # and the next one routes their nets afresh. Only one detailed route runs
 # on the machine at a time.
-$(ECO_RESULTS)/5_2_eco.odb: $(ECO_RESULTS)/5_1_eco.odb eco/flow/eco_route.tcl
+$(ECO_RESULTS)/5_2_eco.odb: $(ECO_RESULTS)/5_1_eco.odb $(ECO_STAMPS)/route.sha256
 	rm -f $(ECO_REPORTS)/eco_route.rpt
 	: > $(ECO_RESULTS)/eco_route_pins.txt
 	for attempt in 1 2 3; do \
@@ -83,20 +117,18 @@ $(ECO_RESULTS)/5_2_eco.odb: $(ECO_RESULTS)/5_1_eco.odb eco/flow/eco_route.tcl
 	done
 
 # Flat names for the new units' cells and nets, ahead of any extraction
-$(ECO_RESULTS)/5_2_eco_named.odb: $(ECO_RESULTS)/5_2_eco.odb eco/flow/eco_names.tcl
+$(ECO_RESULTS)/5_2_eco_named.odb: $(ECO_RESULTS)/5_2_eco.odb $(ECO_STAMPS)/names.sha256
 	ECO_NAMES_IN=$(abspath $<) ECO_NAMES_OUT=$(abspath $@) $(call eco_session,eco_names,route,,)
 
 # Margin round on the extracted wires: setup by threshold flavour, hold
 # by delay buffers, a detailed route of the touched nets (through the
 # frozen round's flow/scripts/route_repair.tcl), then the fill cells back
 # under their own names and flat names for the new cells
-ECO_MARGIN_TCL := eco/flow/eco_margin.tcl flow/scripts/route_repair.tcl flow/scripts/route_repair_extract.tcl
-
-$(ECO_RESULTS)/5_2_margin.odb: $(ECO_RESULTS)/5_2_eco_named.odb $(ECO_MARGIN_TCL)
+$(ECO_RESULTS)/5_2_margin.odb: $(ECO_RESULTS)/5_2_eco_named.odb $(ECO_STAMPS)/margin.sha256
 	rm -f $(ECO_REPORTS)/eco_margin.rpt $(ECO_RESULTS)/5_2_margin_locked.txt
 	flock $(ECO_ROUTE_LOCK) $(call eco_session,eco_margin,,$(abspath $<),)
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_margin.odb $(ECO_RESULTS)/5_2_eco_named.odb eco/flow/eco_fill.tcl eco/flow/eco_names.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_margin.odb $(ECO_RESULTS)/5_2_eco_named.odb $(ECO_STAMPS)/fill.sha256
 	ECO_FILL_MODE=dump ECO_FILL_LIST=$(abspath $(ECO_RESULTS))/eco_margin_cells.txt \
 	  $(call eco_session,eco_fill,dump,$(abspath $(ECO_RESULTS))/5_2_eco_named.odb,)
 	ECO_FILL_MODE=restore ECO_FILL_LIST=$(abspath $(ECO_RESULTS))/eco_margin_cells.txt \
@@ -108,7 +140,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_margin.odb $(ECO_RESULTS)/5_2_eco
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
 
 # The flow's own finishing steps: extraction, reports, GDS
-$(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb
+$(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb $(ECO_STAMPS)/timing.sha256
 	$(call eco_time,eco_finish) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_time,eco_gds) $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FLOW_WORK)) do-gds
 	$(call eco_session,eco_timing,final,$(abspath $(ECO_RESULTS))/6_final.odb,$(abspath $(ECO_RESULTS))/6_final.spef)
@@ -116,7 +148,7 @@ $(ECO_FINAL) &: $(ECO_RESULTS)/5_route.odb
 
 # Slack with the port budgets of the final database's own clock tree,
 # as sign-off counts them
-$(ECO_REPORTS)/eco_timing_budgets.rpt: $(ECO_FINAL) eco/flow/eco_budgets.tcl
+$(ECO_REPORTS)/eco_timing_budgets.rpt: $(ECO_FINAL) $(ECO_STAMPS)/budgets.sha256
 	$(call eco_session,eco_budgets,,$(abspath $(ECO_FLOW_WORK))/6_final.odb,$(abspath $(ECO_FLOW_WORK))/6_final.spef)
 
 # ----------------------------------------------------------------------------
@@ -175,3 +207,23 @@ eco-fill-guard-fail: $(ECO_RESULTS)/5_2_eco_named.odb
 	  echo "eco_fill.tcl put fill back into a database that still holds its fill"; exit 1; \
 	fi
 	grep -H "FLW-0974" $(ECO_FILL_GUARD)/restore.log
+
+# ----------------------------------------------------------------------------
+# Footprint guard of the margin round on a bad repair
+# ----------------------------------------------------------------------------
+# tests/cases/eco_margin_guard/route_repair.tcl stands in for the frozen
+# round's script and gives eco_margin.tcl a setup repair that widens the
+# frozen buffer u_ingress/place11767 (BUFx6f to BUFx12f): the round must
+# stop with FLW-0972.
+ECO_MARGIN_GUARD := build/eco_margin_guard
+
+eco-margin-guard-fail: $(ECO_RESULTS)/5_2_eco_named.odb
+	rm -rf $(ECO_MARGIN_GUARD)
+	mkdir -p $(ECO_MARGIN_GUARD)
+	if env ECO_DB=$(abspath $<) GUARD_CELL=u_ingress/place11767 GUARD_MASTER=BUFx12f_ASAP7_75t_R \
+	     GUARD_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	     $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_MARGIN_GUARD)) FLOW_SCRIPTS=$(CURDIR)/tests/cases/eco_margin_guard \
+	     run RUN_SCRIPT=$(CURDIR)/eco/flow/eco_margin.tcl > $(ECO_MARGIN_GUARD)/margin.log 2>&1; then \
+	  echo "eco_margin.tcl went on after a repair changed a frozen cell's footprint"; exit 1; \
+	fi
+	grep -H "FLW-0972" $(ECO_MARGIN_GUARD)/margin.log

@@ -89,21 +89,33 @@ proc route_eco_edit {block stem threads} {
     repair_timing -hold -hold_margin $::eco_margin_hold -setup_margin $::eco_margin_setup
     set leftovers [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
                        -endpoint_path_count 1 -slack_max $::eco_margin_hold]
-    set mended 0
+    # The endpoints are named before any buffer goes in: a netlist edit
+    # leaves the path ends found before it unusable (OpenSTA aborts on
+    # them)
+    set ports {}
+    set pin_names {}
     foreach path_end $leftovers {
         set pin [get_property $path_end endpoint]
         if {[get_property $pin is_port]} {
-            eco_margin_line "ECO margin: hold under the aim at the port [get_full_name $pin], not mended here"
-            continue
+            lappend ports [get_full_name $pin]
+        } else {
+            lappend pin_names [get_full_name $pin]
         }
+    }
+    foreach name $ports {
+        eco_margin_line "ECO margin: hold under the aim at the port $name, not mended here"
+    }
+    set mended 0
+    foreach name $pin_names {
         # A buffer in front of the pin delays its setup path as well
+        set pin [get_pins $name]
         set setup_end [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
         set pin_setup [expr {$setup_end eq "" ? 1e6 : [sta::time_sta_ui [get_property $setup_end slack]]}]
         if {$pin_setup < $::eco_margin_setup + 30.0} {
-            eco_margin_line [format "ECO margin: hold under the aim at %s, setup %.1f ps: no buffer" [get_full_name $pin] $pin_setup]
+            eco_margin_line [format "ECO margin: hold under the aim at %s, setup %.1f ps: no buffer" $name $pin_setup]
             continue
         }
-        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins [get_full_name $pin]] \
+        insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin \
             -buffer_name eco_margin_hold_$mended -net_name eco_margin_hold_net_$mended
         incr mended
     }
