@@ -145,10 +145,19 @@ at SS with a mean of 425.6 ps (364.5 to 514.0 ps) and a port skew of
 =======================
 
 - eco_margin.tcl stops (FLW-0971, FLW-0972) if a repair removed a
-  frozen cell or changed its footprint; neither stop has been seen to
-  fail, since no repair of the round did either. eco_fill.tcl's stop on
-  a database that still holds its fill (FLW-0974) was seen to fail on
-  the routed ECO database (``make eco-fill-guard-fail``).
+  frozen cell or changed its footprint. After the run, ``make
+  eco-margin-guard-fail`` gave it a setup repair that widens the frozen
+  buffer u_ingress/place11767 (tests/cases/eco_margin_guard), and it
+  stopped with FLW-0972. The removal stop (FLW-0971) has not been seen
+  to fail. eco_fill.tcl's stop on a database that still holds its fill
+  (FLW-0974) was seen to fail on the routed ECO database (``make
+  eco-fill-guard-fail``).
+- The same guard case left 194 endpoints under the hold aim for the
+  round's own delay buffers, and showed that the round, as run here,
+  aborted OpenSTA once more than one endpoint was left: it read the
+  path ends found before the first buffer went in. In this run the
+  repair left none, so no buffer went in by hand. The script now names
+  the endpoints before any edit (commit 20e7a60).
 - The ECO flow's first final report (eco_timing_final.rpt) still reads
   the frozen database's static input delays, and shows +3.4 ps of hold
   at FF where the sign-off and the round's timing read +6.7 ps. A second

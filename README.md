@@ -124,8 +124,9 @@ Known weaknesses, found by runs or by reasoning:
   (eco_timing_budgets.rpt, eco/flow/eco_budgets.tcl) counts the port
   budgets from the database's own extracted tree, as the sign-off does,
   and reads +15.9 ps and +6.7 ps, equal to the sign-off's.
-- The margin round's stops on a removed frozen cell or a changed
-  footprint (FLW-0971, FLW-0972) have not been seen to fail.
+- The margin round's stop on a removed frozen cell (FLW-0971) has not
+  been seen to fail; its footprint stop (FLW-0972) failed on a bad
+  repair (`make eco-margin-guard-fail`).
 - The ECO route stops once with DRT-1231 on the same frozen pin
   (u_s2_cache/fill_key_q[26]/SI) before its second attempt routes clean,
   which costs about 18 minutes of each ECO build.
