@@ -35,6 +35,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 014    release 1.0 sign-off (013)     sign-off      +1.8       0            +1.3       0           0      7,951
 015    make signoff, clean checkout   sign-off      +1.8       0            +1.3       0           0      7,951
 016    ECO margin round, release 1.1  sign-off      +15.9      0            +6.7       0           0      7,959
+017    ECO rebuilt (digests)          GDS           +15.9      0            +6.7       0           0      7,959
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -54,7 +55,10 @@ signed off both databases. Run 015 rebuilt both from a clean checkout
 with one ``make signoff`` and gave the same figures (015_clean_checkout.rst).
 Run 016 added a margin round to the ECO flow and rebuilt the ECO
 database on the same frozen block; its row gives the ECO's sign-off,
-the run of release 1.1 (016_eco_margin.rst). Rows 013 to 016 give the
+the run of release 1.1 (016_eco_margin.rst). Run 017 rebuilt the ECO
+database from its synthesis with the flow's content digests and gave
+the same database; its timing column is the flow's report with the
+sign-off's port budgets (017_eco_rebuild.rst). Rows 013 to 016 give the
 ECO database's figures; the frozen block's stay those of run 011.
 
 Runs 007 and 008 are routed. Their timing columns come from the

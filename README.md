@@ -68,9 +68,13 @@ on the databases that `make signoff` built from it, and the own checks
 of both pass. The ECO database was rebuilt from the frozen routed
 database by `make eco-flow` from the committed scripts; the frozen
 database was not rebuilt, as its inputs had not changed since runs 011
-and 015. Later commits add documents, the run record and a second
-final timing report of the ECO flow (eco/flow/eco_budgets.tcl); none
-changes a database, a view or an input of the sign-off.
+and 015. Later commits add documents, the run records, a second final
+timing report of the ECO flow (eco/flow/eco_budgets.tcl), content
+digests of the ECO steps' inputs, two guard tests, and a fix of the
+margin round's hand-mending loop, which run 016 did not reach. Run 017
+(runs/017_eco_rebuild.rst) rebuilt the ECO database with those commits
+from its synthesis by `make eco-flow`, and gave databases with the same
+content digests as release 1.1's.
 
 **Release 1.0** is the design, flow, views and sign-off record of
 commit b4b07c1: `signoff run --release` passed for ptw_top (30
