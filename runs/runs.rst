@@ -70,3 +70,6 @@ lists the misses of run 008.
 runs/signoff.csv holds the main figures of the latest full sign-off as
 written by ``signoff run --record``, and the sign-off's record check
 compares later full runs with it.
+
+history.rst gives the releases, the sign-off history of both databases,
+the full results of release 1.1 and its known weaknesses.
