@@ -6,14 +6,14 @@ SHELL      := /bin/bash
 CONFIG     := signoff/ptw_top.toml
 JOBS       ?= 8
 
-.PHONY: all ci bench function xcheck own-checks-fail signoff final-checks eco-checks handoff pictures clean
+.PHONY: all ci bench function xcheck own-checks-fail spare-check-fail signoff final-checks eco-checks handoff pictures clean
 
 all: place
 
 # ----------------------------------------------------------------------------
 # Checks that run on every landing
 # ----------------------------------------------------------------------------
-ci: function eco-bench xcheck own-checks-fail place early floorplan-check vt-share scan-shift
+ci: function eco-bench xcheck own-checks-fail place early floorplan-check vt-share scan-shift spare-check-fail
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
@@ -42,10 +42,27 @@ own-checks-fail: own-checks-bad
 	  grep -H "^FAIL  $$*:" build/floorplan_case.log || { echo "no '$$*' failure on $$def"; exit 1; }; \
 	done
 
+# The spare check passes on the placed database and fails on a copy of it
+# with one spare fault of each kind (tests/cases/spare_check)
+SPARE_CASE := build/spare_case
+
+spare-check-fail: $(PLACED_ODB)
+	rm -rf $(SPARE_CASE)
+	mkdir -p $(SPARE_CASE)
+	checks/spare_check.tcl $(PLACED_ODB) > $(SPARE_CASE)/intact.log 2>&1
+	SPARE_CASE_INPUT=$(PLACED_ODB) SPARE_CASE_OUTPUT=$(SPARE_CASE)/broken.odb \
+	  openroad -no_init -no_splash -exit tests/cases/spare_check/spares_broken.tcl > $(SPARE_CASE)/broken.log 2>&1
+	if checks/spare_check.tcl $(SPARE_CASE)/broken.odb > $(SPARE_CASE)/check.log 2>&1; then \
+	  echo "spare_check.tcl passed a database with broken spares"; exit 1; \
+	fi
+	@for category in contents "gate inputs" "gate outputs" dont_touch "register D" "register output" "island distance"; do \
+	  grep -H -m 1 "^SPARE FAIL ($$category)" $(SPARE_CASE)/check.log || { echo "no '$$category' failure"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Full sign-off of the routed block
 # ----------------------------------------------------------------------------
-# The own checks of scan, threshold share and clock run on the final
+# The own checks of scan, threshold share, clock and spares run on the final
 # database as well, with the flow's extracted parasitics for the clock.
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
@@ -67,8 +84,8 @@ signoff: final eco-flow
 
 final-checks: final
 	status=0; \
-	$(MAKE) --no-print-directory -k scan-shift vt-share clock-skew OWN_CHECKS_OUT=build/own_checks/final \
-	    SCAN_SHIFT_INPUT=$(FINAL_ODB) VT_SHARE_INPUT=$(FINAL_ODB) \
+	$(MAKE) --no-print-directory -k scan-shift vt-share clock-skew spare-check OWN_CHECKS_OUT=build/own_checks/final \
+	    SCAN_SHIFT_INPUT=$(FINAL_ODB) VT_SHARE_INPUT=$(FINAL_ODB) SPARE_CHECK_INPUT=$(FINAL_ODB) \
 	    CLOCK_SKEW_INPUT=$(FINAL_ODB) CLOCK_SKEW_SPEF=$(FINAL_SPEF) || status=1; \
 	python3 checks/floorplan_check.py --db $(FINAL_ODB) --settings flow/config.mk --chains 8 --final || status=1; \
 	exit $$status
@@ -76,8 +93,9 @@ final-checks: final
 # The same checks on the ECO's database
 eco-checks: eco-flow
 	status=0; \
-	$(MAKE) --no-print-directory -k scan-shift vt-share clock-skew OWN_CHECKS_OUT=build/own_checks/eco \
+	$(MAKE) --no-print-directory -k scan-shift vt-share clock-skew spare-check OWN_CHECKS_OUT=build/own_checks/eco \
 	    SCAN_SHIFT_INPUT=$(ECO_FLOW_WORK)/6_final.odb VT_SHARE_INPUT=$(ECO_FLOW_WORK)/6_final.odb \
+	    SPARE_CHECK_INPUT=$(ECO_FLOW_WORK)/6_final.odb \
 	    CLOCK_SKEW_INPUT=$(ECO_FLOW_WORK)/6_final.odb CLOCK_SKEW_SPEF=$(ECO_FLOW_WORK)/6_final.spef || status=1; \
 	python3 checks/floorplan_check.py --db $(ECO_FLOW_WORK)/6_final.odb --settings flow/config.mk --chains 8 --final || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: scan shift, threshold share and clock skew checks
+# checks.mk: scan shift, threshold share, clock skew and spare checks
 # ============================================================================
 OWN_CHECKS_RESULTS ?= $(CURDIR)/build/flow/results/asap7/ptw_top/base
 OWN_CHECKS_OUT     ?= build/own_checks
@@ -8,8 +8,9 @@ SCAN_SHIFT_INPUT   ?= $(OWN_CHECKS_RESULTS)/3_3_place_gp.odb
 VT_SHARE_INPUT     ?= $(OWN_CHECKS_RESULTS)/3_3_place_gp.odb
 CLOCK_SKEW_INPUT   ?= $(OWN_CHECKS_RESULTS)/4_cts.odb
 CLOCK_SKEW_SPEF    ?=
+SPARE_CHECK_INPUT  ?= $(OWN_CHECKS_RESULTS)/3_3_place_gp.odb
 
-.PHONY: scan-shift vt-share clock-skew own-checks-bad
+.PHONY: scan-shift vt-share clock-skew spare-check own-checks-bad
 
 # ----------------------------------------------------------------------------
 # Checks on the built design
@@ -25,6 +26,11 @@ vt-share: $(VT_SHARE_INPUT)
 # Insertion delay and port register skew after the tree, slow and fast
 clock-skew: $(CLOCK_SKEW_INPUT)
 	checks/clock_skew.tcl $(CLOCK_SKEW_INPUT) $(CLOCK_SKEW_SPEF)
+
+# Spare islands: complete, tied, open and held, flops on the chains, and
+# an island within 30 um of every placed cell
+spare-check: $(SPARE_CHECK_INPUT)
+	checks/spare_check.tcl $(SPARE_CHECK_INPUT)
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input

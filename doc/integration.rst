@@ -99,8 +99,33 @@ clk_core   1,111        35 setup, 8 hold        278.7 to 475.3        163.5 to 3
 clk_reg    4,000        100 setup, 8 hold       68.7 to 110.2         43.7 to 60.1
 =========  ===========  ======================  ====================  ====================
 
-In scan shift both clock pins take the tester's 100 MHz clock in phase,
-with 100 ps of setup and 8 ps of hold uncertainty.
+In scan shift both clock pins take the tester's one 100 MHz clock, in
+phase, with 100 ps of setup and 8 ps of hold uncertainty. The block is
+timed there as one clock with two trees, so every path between clk_reg
+and clk_core is checked for setup and hold across the difference of
+their insertion delays. This covers the step of chain 0 from the clk_reg
+flops through its lockup latch into the clk_core flops (section 2.4). The
+shift constraints keep the names clk_core and clk_reg for the two pins,
+and each port budget of section 2.2 counts from the registers of the
+tree that serves the port.
+
+Two groups of paths of the register bridge carry no value that shift
+uses. Each keeps its functional bound of 1,111 ps and has no hold check
+in shift. They are given in the following table.
+
+====================  =============================  =========================  ==========================================
+Group                 Endpoints (D pins)             Startpoints (clk_reg)      Reason
+====================  =============================  =========================  ==========================================
+Request synchronizer  u_request_sync first stage     cross_request              on no chain, and read only by the second
+                                                                                stage, which loads its scan input in shift
+Access copies         access_write, access_address,  hold_write, hold_address,  scan flops, which load SI and never
+                      access_wdata (clk_core)        hold_wdata                 sample D while scan_en is high
+====================  =============================  =========================  ==========================================
+
+The paths from clk_core into clk_reg (the busy and acknowledge
+synchronizers and the read data) are timed as they are. The top must
+bring both pins in phase from one source in shift, since any skew
+between them adds to or takes from the hold of these paths.
 
 2.2 Port budgets
 ----------------

@@ -480,7 +480,8 @@ scan_en, so gated groups shift.
 The flow replaces the flops by scan flops and stitches them into 8
 chains of near-equal length, so scan_out reads 0 in the RTL. Flops of
 clk_reg join a chain behind a lockup latch. The first stage of every
-synchronizer stays out of the chains, and no chain ends on one.
+synchronizer stays out of the chains, and no chain ends on one. The
+spare flops of section 15.4 are stitched like any other flop.
 
 9 Floorplan
 ===========
@@ -706,6 +707,8 @@ clock tree                 skew and insertion delay, reported
 SLVT share                 at most 28% of cells, LVT unrestricted
 scan chains                8 chains, shifted end to end in simulation
 reset                      four-state simulation (Icarus), no control output unknown after reset
+spare cells                every island complete, tied, open and held, its flops on the chains,
+                           an island within 30 um of every placed cell (section 15.5)
 =========================  =====================================================================
 
 12 Late change
@@ -1093,3 +1096,248 @@ that drives 12 loads without a buffer at global placement, and ends at a
 walk slot clock gate. The change adds 16 flip-flops to ptw_ingress. The
 flow's synthesis gives 2,103 cells for ptw_ingress and 1,505 for
 ptw_replay, against 2,044 and 1,446 before (estimate).
+
+15 Spare cells
+==============
+
+The SoC carries four copies of the block, so a logic fix after tape-out
+must be made in the metal layers alone, and such a fix cannot place a
+cell. The base therefore carries islands of spare cells over the
+standard-cell area. They are placed once, after global placement, and
+kept through every later stage of the flow and of the ECO flow. A fix
+joins spare cells with new wires and leaves the base layers as they are.
+The first change after this release is expected to be a functional fix
+of about 30 gates and 4 registers, and the islands are sized for it.
+
+15.1 Placement
+--------------
+
+Islands are placed by query of where global placement has put each
+unit's cells. Every placed standard cell must have an island centre
+within 30 um. Where a logic fix is most likely, islands stand closer, as
+given in the following table. The reach is measured from a cell's centre
+to the nearest island centre. It is kept under the 30 um limit, so that
+legalization, which moves a spare cell by up to about 2 um, stays
+within it. The tree, repair and port buffers of later stages can land
+on any row, so the rows themselves are sampled every 2.7 um along and
+every 2.16 um across, and each sample must have an island within 25 um.
+
+============================================  ===============================================  ==========
+Region                                        Units                                            Reach (um)
+============================================  ===============================================  ==========
+stage-2 channel and bypass path               u_ingress, u_lookup, u_s2_cache                  20
+walker band                                   u_walker                                         20
+replay and egress beside the parking macros   u_replay, u_egress                               20
+register bridge and contexts                  u_reg_bridge, u_context                          20
+every other cell                              u_s1_cache, u_park, u_fault, u_axi_read and      27
+                                              the cells outside any unit
+============================================  ===============================================  ==========
+
+An island is 4.32 um wide and five rows (1.35 um) tall. It must lie on
+rows over its whole outline, and its lower-left corner must stand at
+least 8 um from every other island's in x or in y. It keeps off the
+following areas:
+
+* each macro and its 2.16 um halo
+* a further 4.32 um in front of each macro's pin edge, which is the edge
+  nearest to the centre of the macro's signal pins
+* 6 um around every signal pin of the block
+
+Islands are added one at a time. The cell that lies farthest beyond its
+reach from every island is taken, and an island is put at the least
+crowded free site near the middle of the uncovered cells within that
+reach. Where that middle has no free site within reach, as in the
+single row above the cache columns, the free site nearest to the cell is
+taken instead. This is repeated until every cell and sample is within
+its reach or no free site can bring an island closer. Cells that global
+placement leaves over a macro or its halo are not counted, since
+legalization moves them to the nearest rows. The two islands nearest to
+the centre of the register bridge's cells also hold clk_reg flops
+(section 15.4).
+
+15.2 Contents
+-------------
+
+Every island holds the same cells, given in the following table, so
+that a fix can be built from whichever islands lie next to it.
+
+=================  =====  ===================================================
+Cells              Count  Master
+=================  =====  ===================================================
+logic gates        14     as in the histogram below
+delay cells        6      BUFx2_ASAP7_75t_R (section 15.3)
+clk_core flops     2      SDFHx1_ASAP7_75t_L (section 15.4)
+tie cells          4      TIELOx1_ASAP7_75t_L, each holding up to 12 inputs
+clk_reg flops      2      SDFHx1_ASAP7_75t_L, in the two islands nearest to
+                          the register bridge only
+=================  =====  ===================================================
+
+The 14 gates are shared among the logic functions of release 1.1's
+netlist in proportion to each function's cell count, by largest
+remainder, and each function takes its most used master. Flops, latches,
+clock gates, buffers, clock inverters and tie cells are not counted as
+logic here. The counts below are those of a rebuild of release 1.1 after
+its clock tree and hold repair. The routing stages after it add only
+hold buffers and change cell sizes, so they move no logic function's
+count. The histogram and the mix drawn from it are given in the
+following table.
+
+=========  ==========  ========  ==========  ======================
+Function   Cells       Logic     Per island  Master
+=========  ==========  ========  ==========  ======================
+INV        8,388       19.9%     3           INVx1_ASAP7_75t_R
+NAND2      4,662       11.1%     2           NAND2x1_ASAP7_75t_R
+AO21       3,734       8.9%      1           AO21x1_ASAP7_75t_R
+OA211      3,517       8.4%      1           OA211x2_ASAP7_75t_R
+OA21       2,870       6.8%      1           OA21x2_ASAP7_75t_R
+AND2       2,417       5.7%      1           AND2x2_ASAP7_75t_R
+AND3       2,293       5.4%      1           AND3x1_ASAP7_75t_R
+OR3        2,171       5.2%      1           OR3x1_ASAP7_75t_R
+AO22       1,844       4.4%      1           AO22x1_ASAP7_75t_R
+NOR2       1,780       4.2%      1           NOR2x1_ASAP7_75t_R
+AO221      1,509       3.6%      1           AO221x1_ASAP7_75t_L
+OR4        1,217       2.9%      0
+AO32       869         2.1%      0
+OR2        723         1.7%      0
+AND4       693         1.6%      0
+XOR2       604         1.4%      0
+XNOR2      575         1.4%      0
+AOI21      567         1.3%      0
+=========  ==========  ========  ==========  ======================
+
+Two neighbouring islands give 28 gates and 4 clk_core flops, and three
+give 42 gates and 6 flops, with at least three of every function in the
+mix. A change of about 30 gates and 4 registers is therefore built from
+two or three islands. Functions left out of the mix are made from those
+in it (an XOR2 from one AO22 and two INV, for example).
+
+15.3 Delay cells
+----------------
+
+A metal-only fix cannot add hold buffers either. At FF clk_core arrives
+at the registers anywhere from 164 to 300 ps, and the SRAM inputs need
+about 50 ps of hold, so a new register path can need delay that no
+later repair can place. Every island therefore holds a fixed number of
+the delay cells that the hold repair uses. In the rebuild of release
+1.1, the hold repair after the tree added 2,301 cells, all of them
+BUFx2_ASAP7_75t_R. The routing stages repair hold in the same way and
+mend the few pins left over with the kit's hold buffer,
+BUFx2_ASAP7_75t_L. The chains that the repair after the tree built in
+series in front of each pin are given in the following table.
+
+==========================  ======  ==========  ============
+Sink of the chain           Pins    Mean cells  Longest
+==========================  ======  ==========  ============
+register D pin              129     1.39        2
+macro input                 107     1.84        3
+scan input (SI)             1,038   1.21        4
+logic gate input            446     1.88        7
+==========================  ======  ==========  ============
+
+A register D pin or a macro input took at most 3 cells in series. Each
+island holds that many for each of its 2 clk_core flops, 6 in all, so
+two islands give a chain of 3 in front of each of 4 registers. One
+BUFx2_ASAP7_75t_R gives 13 to 17 ps at FF with a light load (Liberty),
+so such a chain adds about 40 to 50 ps (estimate).
+
+15.4 Spare registers and scan
+-----------------------------
+
+Spare registers are SDFHx1 scan flops, created before the chains are
+stitched. A clk_core flop takes its clock from the clk_core port net,
+which the tree builder turns into one of its ungated leaves, and a
+clk_reg flop from the clk_reg port net. SE is on the scan enable net
+that feeds the other scan flops, and D is held by a tie cell. The stitch
+of section 8.4 then takes them like any other flop, so the chains stay
+balanced within one flop, and the clk_reg spares lead chain 0 with the
+register bridge's flops. Each spare flop's QN drives only its successor
+on the chain. A fix that uses a spare register moves its D from the tie
+cell to the new logic and its QN fans out to the new loads, while the
+register keeps its place on the chain, so the chains and the shift test
+stay whole.
+
+15.5 Build, list and check
+--------------------------
+
+The spare cells are made by a step of the global placement hook, ahead
+of the scan stitch. Gates, delay cells and tie cells are set dont_touch,
+and so are the tie nets, so that no repair resizes, buffers or removes
+them. The flops are left free, since the tree builder stops on a
+dont_touch flop (ODB-0370), and they may be resized like any flop. All
+spare cells are left PLACED for the flow's legalization. Their names
+carry no module path, so the ECO flow's renaming and the parasitics
+readers keep them, as follows.
+
+============================  ===========================================
+Name                          Cell
+============================  ===========================================
+spare_II_gate_NN              logic gate NN of island II, in table order
+spare_II_delay_N              delay cell
+spare_II_core_flop_N          clk_core flop
+spare_II_reg_flop_N           clk_reg flop
+spare_II_tie_N                tie cell, driving the net spare_II_low_N
+============================  ===========================================
+
+``make handoff`` writes the spare list of each database, the frozen one
+and the ECO's, which gives each spare cell's name, master, island and
+location, and each flop's chain and place counted from its scan input.
+``make views`` commits it beside the pin order, and sign-off holds the
+committed list equal to the one just built. The next change picks its
+cells from it, and it clears dont_touch on the cells and tie nets that
+it connects, since the database refuses to connect a held cell
+(ODB-0369).
+
+The project's own spare check runs on both final databases. It fails
+when an island lacks a cell of the mix, a gate or delay cell input is
+not held by a tie cell, a gate output drives anything, a gate, delay or
+tie cell has lost its dont_touch, a spare flop's D is not tied, its
+clock does not trace to its port without a clock gate, it is on no
+chain, or its QN drives more than its chain successor, and when a placed
+cell lies more than 30 um from every island centre. ``make
+spare-check-fail`` shows it failing on a copy of the placed database
+with one fault of each kind.
+
+15.6 Figures
+------------
+
+The figures below come from a trial placement: release 1.1's
+synthesized netlist and floorplan, taken through global placement,
+detailed placement and clock tree synthesis with the flow's settings
+and the spare step, against the same stages of release 1.1 without it.
+The full flow with spares, its routing, the ECO on it and sign-off have
+not been run yet, so the spare list has not been written from a routed
+database.
+
+===================================================  ====================  ====================
+Figure                                               Without spares        With spares
+===================================================  ====================  ====================
+islands (with clk_reg flops)                                               36 (2)
+spare cells                                                                940
+gates, delay cells, flops, tie cells                                       504, 216, 76, 144
+share of the 54,814 cells placed before the step                           1.7%
+spare cell area                                                            94.4 um2
+utilization at global placement                      51.90%                52.22%
+farthest cell from an island, global placement                             24.5 um
+farthest cell of the likely units, global placement                        20.0 um
+farthest row sample, global placement                                      26.9 um
+spare cells moved by legalization, mean and most                           0.8 um, 2.1 um
+farthest cell from an island after the tree                                25.5 um
+scan chain lengths (flops)                           8 x 1,048             4 x 1,058, 4 x 1,057
+setup WNS and TNS at SS, global placement            -55.7, -1,919.4 ps    unchanged
+hold WNS at FF, global placement                     -10.0 ps              unchanged
+cells after the tree (taps and macros aside)         58,892                59,474
+utilization after the tree                           53.44%                53.69%
+stage-2 channel density after the tree               49.4%                 49.8%
+hold buffers of the tree stage                       2,301                 1,951
+setup WNS and TNS at SS after the tree               -0.9, -0.9 ps         -1.4, -2.5 ps
+hold WNS at FF after the tree                        +7.8 ps               +10.4 ps
+===================================================  ====================  ====================
+
+The timing at global placement is unchanged, since no functional path
+passes a spare cell. After the tree, 109 hold buffers serve the shift
+paths into and out of the spare flops, and the rest of the hold repair
+differs with the placement. The early sign-off run, the floorplan check
+and the spare check pass on the placed database with spares. On the
+database after the tree, made flat in its tree names as the route repair
+does, sign-off's structure, equiv and crossings checks pass, and the
+shift simulation of every chain passes on the placed database.

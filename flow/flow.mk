@@ -26,10 +26,11 @@ FLOW_SETTINGS  = flow/config.mk flow/flow.mk $(wildcard flow/constraints/*.sdc)
 FLOORPLAN_TCL  = $(addprefix flow/scripts/,floorplan_area.tcl post_floorplan.tcl scan_swap.tcl pins.tcl find_macro.tcl \
                    macro_place.tcl check_macros.tcl pdn.tcl check_grid.tcl \
                    check_constraints.tcl scan_rules.tcl upper_layer_rc.tcl report_timing.tcl)
-PLACE_TCL      = $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl report_timing.tcl)
+PLACE_TCL      = $(addprefix flow/scripts/,post_global_place.tcl spare_cells.tcl spare_mix.tcl scan_stitch.tcl report_timing.tcl)
 CTS_TCL        = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl cts_leaves.tcl cts_balance.tcl)
 REPAIR_TCL     = $(addprefix flow/scripts/,route_repair.tcl route_repair_extract.tcl)
 ROUTE_ECO_TCL  = $(addprefix flow/scripts/,route_eco.tcl route_repair.tcl route_repair_extract.tcl)
+MARGIN_TCL     = $(addprefix flow/scripts/,route_margin.tcl route_repair.tcl route_repair_extract.tcl)
 FINAL_TCL      = $(addprefix flow/scripts/,upper_layer_rc.tcl final_timing.tcl report_timing.tcl)
 
 SYNTH_ODB      = $(FLOW_RESULTS)/1_synth.odb
@@ -38,6 +39,8 @@ PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 CTS_ODB        = $(FLOW_RESULTS)/4_cts.odb
 DETAILED_ODB   = $(FLOW_RESULTS)/5_2_detailed.odb
 REPAIRED_ODB   = $(FLOW_RESULTS)/5_2_repaired.odb
+ECO_ROUND_ODB  = $(FLOW_RESULTS)/5_2_eco.odb
+MARGIN_ODB     = $(FLOW_RESULTS)/5_2_margin.odb
 ROUTED_ODB     = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
 
@@ -68,6 +71,8 @@ $(FLOW_STAMPS)/repair.sha256: $(REPAIR_TCL) flow-always
 	$(flow_digest)
 $(FLOW_STAMPS)/route_eco.sha256: $(ROUTE_ECO_TCL) flow-always
 	$(flow_digest)
+$(FLOW_STAMPS)/margin.sha256: $(MARGIN_TCL) flow-always
+	$(flow_digest)
 $(FLOW_STAMPS)/final.sha256: $(FINAL_TCL) flow-always
 	$(flow_digest)
 
@@ -76,7 +81,7 @@ $(FLOW_STAMPS)/final.sha256: $(FINAL_TCL) flow-always
 # ----------------------------------------------------------------------------
 # Each stage is cleaned and run again when its inputs change, since ORFS
 # itself does not track the hook scripts.
-.PHONY: synth floorplan place cts detailed repaired route final early floorplan-check
+.PHONY: synth floorplan place cts detailed repaired margin route final early floorplan-check
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -84,6 +89,7 @@ place: $(PLACED_ODB)
 cts: $(CTS_ODB)
 detailed: $(DETAILED_ODB)
 repaired: $(REPAIRED_ODB)
+margin: $(MARGIN_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB)
 
@@ -115,15 +121,24 @@ $(DETAILED_ODB): $(CTS_ODB)
 
 # Repair after detailed routing on the global router's estimates of the
 # changed nets, then an ECO round on the extracted wires of the repaired
-# database for what that repair left, then fill. The ECO's database takes
+# database for what that repair left, then a margin round on the ECO
+# round's extracted wires, then fill. The margin round's database takes
 # the place of 5_2_route.odb, which the fill step reads.
 $(REPAIRED_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/repair.sha256
 	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
 	    ROUTE_REPAIR_INPUT=$(DETAILED_ODB) ROUTE_REPAIR_OUTPUT=$@
 
-$(ROUTED_ODB): $(REPAIRED_ODB) $(FLOW_STAMPS)/route_eco.sha256
+$(ECO_ROUND_ODB): $(REPAIRED_ODB) $(FLOW_STAMPS)/route_eco.sha256
 	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	    ROUTE_ECO_INPUT=$(REPAIRED_ODB) ROUTE_ECO_OUTPUT=$(FLOW_RESULTS)/5_2_route.odb
+	    ROUTE_ECO_INPUT=$(REPAIRED_ODB) ROUTE_ECO_OUTPUT=$@
+
+$(MARGIN_ODB): $(ECO_ROUND_ODB) $(FLOW_STAMPS)/margin.sha256
+	rm -f $(FLOW_REPORTS)/route_margin.rpt
+	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_margin.tcl RUN_LOG_NAME_STEM=5_2_margin \
+	    ROUTE_MARGIN_INPUT=$(ECO_ROUND_ODB) ROUTE_MARGIN_OUTPUT=$@
+
+$(ROUTED_ODB): $(MARGIN_ODB)
+	cp $(MARGIN_ODB) $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha256

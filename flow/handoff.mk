@@ -5,7 +5,7 @@ HANDOFF             := build/handoff
 HANDOFF_WORK        := $(HANDOFF)/work
 HANDOFF_ECO_RESULTS ?= build/eco/flow
 HANDOFF_NAMES       := ptw_top ptw_top_eco
-HANDOFF_INPUTS      := flow/handoff.mk flow/handoff/extract.tcl flow/handoff/pin_order.tcl \
+HANDOFF_INPUTS      := flow/handoff.mk flow/handoff/extract.tcl flow/handoff/pin_order.tcl flow/handoff/spares.tcl \
                        flow/constraints/ptw_top_func.sdc flow/constraints/ptw_top_shift.sdc
 
 .PHONY: handoff views $(HANDOFF_NAMES:%=handoff-%) $(HANDOFF_NAMES:%=views-%)
@@ -29,8 +29,9 @@ $(HANDOFF_NAMES:%=handoff-%): handoff-%: $(HANDOFF_WORK)/%.done
 # Views of one database
 # ----------------------------------------------------------------------------
 # build/handoff/NAME receives NAME.gds, .v, .spef, _func.sdc, _shift.sdc,
-# .lef, _slow.lib, _fast.lib and _pins.txt. The flow's abstract step runs
-# in a results folder of its own under build/handoff/work.
+# .lef, _slow.lib, _fast.lib, _pins.txt and _spares.txt. The flow's
+# abstract step runs in a results folder of its own under
+# build/handoff/work.
 handoff_out      = $(HANDOFF)/$*
 handoff_stage    = $(HANDOFF_WORK)/results/asap7/ptw_top/$*
 handoff_logs     = $(HANDOFF_WORK)/logs/asap7/ptw_top/$*
@@ -40,13 +41,15 @@ $(HANDOFF_NAMES:%=$(HANDOFF_WORK)/%.done): $(HANDOFF_WORK)/%.done: $(HANDOFF_INP
 	rm -rf $(handoff_out) $(handoff_stage) $(handoff_logs) $@
 	mkdir -p $(handoff_out) $(handoff_stage) $(handoff_logs)
 
-# Layout, netlist, parasitics and pin order
+# Layout, netlist, parasitics, pin order and spare cells
 	cp $(HANDOFF_RESULTS)/6_final.gds $(handoff_out)/$*.gds
 	DB=$(HANDOFF_RESULTS)/6_final.odb RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  NETLIST=$(handoff_out)/$*.v SPEF=$(handoff_out)/$*.spef \
 	  $(handoff_openroad) flow/handoff/extract.tcl > $(handoff_logs)/extract.log 2>&1
 	DB=$(HANDOFF_RESULTS)/6_final.odb PINS=$(handoff_out)/$*_pins.txt \
 	  $(handoff_openroad) flow/handoff/pin_order.tcl > $(handoff_logs)/pin_order.log 2>&1
+	DB=$(HANDOFF_RESULTS)/6_final.odb SPARES=$(handoff_out)/$*_spares.txt \
+	  $(handoff_openroad) flow/handoff/spares.tcl > $(handoff_logs)/spares.log 2>&1
 
 # Constraints by mode
 	cp flow/constraints/ptw_top_func.sdc $(handoff_out)/$*_func.sdc
@@ -80,9 +83,9 @@ $(HANDOFF_NAMES:%=$(HANDOFF_WORK)/%.done): $(HANDOFF_WORK)/%.done: $(HANDOFF_INP
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
-# views/NAME holds the abstract, both timing views and the pin order,
-# which signoff's rebuilt check holds equal to those just built. They
-# are copied again from every new final database.
+# views/NAME holds the abstract, both timing views, the pin order and the
+# spare list, which signoff's rebuilt check holds equal to those just
+# built. They are copied again from every new final database.
 $(HANDOFF_NAMES:%=views-%): views-%: $(HANDOFF_WORK)/%.done
 	mkdir -p views/$*
-	cp $(addprefix $(handoff_out)/$*,.lef _slow.lib _fast.lib _pins.txt) views/$*/
+	cp $(addprefix $(handoff_out)/$*,.lef _slow.lib _fast.lib _pins.txt _spares.txt) views/$*/

@@ -126,6 +126,14 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after global placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Goals beyond the specification's limits
+# ----------------------------------------------------------------------------
+# Drain after east back-pressure, printed by the drain run of the bench
+[[goal]]
+figure = "bench_drain_rate_pct"
+min    = 95
+
+# ----------------------------------------------------------------------------
 # Committed hand-off views, written by make handoff and copied by make views
 # ----------------------------------------------------------------------------
 [[rebuilt]]
@@ -139,3 +147,7 @@ built     = "build/handoff/ptw_top/ptw_top_*.lib"
 [[rebuilt]]
 committed = "views/ptw_top/ptw_top_pins.txt"
 built     = "build/handoff/ptw_top/ptw_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/ptw_top/ptw_top_spares.txt"
+built     = "build/handoff/ptw_top/ptw_top_spares.txt"

@@ -121,6 +121,10 @@ proc route_eco_edit {block stem threads} {
     }
     eco_margin_slacks "after the hold repair (placement estimates of the new nets)"
 
+    # 3. Hold in shift mode, where shift alone has endpoints under the aim
+    set shift_endpoints [repair_shift_hold $::eco_margin_hold $::eco_margin_setup]
+    eco_margin_line "ECO margin: $shift_endpoints hold endpoints under the aim in shift mode alone"
+
     # Start cells keep their place: a frozen cell whose footprint changed
     # stops the round, and one that changed flavour only is locked, since
     # route_repair.tcl's placement step moves every changed cell

@@ -6,7 +6,11 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-# The tester drives both clock pins at 100 MHz in phase
+# The tester drives both clock pins from its one 100 MHz clock, in phase.
+# The pins keep their functional clock names, so that each port budget
+# below counts from the registers of its own tree, but they are one clock
+# to the timer: the same period and edges, no clock groups, and every path
+# between the two trees is checked for setup and hold.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_reg  -period 10000 [get_ports clk_reg]
 
@@ -21,8 +25,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test pins
 # ----------------------------------------------------------------------------
 # Shift holds test mode and scan enable high, which opens every clock gate
-# and selects the scan input of every chained flop.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# and selects the scan input of every chained flop. The implementation
+# flow sets SCAN_PATHS_TIMED to leave them free, as the functional
+# constraints do, since OpenSTA passes no clock edge through a clock gate
+# whose test enable is held high.
+if {![info exists ::env(SCAN_PATHS_TIMED)]} {
+    set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -74,16 +83,29 @@ set_output_delay {*}$reg_clock  -min 0    $reg_outputs
 # ----------------------------------------------------------------------------
 # Exceptions
 # ----------------------------------------------------------------------------
-# The synchronizer first stages stay out of the chains and still sample
-# the other domain in shift, so that crossing keeps its functional bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# The one chain step from clk_reg to clk_core passes a lockup latch that
-# holds for half a period, and the synchronizers need no hold check.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# The core side answers through synchronizers in clk_reg, bounded alike.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# No chain passes from clk_core to clk_reg, and the synchronizers need no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The request synchronizer's first stage is on no chain, and the second
+# stage, which alone reads it, loads its scan input in shift. Its value in
+# shift is never used, so the clk_reg wire into it keeps the functional
+# bound without a hold check.
+set request_stage0 [get_pins u_reg_bridge/u_request_sync/sync_stage0*/D]
+set_max_delay 1111 -ignore_clock_latency -to $request_stage0
+set_false_path -hold -to $request_stage0
+
+# The clk_core copies of the held access are scan flops, which load SI
+# and never sample D while scan_en is high. Their Liberty still keeps the
+# hold check on D, which the earlier clk_reg tree would miss, so the paths
+# from the hold registers keep the functional bound without a hold check.
+set access_held   [get_pins u_reg_bridge/hold_*/CLK]
+set access_copies [get_pins {u_reg_bridge/access_write*/D u_reg_bridge/access_address*/D
+                             u_reg_bridge/access_wdata*/D}]
+set_max_delay 1111 -ignore_clock_latency -from $access_held -to $access_copies
+set_false_path -hold -from $access_held -to $access_copies
+
+# The chain step from clk_reg to clk_core through its lockup latch, the
+# busy and acknowledge synchronizers and the read data into clk_reg are
+# timed as they are. The latch holds its data for half a period, and
+# clk_reg's tree is the earlier one, so hold into clk_reg gains the
+# difference.
 
 # Each reset is asserted asynchronously and released by a reset
 # synchronizer of its own domain, so only its wire is bounded.

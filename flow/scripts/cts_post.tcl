@@ -97,6 +97,53 @@ source $::env(FLOW_SCRIPTS)/cts_balance.tcl
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Hold in shift mode
+# ----------------------------------------------------------------------------
+# Shift runs both clock pins from the tester's one clock, so the paths
+# between the two trees have a hold check there that the functional
+# constraints cut by clock. Hold is repaired in shift only where shift has
+# endpoints under the margin that the functional constraints leave above
+# it, so that a design to which shift adds nothing keeps its functional
+# result. OpenSTA adds each SDC to the constraints that it holds, so the
+# functional clock-to-clock exceptions are taken off before the shift SDC
+# is read; its own exceptions, by pin, lie inside those.
+#
+# This comes ahead of the functional repair: read again after it, the
+# functional SDC would count its port budgets from a register nearer the
+# repaired tree's mean, and the routing stages would get other budgets.
+proc hold_endpoints {margin} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        dict set names [get_full_name [get_property $path_end endpoint]] 1
+    }
+    return $names
+}
+
+set functional_ends [hold_endpoints $::env(HOLD_SLACK_MARGIN)]
+
+unset_path_exceptions -from [get_clocks clk_reg] -to [get_clocks clk_core]
+unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_reg]
+read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] ptw_top_shift.sdc]
+
+set shift_ends {}
+foreach name [dict keys [hold_endpoints $::env(HOLD_SLACK_MARGIN)]] {
+    if {![dict exists $functional_ends $name]} {
+        lappend shift_ends $name
+    }
+}
+puts "CTS: [llength $shift_ends] hold endpoints under $::env(HOLD_SLACK_MARGIN) ps in shift alone: [lrange $shift_ends 0 19]"
+report_checks -path_delay min -through [get_pins scan_lockup_0/Q]
+if {[llength $shift_ends]} {
+    repair_timing_helper -hold
+}
+
+read_sdc $::env(FLOW_SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Functional repair
+# ----------------------------------------------------------------------------
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,8 @@
 # ============================================================================
-# post_global_place.tcl: scan chains, constraint checks, placed timing
+# post_global_place.tcl: spares, scan chains, checks, placed timing
 # ============================================================================
+# Spare flops are created first, so that they are stitched like any flop
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 estimate_parasitics -placement
 

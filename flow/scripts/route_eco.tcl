@@ -17,6 +17,8 @@
 #      an endpoint (RSZ-0064), one delay buffer in front of the pin;
 #   3. setup at the slow corner, by threshold flavour, size and pin order,
 #      only if the edits above took it under its margin.
+#   4. hold in shift mode, by route_repair.tcl's repair_shift_hold, where
+#      shift alone has endpoints under the margin.
 # Placement of the new and resized cells (every other cell locked), the
 # incremental global route, the detailed route of the touched nets in a
 # session of its own and the reports are route_repair.tcl's, which this
@@ -285,6 +287,7 @@ proc route_eco_edit {block stem threads} {
         eco_report_line [format "Route ECO: setup %.1f ps after the edits, repaired by flavour, size and pin order" $setup]
         repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap,sizeup,swap
     }
+    repair_shift_hold $::eco_hold_margin $::eco_setup_margin
     return $mended
 }
 

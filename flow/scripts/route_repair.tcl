@@ -2,17 +2,20 @@
 # route_repair.tcl: slew, setup and hold repair after detailed routing
 # ============================================================================
 # Inputs: ROUTE_REPAIR_INPUT (routed .odb), ROUTE_REPAIR_SDC (default FLOW_SDC_FILE), ROUTE_REPAIR_OUTPUT (.odb), ROUTE_REPAIR_THREADS (default NUM_CORES), and ORFS's platform and flow settings
+# The shift mode SDC, ptw_top_shift.sdc, is read from FLOW_SDC_FILE's folder.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # The ECO round on the repaired database (route_eco.tcl) sources this
-# script with ::route_repair_mode set to eco. It keeps the renaming,
+# script with ::route_repair_mode set to eco, and the margin round after
+# it (route_margin.tcl) with margin. It keeps the renaming,
 # parasitics, placement and routing steps, and puts its own edits
-# (route_eco_edit) in place of the clock pin moves and the repair.
+# (route_eco_edit) in place of the clock pin moves and the repair. Those
+# edits end with repair_shift_hold, as the repair does.
 set ::repair_mode repair
 if {[info exists ::route_repair_mode]} {
     set ::repair_mode $::route_repair_mode
 }
-set ::report_stem [dict get {repair route_repair eco route_eco} $::repair_mode]
+set ::report_stem [dict get {repair route_repair eco route_eco margin route_margin} $::repair_mode]
 
 # ----------------------------------------------------------------------------
 # Detailed routing session
@@ -149,15 +152,21 @@ proc read_routed_parasitics {odb spef threads} {
 }
 
 # Slack, slew and violation counts, as the flow times the design (test pins
-# free) and in functional mode (test pins held low, as sign-off does). The
-# SDC sets no fanout limit, and OpenSTA's fanout count crashes without one.
+# free), in functional mode (test pins held low, as sign-off does) and in
+# shift mode (test pins free, since OpenSTA passes no clock edge through a
+# clock gate whose test enable is held high). The SDC sets no fanout
+# limit, and OpenSTA's fanout count crashes without one.
 proc report_repair {stage} {
     set report [file join $::env(REPORTS_DIR) ${::report_stem}_$stage.rpt]
     set lines  {}
     set test_pins [get_ports {test_mode scan_en}]
-    foreach view {flow functional} {
+    foreach view {flow functional shift} {
         if {$view eq "functional"} {
             set_case_analysis 0 $test_pins
+        }
+        if {$view eq "shift"} {
+            read_shift_constraints
+            lappend lines {*}[lockup_step_slack $stage]
         }
         foreach scene [sta::scenes] {
             lappend lines [format "%-8s %-10s %-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps" \
@@ -178,6 +187,10 @@ proc report_repair {stage} {
             report_check_types -max_slew -max_capacitance -violators >> $report
             unset_case_analysis $test_pins
         }
+        if {$view eq "shift"} {
+            report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $report
+            read_functional_constraints
+        }
     }
     set summary [open $report a]
     foreach line $lines {
@@ -185,6 +198,88 @@ proc report_repair {stage} {
         puts $summary $line
     }
     close $summary
+}
+
+# Shift mode runs both clock pins from the tester's one clock, so the
+# paths between the two trees have a hold check there that the functional
+# constraints cut by clock. OpenSTA adds each SDC to the constraints that
+# it holds, so the functional clock-to-clock exceptions are taken off
+# before the shift SDC is read. The shift SDC's own exceptions, by pin,
+# lie inside those and change nothing once the functional SDC is back.
+proc read_shift_constraints {} {
+    unset_path_exceptions -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_reg]
+    read_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] ptw_top_shift.sdc]
+}
+
+proc read_functional_constraints {} {
+    read_sdc $::route_repair_sdc
+}
+
+# Setup and hold of scan chain 0's step from clk_reg to clk_core: into
+# the lockup latch, and from it into the first clk_core flop
+proc lockup_step_slack {stage} {
+    set lines {}
+    set latch_d [get_pins scan_lockup_0/D]
+    set latch_q [get_pins scan_lockup_0/Q]
+    foreach scene [sta::scenes] {
+        set slacks {}
+        foreach {side segment} [list max [list -to $latch_d] min [list -to $latch_d] \
+                                    max [list -through $latch_q] min [list -through $latch_q]] {
+            set path_end [lindex [find_timing_paths {*}$segment -path_delay $side -scenes $scene] 0]
+            lappend slacks [expr {$path_end eq "" ? "none" : [format %.1f [get_property $path_end slack]]}]
+        }
+        lappend lines [format "%-8s %-10s %-5s lockup step: into the latch setup %s, hold %s ps; out of it setup %s, hold %s ps" \
+                           $stage shift $scene {*}$slacks]
+    }
+    return $lines
+}
+
+# Names of the hold endpoints under a margin
+proc hold_endpoints {margin} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        dict set names [get_full_name [get_property $path_end endpoint]] 1
+    }
+    return $names
+}
+
+# Hold repair in shift mode, after the round's functional repair. It runs
+# only where shift has hold endpoints under the margin that the
+# functional constraints leave above it, so that a design to which shift
+# adds nothing keeps its functional result. It leaves the functional
+# constraints read and returns the count of those endpoints.
+proc repair_shift_hold {hold_margin setup_margin} {
+    set functional [hold_endpoints $hold_margin]
+    read_shift_constraints
+    set shift_only {}
+    foreach name [dict keys [hold_endpoints $hold_margin]] {
+        if {![dict exists $functional $name]} {
+            lappend shift_only $name
+        }
+    }
+    set report [open [file join $::env(REPORTS_DIR) ${::report_stem}_shift.rpt] a]
+    set line [format "Shift: %d hold endpoints under %.1f ps that the functional constraints leave above it" \
+                  [llength $shift_only] $hold_margin]
+    puts $line
+    puts $report $line
+    foreach name $shift_only {
+        puts $report "  $name"
+    }
+    if {[llength $shift_only]} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    }
+    foreach scene [sta::scenes] {
+        set line [format "Shift after its repair: %-5s setup WNS %7.1f ps  hold WNS %7.1f ps" $scene \
+                      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        puts $line
+        puts $report $line
+    }
+    close $report
+    read_functional_constraints
+    return [llength $shift_only]
 }
 
 # Master, location and orientation of every instance
@@ -230,11 +325,12 @@ write_db ${stem}_named.odb
 read_routed_parasitics ${stem}_named.odb ${stem}_before.spef $threads
 
 set ::clock_tree_built 1
-set sdc $::env(FLOW_SDC_FILE)
+set ::route_repair_sdc $::env(FLOW_SDC_FILE)
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_SDC]} {
-    set sdc $::env(ROUTE_REPAIR_SDC)
+    set ::route_repair_sdc $::env(ROUTE_REPAIR_SDC)
 }
-read_sdc $sdc
+read_sdc $::route_repair_sdc
+file delete [file join $::env(REPORTS_DIR) ${::report_stem}_shift.rpt]
 
 report_repair before
 
@@ -462,6 +558,8 @@ foreach path_end $leftovers {
         -buffer_name route_repair_hold_$mended -net_name route_repair_hold_net_$mended
     incr mended
 }
+
+repair_shift_hold $hold_margin $setup_margin
 } else {
     set mended [route_eco_edit $block $stem $threads]
 }

@@ -37,5 +37,10 @@ proc repair_timing {args} {
     }
 }
 
+# The shift pass of the frozen round, which the bad repair never reaches
+proc repair_shift_hold {hold_margin setup_margin} {
+    return 0
+}
+
 route_eco_edit [ord::get_db_block] $::env(RESULTS_DIR)/guard $::env(NUM_CORES)
 puts "ECO margin guard: the round's edits returned"
