@@ -97,6 +97,8 @@ eco-checks: eco-flow
 	    SCAN_SHIFT_INPUT=$(ECO_FLOW_WORK)/6_final.odb VT_SHARE_INPUT=$(ECO_FLOW_WORK)/6_final.odb \
 	    SPARE_CHECK_INPUT=$(ECO_FLOW_WORK)/6_final.odb \
 	    CLOCK_SKEW_INPUT=$(ECO_FLOW_WORK)/6_final.odb CLOCK_SKEW_SPEF=$(ECO_FLOW_WORK)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory clock-insertion CLOCK_INSERTION_FROZEN=$(FINAL_ODB) CLOCK_INSERTION_FROZEN_SPEF=$(FINAL_SPEF) \
+	    CLOCK_INSERTION_INPUT=$(ECO_FLOW_WORK)/6_final.odb CLOCK_INSERTION_SPEF=$(ECO_FLOW_WORK)/6_final.spef || status=1; \
 	python3 checks/floorplan_check.py --db $(ECO_FLOW_WORK)/6_final.odb --settings flow/config.mk --chains 8 --final || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: scan shift, threshold share, clock skew and spare checks
+# checks.mk: scan shift, threshold share, clock and spare checks
 # ============================================================================
 OWN_CHECKS_RESULTS ?= $(CURDIR)/build/flow/results/asap7/ptw_top/base
 OWN_CHECKS_OUT     ?= build/own_checks
@@ -10,7 +10,13 @@ CLOCK_SKEW_INPUT   ?= $(OWN_CHECKS_RESULTS)/4_cts.odb
 CLOCK_SKEW_SPEF    ?=
 SPARE_CHECK_INPUT  ?= $(OWN_CHECKS_RESULTS)/3_3_place_gp.odb
 
-.PHONY: scan-shift vt-share clock-skew spare-check own-checks-bad
+CLOCK_INSERTION_FROZEN      ?= $(OWN_CHECKS_RESULTS)/6_final.odb
+CLOCK_INSERTION_FROZEN_SPEF ?= $(OWN_CHECKS_RESULTS)/6_final.spef
+CLOCK_INSERTION_INPUT       ?= build/eco/flow/6_final.odb
+CLOCK_INSERTION_SPEF        ?= build/eco/flow/6_final.spef
+CLOCK_INSERTION_OUT         ?= $(OWN_CHECKS_OUT)/clock_insertion
+
+.PHONY: scan-shift vt-share clock-skew clock-insertion spare-check own-checks-bad
 
 # ----------------------------------------------------------------------------
 # Checks on the built design
@@ -27,6 +33,22 @@ vt-share: $(VT_SHARE_INPUT)
 clock-skew: $(CLOCK_SKEW_INPUT)
 	checks/clock_skew.tcl $(CLOCK_SKEW_INPUT) $(CLOCK_SKEW_SPEF)
 
+# clk_core insertion of the ECO over the frozen block's own register clock
+# pins, within 3 ps of the frozen block's at SS and FF, with the ECO's new
+# sinks reported apart
+clock-insertion: $(CLOCK_INSERTION_FROZEN) $(CLOCK_INSERTION_INPUT)
+	mkdir -p $(CLOCK_INSERTION_OUT)
+	CLOCK_SKEW_WRITE_PINS=$(CLOCK_INSERTION_OUT)/frozen_pins.txt CLOCK_SKEW_PINS=$(CLOCK_INSERTION_OUT)/frozen_pins.txt \
+	  CLOCK_SKEW_FIGURES=$(CLOCK_INSERTION_OUT)/frozen_figures.txt \
+	  checks/clock_skew.tcl $(CLOCK_INSERTION_FROZEN) $(CLOCK_INSERTION_FROZEN_SPEF) > $(CLOCK_INSERTION_OUT)/frozen.log 2>&1
+	status=0; \
+	CLOCK_SKEW_PINS=$(CLOCK_INSERTION_OUT)/frozen_pins.txt CLOCK_SKEW_FIGURES=$(CLOCK_INSERTION_OUT)/eco_figures.txt \
+	  CLOCK_SKEW_REFERENCE=$(CLOCK_INSERTION_OUT)/frozen_figures.txt \
+	  checks/clock_skew.tcl $(CLOCK_INSERTION_INPUT) $(CLOCK_INSERTION_SPEF) > $(CLOCK_INSERTION_OUT)/eco.log 2>&1 || status=1; \
+	grep -h -A 6 "^clk_core insertion" $(CLOCK_INSERTION_OUT)/eco.log || status=1; \
+	grep -h "^CLOCK INSERTION\|^CLOCK SKEW" $(CLOCK_INSERTION_OUT)/eco.log || status=1; \
+	exit $$status
+
 # Spare islands: complete, tied, open and held, flops on the chains, and
 # an island within 30 um of every placed cell
 spare-check: $(SPARE_CHECK_INPUT)
@@ -37,7 +59,9 @@ spare-check: $(SPARE_CHECK_INPUT)
 # ----------------------------------------------------------------------------
 # A bad input counts only when its check exits non-zero and prints its own
 # failure line. The intact scan stand-in must pass, so that the faults and
-# not the stand-in are what the chain check rejects.
+# not the stand-in are what the chain check rejects. The balanced tree of
+# the insertion case must pass too, since it gives the late tree its pin
+# list and reference.
 OWN_CHECKS_BAD := $(OWN_CHECKS_OUT)/bad
 
 own-checks-bad:
@@ -58,3 +82,13 @@ own-checks-bad:
 	  echo "clock_skew.tcl passed late_port_register"; exit 1; \
 	fi; \
 	grep -H "^CLOCK SKEW FAIL (" $(OWN_CHECKS_BAD)/late_port_register.log
+	@CLOCK_SKEW_SDC=tests/cases/clock_skew/late_port_register.sdc \
+	  CLOCK_SKEW_WRITE_PINS=$(OWN_CHECKS_BAD)/insertion_pins.txt CLOCK_SKEW_PINS=$(OWN_CHECKS_BAD)/insertion_pins.txt \
+	  CLOCK_SKEW_FIGURES=$(OWN_CHECKS_BAD)/insertion_frozen.txt \
+	  checks/clock_skew.tcl tests/cases/clock_skew/insertion_frozen.v > $(OWN_CHECKS_BAD)/insertion_frozen.log 2>&1
+	@if CLOCK_SKEW_SDC=tests/cases/clock_skew/late_port_register.sdc \
+	    CLOCK_SKEW_PINS=$(OWN_CHECKS_BAD)/insertion_pins.txt CLOCK_SKEW_REFERENCE=$(OWN_CHECKS_BAD)/insertion_frozen.txt \
+	    checks/clock_skew.tcl tests/cases/clock_skew/insertion_late.v > $(OWN_CHECKS_BAD)/insertion_late.log 2>&1; then \
+	  echo "clock_skew.tcl passed insertion_late"; exit 1; \
+	fi; \
+	grep -H "^CLOCK INSERTION FAIL (" $(OWN_CHECKS_BAD)/insertion_late.log

@@ -22,6 +22,10 @@ set clocks    {clk_core clk_reg}
 set bar_share 0.05
 set bar_ps    30.0
 
+# clk_core insertion over another database's register clock pins (mean,
+# minimum and maximum), in ps
+set insertion_limit 3.0
+
 if {![file exists $input]} {
     puts "CLOCK SKEW FAIL ($corner): no database or netlist '$input'"
     exit 1
@@ -193,10 +197,141 @@ foreach clock $clocks {
     }
 }
 
+# ----------------------------------------------------------------------------
+# clk_core insertion over a fixed pin list
+# ----------------------------------------------------------------------------
+# A change that adds registers moves the tree's minimum and maximum by
+# its own sinks, so two databases are compared over one list of register
+# clock pins, and the other registers of the second are reported apart as
+# new sinks. CLOCK_SKEW_WRITE_PINS names the file that receives the list
+# from the first database, CLOCK_SKEW_PINS the list to read, and
+# CLOCK_SKEW_FIGURES the file that receives the figures over it, a line a
+# corner. With CLOCK_SKEW_REFERENCE, the other database's figures file,
+# the mean, minimum and maximum must each come within 3 ps of it.
+proc env_file {name} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+proc read_lines {path} {
+    set stream [open $path]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    return $lines
+}
+
+proc spread {values} {
+    if {![llength $values]} {
+        return [list 0 0.0 0.0 0.0]
+    }
+    return [list [llength $values] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set insertion_failures {}
+if {[env_file CLOCK_SKEW_WRITE_PINS] ne ""} {
+    set stream [open [env_file CLOCK_SKEW_WRITE_PINS] w]
+    puts $stream [join [lsort [dict keys $arrivals(clk_core)]] \n]
+    close $stream
+}
+
+set pin_list [env_file CLOCK_SKEW_PINS]
+if {$pin_list ne ""} {
+    if {![file exists $pin_list]} {
+        lappend problems "no pin list '$pin_list'"
+    } else {
+        set listed  [dict create]
+        set missing {}
+        foreach name [read_lines $pin_list] {
+            if {$name eq ""} {
+                continue
+            }
+            if {[dict exists $arrivals(clk_core) $name]} {
+                dict set listed $name [dict get $arrivals(clk_core) $name]
+            } else {
+                lappend missing $name
+            }
+        }
+        set new_sinks [dict create]
+        dict for {name arrival} $arrivals(clk_core) {
+            if {![dict exists $listed $name]} {
+                dict set new_sinks $name $arrival
+            }
+        }
+        if {[llength $missing]} {
+            lappend problems "[llength $missing] pins of [file tail $pin_list] are not clk_core register clock pins here, first [lindex $missing 0]"
+        }
+
+        set figures [spread [dict values $listed]]
+        puts ""
+        puts "clk_core insertion over the pins of [file tail $pin_list] at the $corner corner, late, in ps"
+        puts [format "%-12s %6s %8s %8s %8s" Pins Count Mean Min Max]
+        puts [format "%-12s %6d %8.1f %8.1f %8.1f" listed {*}$figures]
+        puts [format "%-12s %6d %8.1f %8.1f %8.1f" "new sinks" {*}[spread [dict values $new_sinks]]]
+        foreach name [lrange [lsort [dict keys $new_sinks]] 0 29] {
+            puts [format "  new: %s at %.1f" $name [dict get $new_sinks $name]]
+        }
+
+        if {[env_file CLOCK_SKEW_FIGURES] ne ""} {
+            set kept {}
+            if {[file exists [env_file CLOCK_SKEW_FIGURES]]} {
+                foreach line [read_lines [env_file CLOCK_SKEW_FIGURES]] {
+                    if {$line ne "" && [lindex $line 0] ne $corner} {
+                        lappend kept $line
+                    }
+                }
+            }
+            lappend kept [format "%s %d %.2f %.2f %.2f" $corner {*}$figures]
+            set stream [open [env_file CLOCK_SKEW_FIGURES] w]
+            puts $stream [join [lsort $kept] \n]
+            close $stream
+        }
+
+        set reference [env_file CLOCK_SKEW_REFERENCE]
+        if {$reference ne ""} {
+            set other ""
+            if {[file exists $reference]} {
+                foreach line [read_lines $reference] {
+                    if {[lindex $line 0] eq $corner} {
+                        set other [lrange $line 1 end]
+                    }
+                }
+            }
+            if {[llength $other] != 4} {
+                lappend insertion_failures "no $corner figures in '$reference'"
+            } else {
+                lassign $figures count mean low high
+                lassign $other other_count other_mean other_low other_high
+                puts [format "%-12s %6d %8.1f %8.1f %8.1f  (%s)" reference $other_count $other_mean $other_low $other_high \
+                          [file tail $reference]]
+                puts [format "%-12s %6s %8.1f %8.1f %8.1f  (limit %.1f)" difference "" \
+                          [expr {round(($mean - $other_mean) * 10) / 10.0}] [expr {round(($low - $other_low) * 10) / 10.0}] \
+                          [expr {round(($high - $other_high) * 10) / 10.0}] $insertion_limit]
+                if {$count != $other_count} {
+                    lappend insertion_failures "$count listed pins here, $other_count in the reference"
+                }
+                foreach {label here there} [list mean $mean $other_mean minimum $low $other_low maximum $high $other_high] {
+                    if {abs($here - $there) > $insertion_limit} {
+                        lappend insertion_failures [format "%s %.1f ps against %.1f ps" $label $here $there]
+                    }
+                }
+            }
+        }
+    }
+}
+
+foreach failure $insertion_failures {
+    puts "CLOCK INSERTION FAIL ($corner): $failure"
+}
+if {[env_file CLOCK_SKEW_REFERENCE] ne "" && ![llength $insertion_failures] && $pin_list ne "" && [file exists $pin_list]} {
+    puts "CLOCK INSERTION PASS ($corner)"
+}
+
 if {[llength $problems]} {
     foreach problem $problems {
         puts "CLOCK SKEW FAIL ($corner): $problem"
     }
+    exit 1
+}
+if {[llength $insertion_failures]} {
     exit 1
 }
 puts "CLOCK SKEW PASS ($corner)"

@@ -197,9 +197,10 @@ eco_edit.tcl          copies the new units' cells from the patched netlist, make
                       cells with every frozen cell locked, repairs the nets of the new cells
                       with the frozen flow's slew and capacitance margins and puts the fill
                       back
-eco_route.tcl         detailed route of the nets without a wire; an attempt that stops with
-                      DRT-1231 leaves the pin, and the next attempt also routes afresh the nets
-                      of every cell in the new cells' rows (three attempts at most)
+eco_route.tcl         detailed route of the nets without a wire, with the clock tree's rules
+                      kept from M4 up (section 4.3); an attempt that stops with DRT-1231 leaves
+                      the pin, and the next attempt also routes afresh the nets of every cell
+                      in the new cells' rows, tree nets excepted (three attempts at most)
 eco_names.tcl         flat names for the new units' cells and nets, which have no module instance
                       in the frozen database's hierarchy, and a free name for a net that repeats
                       a cell's name; it runs after the route and again after the margin round
@@ -288,6 +289,63 @@ stop; it needs the ECO's routed database, so it runs outside CI. The
 stops of eco_margin.tcl (FLW-0971, FLW-0972) have not been seen to
 fail. ``make eco-margin-picture`` outlines the round's cells on the
 whole die (build/eco/pictures/eco_margin_die.png).
+
+4.3 Route and the clock tree's rules
+------------------------------------
+
+The tree builder gives the root nets of each clock tree a non-default
+rule of double spacing at the default width on every routing layer
+(CTS_NDR_0 to CTS_NDR_55, on 117 nets of the frozen database). The
+global router lays the tree from M4 up (MIN_CLK_ROUTING_LAYER), so on
+M1 to M3 a tree net has only its pin access. Read back from the
+database, those wires break the double spacing against the other pins
+of their own cells on M1, and a route with the rules as built reroutes
+tree nets around the markers. Up to release 1.1 the ECO route therefore
+took the rules off, and the signal nets that it routed again could run
+at the minimum spacing beside the tree (runs/013_eco_closure.rst,
+section 3).
+
+eco_route.tcl now routes each tree net that has a rule with a copy of
+it (CTS_NDR_0_eco and so on), which keeps the double spacing from M4 up
+and has the default spacing on M1 to M3. The tree builder's rules go
+back on the nets after the route. The copy keeps an entry for every
+routing layer, because the router's write-back crashes on a wire whose
+layer the net's rule leaves out. A tree net that the ECO changed starts
+without a wire and is routed with its own rule's copy when it has a
+rule. The register leaves that the new clock gate taps
+(clknet_leaf_69_clk_core_regs and clknet_leaf_74_clk_core_regs) have no
+rule, since the tree builder rules only the root nets, so they are routed
+at the default spacing, as in the frozen route.
+
+A net belongs to the tree when one of its pins is a clock pin in
+Liberty (flop, latch, clock gate or macro), or when it feeds a buffer
+or inverter whose output net belongs to the tree. The tree builder types
+only part of its nets as CLOCK, so the type is not used. The DRT-1231
+retry never takes the wire off a tree net, not even on a reported pin.
+
+eco_route.rpt gives the following lines besides the nets routed and the
+antenna count.
+
+==============================================  ==============================================================
+Line                                            Content
+==============================================  ==============================================================
+Router markers by iteration                     the router's marker count after each of its iterations
+Tree nets routed here                           tree nets that started without a wire, each with its rule
+Other tree nets whose wires the router changed  tree nets that the ECO left alone but the route moved
+New wires closer to a tree net than its         wire segments routed here that lie within a rule's spacing of
+rule's spacing                                  a ruled tree net, on the layers where the rule doubles it
+==============================================  ==============================================================
+
+``make clock-insertion`` compares the clk_core insertion of the ECO
+database with the frozen block's over one list of pins, the frozen
+block's own register clock pins, which checks/clock_skew.tcl writes
+from the frozen database. The ECO's new sinks (its flops and lockup
+latches) are reported apart. The mean, minimum and maximum over the
+list must each come within 3 ps of the frozen block's at SS and at FF.
+
+The margin round's route (flow/scripts/route_repair.tcl in its eco mode)
+still takes the rules off while it routes the nets of its new buffers,
+since that script belongs to the frozen flow.
 
 5 Bench
 =======
