@@ -12,7 +12,7 @@ puts $out [format "die %.3f %.3f %.3f %.3f" \
     [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
-# Unit is the first level of the instance name, macros apart
+# Unit is the first level of the instance name, macros and spares apart
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         continue
@@ -25,6 +25,8 @@ foreach inst [$block getInsts] {
     set unit [lindex [split $name /] 0]
     if {[$master isBlock]} {
         set unit macro
+    } elseif {[string match spare_* $name]} {
+        set unit spare
     } elseif {[llength [split $name /]] == 1} {
         set unit top
     }

@@ -25,6 +25,7 @@ COLOURS = {
     "u_axi_read":   0xffbb78,
     "u_reg_bridge": 0x98df8a,
     "top":          0xc7c7c7,
+    "spare":        0x000000,
 }
 
 boxes_file = sys.argv[1]

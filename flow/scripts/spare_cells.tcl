@@ -490,8 +490,10 @@ foreach island $islands {
         dict incr kinds tie
     }
 
-    # Gates, delay cells and ties are held once connected: the database
-    # refuses to connect a held cell (ODB-0369)
+    # Gates, delay cells and ties are held once connected, supply pins
+    # included: the database refuses to connect a held cell (ODB-0369), and
+    # the later stages' global_connect passes over it
+    global_connect
     foreach inst $members {
         if {![string match SDF* [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
