@@ -29,6 +29,12 @@ six-cycle bypass and the drain rate after a 2-cycle stall showed no
 fault. A cover marked as a listed miss names a test that fails on the
 frozen RTL.
 
+The constraints, flows and records of release 1.1 were reviewed as a
+block owner's hand-off, which gave cases F1 to F5. The work that mends
+them and adds spare cells for metal-only changes was reviewed in the
+same way before it began, which gave cases T1 to T5. Run 018 is the
+build of release 1.2.
+
 1 Findings
 ==========
 
@@ -248,4 +254,92 @@ records no results.
 |       |          | is 0.16 points, and the scan swap of the 80  |                                          |                                      |
 |       |          | new flip-flops (5.8 um2) makes it 0.18, from |                                          |                                      |
 |       |          | 52.05% to 52.24%.                            |                                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| F1    | high     | The shift constraints of release 1.1 made    | Shift times both clock pins on the       | Sign-off timing of shift at SS and   |
+|       |          | the tester's one clock two asynchronous      | tester's one clock: the same period and  | FF (run 018), with the lockup step's |
+|       |          | clocks and cut hold between them both ways,  | edges and no clock-to-clock exception,   | slack in the run record.             |
+|       |          | so chain 0's step from the clk_reg flops     | each pin keeping its name so that its    |                                      |
+|       |          | through its lockup latch into the clk_core   | port budgets count from its own tree.    |                                      |
+|       |          | flops had no hold check. A latch left out    | Only the request synchronizer's first    |                                      |
+|       |          | would miss hold by 148 ps at FF, and one     | stage and the access copies of the       |                                      |
+|       |          | clocked from the capture flop's net by 146   | register bridge are excepted, by pin,    |                                      |
+|       |          | ps, and both passed timing.                  | bounded at 1,111 ps with hold cut. The   |                                      |
+|       |          |                                              | repair, ECO and margin stages repair     |                                      |
+|       |          |                                              | hold in shift where shift alone needs    |                                      |
+|       |          |                                              | it.                                      |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| F2    | high     | The ECO route took the clock tree's spacing  | Each ruled tree net is routed with a     | make clock-insertion: the ECO's      |
+|       |          | rule off every tree net, so new signal wires | copy of its rule that keeps the double   | clk_core insertion over the frozen   |
+|       |          | could run at minimum spacing beside the      | spacing from M4 up, where the tree runs, | block's register clock pins within 3 |
+|       |          | tree. In run 013 the clk_core tree of        | and the default spacing on M1 to M3,     | ps of the frozen block's at SS and   |
+|       |          | ptw_top_eco arrived 10 to 15 ps later than   | where the tree's own wires broke the     | FF (run 018); eco_route.rpt.         |
+|       |          | the frozen block's, and its root net gained  | rule when read back. The rules go back   |                                      |
+|       |          | 2.25 fF of coupling.                         | on after the route. The DRT-1231 retry   |                                      |
+|       |          |                                              | never takes the wire off a net that      |                                      |
+|       |          |                                              | reaches a clock pin.                     |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| F3    | medium   | The frozen block signed off at +1.3 ps of    | A margin round on the extracted wires of | Sign-off of ptw_top (run 018): no    |
+|       |          | hold at FF with 7 endpoints under 6 ps, and  | the ECO round's database (flow stage     | endpoint under 6 ps of hold at FF or |
+|       |          | a top that times the block flat reads hold   | 5_2_margin): setup to a 15 ps aim by     | 10 ps of setup at SS.                |
+|       |          | inside it a few picoseconds worse.           | threshold flavour only, hold to a 10 ps  |                                      |
+|       |          |                                              | aim at FF with a delay buffer in front   |                                      |
+|       |          |                                              | of each leftover endpoint, then hold in  |                                      |
+|       |          |                                              | shift.                                   |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| F4    | medium   | The CI entry point only checked that tools   | The CI entry point installs the Debian   | CI on a clean clone with an empty    |
+|       |          | were present. The ECO bench applies its      | packages that the landing checks use     | HOME (718 s); the install step tried |
+|       |          | patches with GNU patch, which a machine      | when one is missing, non-interactively,  | with two packages reported missing.  |
+|       |          | without it lacks, so CI failed there instead | and fails when the install fails. The    |                                      |
+|       |          | of installing it.                            | tools of the machine image are checked   |                                      |
+|       |          |                                              | by name.                                 |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| F5    | low      | The README held 16 KB of run history, showed | The README gives the design, one picture | Sign-off of ptw_top and ptw_top_eco  |
+|       |          | run 010's layout and listed the drain rate   | of the released database, the targets    | (run 018), goal                      |
+|       |          | as a target that no sign-off configuration   | against both databases' results and a    | bench_drain_rate_pct.                |
+|       |          | held.                                        | short status. The history is in the run  |                                      |
+|       |          |                                              | records. Both sign-off configurations    |                                      |
+|       |          |                                              | hold bench_drain_rate_pct of at least 95 |                                      |
+|       |          |                                              | as a goal.                               |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| T1    | high     | Timing shift as one clock puts a hold check  | The access copies join the request       | Sign-off timing of shift at SS and   |
+|       |          | on the D pins of the register bridge's       | synchronizer's first stage in the shift  | FF (run 018).                        |
+|       |          | clk_core access copies, fed from the clk_reg | exceptions, by pin, bounded at 1,111 ps  |                                      |
+|       |          | hold registers. The scan flop keeps its D    | with hold cut, since a scan flop loads   |                                      |
+|       |          | hold arc with scan_en high, and at FF each   | SI and never samples D while scan_en is  |                                      |
+|       |          | misses by about 140 ps, while no repair      | high. The repair and margin stages time  |                                      |
+|       |          | stage read the shift constraints.            | shift too.                               |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| T2    | high     | Spare registers break scan whichever way     | Spare registers are SDFHx1 scan flops    | Spare check of both databases and    |
+|       |          | they are made: added after the stitch they   | made before the stitch, clocked from the | make spare-check-fail; scan shift    |
+|       |          | are on no chain, added before it with the    | clk_core port net (clk_reg by the        | simulation of both databases (run    |
+|       |          | clock left open the stitch stops, and non-   | bridge), SE on scan_en and D tied, and   | 018).                                |
+|       |          | scan spares would let a fix add a register   | stitched and balanced like any flop. The |                                      |
+|       |          | outside the chains.                          | spare check holds D tied and QN driving  |                                      |
+|       |          |                                              | only the chain successor, and the spare  |                                      |
+|       |          |                                              | list names each flop's chain and place.  |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| T3    | high     | A mix drawn from the netlist at global       | Each island holds 6 BUFx2 delay cells,   | Beachcomber-ptw specification,       |
+|       |          | placement has no delay cells, yet a metal-   | sized from release 1.1's hold repair     | sections 15.2 and 15.3; spare list   |
+|       |          | only fix cannot place any, and at FF         | (chains of at most 3 in front of a       | of both databases.                   |
+|       |          | clk_core arrives 164 to 300 ps while the     | register or macro pin, for each of its 2 |                                      |
+|       |          | SRAM inputs need about 50 ps of hold. No     | flops), and the two islands by the       |                                      |
+|       |          | clk_reg register stood near the bridge.      | register bridge hold 2 clk_reg flops.    |                                      |
+|       |          |                                              | The histogram comes from release 1.1's   |                                      |
+|       |          |                                              | routed netlist.                          |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| T4    | medium   | The ECO adds 17 flops behind a new clock     | Insertion is compared over the frozen    | make clock-insertion on both         |
+|       |          | gate that arrive about 100 ps after their    | block's own register clock pin list, the | databases (run 018); own-checks-bad, |
+|       |          | neighbours at FF, so the tree's maximum      | same in both databases, with the new     | case insertion_late.                 |
+|       |          | moves whatever the route does. The DRT-1231  | sinks reported apart. The retry judges a |                                      |
+|       |          | retry took the wires off tree leaf nets not  | tree net by its pins (a clock pin, or a  |                                      |
+|       |          | typed CLOCK.                                 | buffer or inverter that feeds one), not  |                                      |
+|       |          |                                              | by its signal type. The tapped leaves    |                                      |
+|       |          |                                              | carry no rule in this tree and are       |                                      |
+|       |          |                                              | routed again like any changed net.       |                                      |
++-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+
+| T5    | low      | A drain-rate goal in the frozen block's      | The goal is in both configurations, and  | Sign-off of both databases (run      |
+|       |          | configuration alone never reaches the ECO    | each database's spare list is a rebuilt  | 018), rebuilt views.                 |
+|       |          | database that the cluster owners integrate,  | view in its configuration.               |                                      |
+|       |          | and a spare list outside the rebuilt views   |                                          |                                      |
+|       |          | could go stale at a release.                 |                                          |                                      |
 +-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+

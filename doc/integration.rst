@@ -20,6 +20,13 @@ committed in views/ptw_top were written from the frozen routed
 database, and those of the late change, in views/ptw_top_eco, from the
 ECO database built on it (runs 013 and 016, section 7).
 
+The next release adds spare cell islands to the base for metal-only
+changes (beachcomber-ptw specification, section 15), times scan shift
+as one clock (section 2.1) and gives the frozen block the margins of
+section 2.5. Its first build, run 018, is not signed off (grid and IR
+drop checks on the spare cells' supply pins), so views/ still holds
+release 1.1's views, and no spare list is committed yet.
+
 1 Views
 =======
 
@@ -29,7 +36,7 @@ ECO database built on it (runs 013 and 016, section 7).
 ``make handoff`` writes the views of the frozen database into
 build/handoff/ptw_top and those of the ECO database into
 build/handoff/ptw_top_eco (``make handoff-ptw_top`` and ``make
-handoff-ptw_top_eco`` build one set). ``make views`` copies the four
+handoff-ptw_top_eco`` build one set). ``make views`` copies the
 committed views of each set into views/NAME. The files of one set are
 listed below, with NAME as ptw_top or ptw_top_eco.
 
@@ -41,6 +48,8 @@ NAME.lef               yes        abstract: outline, pins and blockages
 NAME_slow.lib          yes        timing view at SS, 0.63 V, 100 C (library ptw_top_slow)
 NAME_fast.lib          yes        timing view at FF, 0.77 V, 0 C (library ptw_top_fast)
 NAME_pins.txt          yes        pin order: pin, edge, order, layer, location
+NAME_spares.txt        yes        spare cells: name, master, island, location, chain and place
+                                  (from the release that adds them)
 NAME.v                 no         gate-level netlist without fill, taps and decaps
 NAME.spef              no         parasitics, for both corners (section 1.2)
 NAME_func.sdc          no         functional mode constraints of the block

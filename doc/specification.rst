@@ -1176,11 +1176,12 @@ The 14 gates are shared among the logic functions of release 1.1's
 netlist in proportion to each function's cell count, by largest
 remainder, and each function takes its most used master. Flops, latches,
 clock gates, buffers, clock inverters and tie cells are not counted as
-logic here. The counts below are those of a rebuild of release 1.1 after
-its clock tree and hold repair. The routing stages after it add only
-hold buffers and change cell sizes, so they move no logic function's
-count. The histogram and the mix drawn from it are given in the
-following table.
+logic here. The counts below are those of release 1.1's netlist after
+detailed routing, in a rebuild of that release from its commit. The
+repair rounds after detailed routing add only hold buffers and change
+cell sizes and flavours, so they move no logic function's count, and
+the netlist after the tree gave the same counts. The histogram and the
+mix drawn from it are given in the following table.
 
 =========  ==========  ========  ==========  ======================
 Function   Cells       Logic     Per island  Master
@@ -1219,19 +1220,20 @@ at the registers anywhere from 164 to 300 ps, and the SRAM inputs need
 about 50 ps of hold, so a new register path can need delay that no
 later repair can place. Every island therefore holds a fixed number of
 the delay cells that the hold repair uses. In the rebuild of release
-1.1, the hold repair after the tree added 2,301 cells, all of them
-BUFx2_ASAP7_75t_R. The routing stages repair hold in the same way and
-mend the few pins left over with the kit's hold buffer,
-BUFx2_ASAP7_75t_L. The chains that the repair after the tree built in
-series in front of each pin are given in the following table.
+1.1, the hold repair after the tree and at global routing added 2,627
+cells up to detailed routing, all of them BUFx2_ASAP7_75t_R. The repair
+rounds after routing repair hold in the same way and mend the few pins
+left over with the kit's hold buffer, BUFx2_ASAP7_75t_L. The chains
+that the repair built in series in front of each pin, in the detailed
+routed netlist, are given in the following table.
 
 ==========================  ======  ==========  ============
 Sink of the chain           Pins    Mean cells  Longest
 ==========================  ======  ==========  ============
-register D pin              129     1.39        2
+register D pin              162     1.31        2
 macro input                 107     1.84        3
-scan input (SI)             1,038   1.21        4
-logic gate input            446     1.88        7
+scan input (SI)             1,151   1.21        4
+logic gate input            547     1.84        7
 ==========================  ======  ==========  ============
 
 A register D pin or a macro input took at most 3 cells in series. Each
@@ -1300,13 +1302,13 @@ with one fault of each kind.
 15.6 Figures
 ------------
 
-The figures below come from a trial placement: release 1.1's
-synthesized netlist and floorplan, taken through global placement,
-detailed placement and clock tree synthesis with the flow's settings
-and the spare step, against the same stages of release 1.1 without it.
-The full flow with spares, its routing, the ECO on it and sign-off have
-not been run yet, so the spare list has not been written from a routed
-database.
+The figures below come from run 018, the full flow with the spare step,
+against the same stages of a rebuild of release 1.1 without it, both
+from release 1.1's synthesized netlist and floorplan. The frozen
+block's sign-off of run 018 passed every check but grid and ir, which
+found the supply pins of the held spare cells on no net. The spare step
+now ties them before it holds the cells, and a global placement with
+that change left none open. The block has not been routed again since.
 
 ===================================================  ====================  ====================
 Figure                                               Without spares        With spares
@@ -1320,24 +1322,19 @@ utilization at global placement                      51.90%                52.22
 farthest cell from an island, global placement                             24.5 um
 farthest cell of the likely units, global placement                        20.0 um
 farthest row sample, global placement                                      26.9 um
-spare cells moved by legalization, mean and most                           0.8 um, 2.1 um
-farthest cell from an island after the tree                                25.5 um
+farthest cell from an island, final database                               25.5 um
 scan chain lengths (flops)                           8 x 1,048             4 x 1,058, 4 x 1,057
 setup WNS and TNS at SS, global placement            -55.7, -1,919.4 ps    unchanged
 hold WNS at FF, global placement                     -10.0 ps              unchanged
-cells after the tree (taps and macros aside)         58,892                59,474
-utilization after the tree                           53.44%                53.69%
-stage-2 channel density after the tree               49.4%                 49.8%
 hold buffers of the tree stage                       2,301                 1,951
-setup WNS and TNS at SS after the tree               -0.9, -0.9 ps         -1.4, -2.5 ps
-hold WNS at FF after the tree                        +7.8 ps               +10.4 ps
+cells after routing, macros aside                    59,396 (run 011)      59,847
+utilization after routing                                                  53.80%
+setup at SS and hold at FF, sign-off                 +15.9, +1.3 ps        +19.6, +10.1 ps
+                                                     (run 011)
 ===================================================  ====================  ====================
 
 The timing at global placement is unchanged, since no functional path
 passes a spare cell. After the tree, 109 hold buffers serve the shift
 paths into and out of the spare flops, and the rest of the hold repair
-differs with the placement. The early sign-off run, the floorplan check
-and the spare check pass on the placed database with spares. On the
-database after the tree, made flat in its tree names as the route repair
-does, sign-off's structure, equiv and crossings checks pass, and the
-shift simulation of every chain passes on the placed database.
+differs with the placement. The sign-off figures with spares include
+the margin round of the frozen flow, which release 1.1 did not have.

@@ -36,6 +36,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 015    make signoff, clean checkout   sign-off      +1.8       0            +1.3       0           0      7,951
 016    ECO margin round, release 1.1  sign-off      +15.9      0            +6.7       0           0      7,959
 017    ECO rebuilt (digests)          GDS           +15.9      0            +6.7       0           0      7,959
+018    spares, shift, margin round    sign-off      +19.6      0            +10.1      0           0      7,905
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -60,6 +61,10 @@ database from its synthesis with the flow's content digests and gave
 the same database; its timing column is the flow's report with the
 sign-off's port budgets (017_eco_rebuild.rst). Rows 013 to 016 give the
 ECO database's figures; the frozen block's stay those of run 011.
+Run 018 rebuilt the frozen block with spare cells, shift timing and a
+margin round; its row gives the frozen block's sign-off, which failed
+only the grid and IR drop checks on the spare cells' supply pins
+(018_spares_margin.rst).
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

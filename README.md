@@ -19,8 +19,13 @@ are dark, and the margin round's 108 hold buffers are outlined in red.
 
 - Signed off: release 1.1, commit f8956c1. `signoff run --release` gave
   SIGNOFF PASS for ptw_top and ptw_top_eco, and the own checks pass.
-- Open: nothing is pending. The known weaknesses are listed in section 3.
-- Figures: commit f8956c1, run 011 (ptw_top) and run 016 (ptw_top_eco).
+- Open: release 1.2 (spare cells, shift mode as one clock, margins in the
+  frozen block, the ECO route with the tree's spacing rule) is not cut.
+  Its first build, run 018, failed only the grid and IR drop checks, on
+  the spare cells' supply pins, and signoff/pending lists them. The fix
+  is committed and not yet rebuilt. Weaknesses are in section 3.
+- Figures: commit f8956c1, run 011 (ptw_top) and run 016 (ptw_top_eco);
+  run 018 in runs/018_spares_margin.rst.
 
 ## 2 Targets and results
 
@@ -50,9 +55,12 @@ release 1.1, so its figures are the bench's in runs 011 and 016.
 
 ## 3 Known weaknesses
 
-- Hold at FF passes by only 1.3 ps in the frozen block.
-- The ECO route lays wires beside the clk_core tree with its spacing
-  rule off, and stops once with DRT-1231 in each build.
+- Hold at FF passes by only 1.3 ps in the frozen block of release 1.1
+  (+10.1 ps in run 018).
+- The ECO route of release 1.1 lays wires beside the clk_core tree with
+  its spacing rule off. The route now keeps the rule from M4 up, but the
+  frozen flow's own repair rounds still take it off while they route,
+  and the ECO route still stops once with DRT-1231 in each build.
 - Equivalence rests partly on random cycles, DRC judges 65 of 325
   windows, and LVS has no device deck.
 - The cell count lies above the planned 48,000.
@@ -73,7 +81,7 @@ packages that it uses and then runs `make ci`.
 | `make eco-flow` | the parity ECO on the frozen routed database, to GDS |
 | `make signoff`  | both databases to GDS, their own checks, the views and a full `signoff run` of each |
 | `make handoff`  | GDS, netlist, SPEF, LEF, Liberty, SDC and pin order in build/handoff |
-| `make views`    | copies the LEF, Liberty and pin order to views/ |
+| `make views`    | copies the LEF, Liberty, pin order and spare list to views/ |
 | `make model`    | the Murphi models of the parking rules (outside CI) |
 
 A flow stage runs again only when the content of its inputs changes.
