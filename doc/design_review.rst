@@ -272,9 +272,9 @@ records no results.
 |       |          | rule off every tree net, so new signal wires | copy of its rule that keeps the double   | clk_core insertion over the frozen   |
 |       |          | could run at minimum spacing beside the      | spacing from M4 up, where the tree runs, | block's register clock pins within 3 |
 |       |          | tree. In run 013 the clk_core tree of        | and the default spacing on M1 to M3,     | ps of the frozen block's at SS and   |
-|       |          | ptw_top_eco arrived 10 to 15 ps later than   | where the tree's own wires broke the     | FF (run 018); eco_route.rpt.         |
-|       |          | the frozen block's, and its root net gained  | rule when read back. The rules go back   |                                      |
-|       |          | 2.25 fF of coupling.                         | on after the route. The DRT-1231 retry   |                                      |
+|       |          | ptw_top_eco arrived 10 to 15 ps later than   | where the tree's own wires broke the     | FF; run 018 met it at FF and missed  |
+|       |          | the frozen block's, and its root net gained  | rule when read back. The rules go back   | it at SS by up to 1.9 ps, a listed   |
+|       |          | 2.25 fF of coupling.                         | on after the route. The DRT-1231 retry   | miss. eco_route.rpt.                 |
 |       |          |                                              | never takes the wire off a net that      |                                      |
 |       |          |                                              | reaches a clock pin.                     |                                      |
 +-------+----------+----------------------------------------------+------------------------------------------+--------------------------------------+

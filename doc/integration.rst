@@ -24,8 +24,9 @@ The next release adds spare cell islands to the base for metal-only
 changes (beachcomber-ptw specification, section 15), times scan shift
 as one clock (section 2.1) and gives the frozen block the margins of
 section 2.5. Its first build, run 018, is not signed off (grid and IR
-drop checks on the spare cells' supply pins), so views/ still holds
-release 1.1's views, and no spare list is committed yet.
+drop checks on the spare cells' supply pins, and the ECO's slew on two
+shift pins), so views/ still holds release 1.1's views, and no spare
+list is committed yet.
 
 1 Views
 =======

@@ -145,7 +145,69 @@ branch of the port net, so the tree builder's balance of gated against
 free branches moved. The port register skew, which the specification
 bounds, fell.
 
-6 What failed or went unchecked
+6 The parity ECO on this base
+=============================
+
+Commit 104197b routes each ruled tree net of the ECO with a copy of its
+rule that keeps the double spacing from M4 up and the default spacing
+on M1 to M3, and keeps every net that reaches a clock pin out of the
+DRT-1231 retry (eco/README.rst, section 4.3). ``make eco-flow`` rebuilt
+the ECO on this run's frozen database (02:49 to 03:37 UTC). The route
+needed one attempt this time (25.4 min, 26.5 GB), and eco_route.rpt
+gives::
+
+   Router markers by iteration: 3182 704 596 71 0
+   Tree nets (by their pins): 1217, 117 with a rule, routed with copies of 56 rules
+   Tree nets routed here: 11
+   Other tree nets whose wires the router changed: 21
+   New wires closer to a tree net than its rule's spacing, M4 and up: 0
+
+The margin round then read +15.3 ps of setup at SS and +8.4 ps of hold
+at FF, and added hold buffers to +10.1 ps with no endpoint left in
+shift. ``make clock-insertion`` compares the ECO's clk_core insertion
+with the frozen block's over the frozen block's 8,380 register clock
+pins, late, on the flow's extraction, as given in the following table
+in ps. The ECO's 26 new sinks (its flops and lockup latches) are
+counted apart, at 453.2 ps mean at SS and 257.4 ps at FF.
+
+==========  ==========  ==========  ==========
+Figure      Frozen      ECO         Difference
+==========  ==========  ==========  ==========
+SS, mean    406.0       409.9       +3.9
+SS, min     347.6       351.2       +3.6
+SS, max     516.7       521.6       +4.9
+FF, mean    232.7       234.7       +2.0
+FF, min     201.2       202.8       +1.6
+FF, max     315.0       317.8       +2.8
+==========  ==========  ==========  ==========
+
+The project's 3 ps target holds at FF and is missed at SS by up to
+1.9 ps, against 10 to 15 ps in run 013. The trial on release 1.1's
+detailed route, with the new route alone, stayed within 1.6 ps. The
+rest may come from the 21 tree nets that the router still rewired near
+the change, from the leaves, which carry no rule, or from the margin
+round, which routes through route_repair.tcl with the rules taken off.
+These have not been separated. signoff/pending lists the miss.
+
+The ECO's sign-off (``signoff run --record``) passed frozen (0 frozen
+cells moved or removed) and every timing check: setup +15.2 ps at SS
+(u_ingress/p1_word[48] to u_s1_cache/plru[110][1], the frozen block's
+worst path), hold +10.1 ps at FF (u_lookup/p5_ipa[1] to
+u_ingress/p1_word[31]), shift setup +229.5 ps and hold +10.1 ps. It
+failed grid and ir on the spare cells, as the frozen block did, and
+electrical::
+
+   FAIL  electrical   11 of 13 items passed, 150 s
+           fail slew/func/SS: 2 pins over; worst u_parity_errors_count[13]$_SDFFE_PN0P_/SI 0.3482 ns (at most 0.32), scan_lockup_1_eco2/Q 0.3405 ns (at most 0.32)
+
+The splice's lockup latch drives a long shift net to the counter, and
+no step of the ECO flow repairs slew on it. Release 1.1's ECO passed
+this check. The own checks of the ECO database passed: scan shift,
+SLVT share, clock skew, spare check (chains of 1,059 and 1,060 flops)
+and the floorplan check. The ECO's picture is 018_eco_die.png, with the
+change's 726 cells in red.
+
+7 What failed or went unchecked
 ===============================
 
 - grid and ir of the frozen sign-off fail (section 1); the fix is
@@ -155,5 +217,10 @@ bounds, fell.
   after detailed routing, before its repair rounds after routing.
 - The lockup step's figures are the flow's, on its extraction; the
   sign-off reports only the worst paths of each mode.
+- The ECO's clk_core insertion misses the 3 ps target at SS by up to
+  1.9 ps, and its data slew fails on 2 shift pins (section 6).
 - No ``signoff run --release`` ran, and no clean-checkout ``make
-  signoff`` of this state.
+  signoff`` of this state. A ``make eco-checks`` started after commit
+  c2b6edb began to rebuild the frozen block from placement, since the
+  spare step had changed, and was stopped; the ECO's own checks and
+  views were then run on the built databases directly.

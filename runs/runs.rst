@@ -37,6 +37,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 016    ECO margin round, release 1.1  sign-off      +15.9      0            +6.7       0           0      7,959
 017    ECO rebuilt (digests)          GDS           +15.9      0            +6.7       0           0      7,959
 018    spares, shift, margin round    sign-off      +19.6      0            +10.1      0           0      7,905
+018    parity ECO on the 018 base     sign-off      +15.2      0            +10.1      0           0      8,017
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -63,8 +64,9 @@ sign-off's port budgets (017_eco_rebuild.rst). Rows 013 to 016 give the
 ECO database's figures; the frozen block's stay those of run 011.
 Run 018 rebuilt the frozen block with spare cells, shift timing and a
 margin round; its row gives the frozen block's sign-off, which failed
-only the grid and IR drop checks on the spare cells' supply pins
-(018_spares_margin.rst).
+only the grid and IR drop checks on the spare cells' supply pins, and
+the ECO rebuilt on it, which failed those and the slew of two shift
+pins (018_spares_margin.rst).
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

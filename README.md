@@ -21,9 +21,12 @@ are dark, and the margin round's 108 hold buffers are outlined in red.
   SIGNOFF PASS for ptw_top and ptw_top_eco, and the own checks pass.
 - Open: release 1.2 (spare cells, shift mode as one clock, margins in the
   frozen block, the ECO route with the tree's spacing rule) is not cut.
-  Its first build, run 018, failed only the grid and IR drop checks, on
-  the spare cells' supply pins, and signoff/pending lists them. The fix
-  is committed and not yet rebuilt. Weaknesses are in section 3.
+  Its first build, run 018, met every timing target of both databases
+  (setup +19.6 and +15.2 ps at SS, hold +10.1 ps at FF), but failed the
+  grid and IR drop checks on the spare cells' supply pins, the ECO's
+  slew on two shift pins and its clock insertion target at SS.
+  signoff/pending lists them. The supply fix is committed and not yet
+  rebuilt. Weaknesses are in section 3.
 - Figures: commit f8956c1, run 011 (ptw_top) and run 016 (ptw_top_eco);
   run 018 in runs/018_spares_margin.rst.
 
