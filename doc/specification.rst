@@ -1264,7 +1264,8 @@ stay whole.
 The spare cells are made by a step of the global placement hook, ahead
 of the scan stitch. Gates, delay cells and tie cells are set dont_touch,
 and so are the tie nets, so that no repair resizes, buffers or removes
-them. The flops are left free, since the tree builder stops on a
+them. Their supply pins are tied before they are held, since
+global_connect passes over a held cell. The flops are left free, since the tree builder stops on a
 dont_touch flop (ODB-0370), and they may be resized like any flop. All
 spare cells are left PLACED for the flow's legalization. Their names
 carry no module path, so the ECO flow's renaming and the parasitics
