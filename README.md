@@ -63,7 +63,8 @@ release 1.1, so its figures are the bench's in runs 011 and 016.
 - The ECO route of release 1.1 lays wires beside the clk_core tree with
   its spacing rule off. The route now keeps the rule from M4 up, but the
   frozen flow's own repair rounds still take it off while they route,
-  and the ECO route still stops once with DRT-1231 in each build.
+  and the ECO route can stop once with DRT-1231 (it did on release 1.1's
+  base, not in run 018).
 - Equivalence rests partly on random cycles, DRC judges 65 of 325
   windows, and LVS has no device deck.
 - The cell count lies above the planned 48,000.
