@@ -48,7 +48,7 @@
 +endmodule
 --- /dev/null
 +++ b/ptw_parity_counter.sv
-@@ -0,0 +1,46 @@
+@@ -0,0 +1,47 @@
 +// ============================================================================
 +// ptw_parity_counter.sv: PARITY_ERRORS counter and its register read
 +// ============================================================================
@@ -59,7 +59,6 @@
 +  input  logic        test_enable,
 +
 +  input  logic        parity_error,
-+  input  logic        request_lookup,
 +
 +  input  logic [7:0]  access_address,
 +  input  logic [31:0] register_rdata,
@@ -73,7 +72,9 @@
 +  logic        count_up;
 +  logic        count_clock;
 +
-+  assign count_up = parity_error && request_lookup;
++  // Every stage-2 lookup whose matching way fails adds one, whether a
++  // request or a walk made it
++  assign count_up = parity_error;
 +
 +  ptw_clock_gate u_count_gate (
 +    .clk         (clk),
@@ -105,7 +106,7 @@
    logic          fault_access_valid;
    logic          fault_access_write;
    logic [7:0]    fault_access_address;
-@@ -144,7 +145,7 @@
+@@ -146,7 +147,7 @@
      .access_address        (access_address),
      .access_wdata          (access_wdata),
      .access_done           (access_done),
@@ -114,7 +115,7 @@
      .fault_access_valid    (fault_access_valid),
      .fault_access_write    (fault_access_write),
      .fault_access_address  (fault_access_address),
-@@ -341,6 +342,7 @@
+@@ -347,6 +348,7 @@
    logic [S2_DATA_BITS-1:0] s2_fill_data;
    logic                    s2_fill_accept;
    logic                    s2_fill_busy;
@@ -122,7 +123,7 @@
  
    ptw_walk_cache #(
      .KEY_BITS  (S1_KEY_BITS),
-@@ -368,7 +370,8 @@
+@@ -374,7 +376,8 @@
      .grant_read       (grant_s1_fill_read),
      .grant_write      (grant_s1_fill_write),
      .invalidate       (invalidate_issue),
@@ -132,7 +133,7 @@
    );
  
    ptw_walk_cache #(
-@@ -397,7 +400,27 @@
+@@ -403,7 +406,19 @@
      .grant_read       (grant_s2_fill_read),
      .grant_write      (grant_s2_fill_write),
      .invalidate       (invalidate_issue),
@@ -142,19 +143,11 @@
 +  );
 +
 +  // Parity mismatch count, read at 0x03
-+  // Only the lookup of a request is counted, because the walk that follows
-+  // its miss finds the same failing way again. The mismatch flag and the
-+  // slot kind are both loaded at the end of P4.
-+  logic s2_request_lookup;
-+
-+  assign s2_request_lookup = p5_valid && (p5_kind == KIND_REQUEST);
-+
 +  ptw_parity_counter u_parity_errors (
 +    .clk            (clk_core),
 +    .rst_n          (core_rst_n),
 +    .test_enable    (scan_en),
 +    .parity_error   (s2_parity_error),
-+    .request_lookup (s2_request_lookup),
 +    .access_address (access_address),
 +    .register_rdata (register_rdata),
 +    .access_rdata   (access_rdata)

@@ -32,6 +32,8 @@ module ptw_context (
   output logic [3:0]        stream_command_stream,
   output logic [3:0]        stream_command_entry,
   output logic [3:0]        stream_command_tag,
+  output logic              commit_next,
+  output logic [3:0]        commit_stream,
 
   output logic [16*36-1:0]  context_s1_base,
   output logic [16*36-1:0]  context_s2_base,
@@ -114,7 +116,6 @@ module ptw_context (
   // ==========================================================================
 
   logic       commit_pending;
-  logic [3:0] commit_stream;
   logic       stream_op_valid;
 
   assign stream_op_valid = (access_wdata[1:0] == 2'd1) || (access_wdata[1:0] == 2'd2);
@@ -139,6 +140,10 @@ module ptw_context (
       commit_stream <= access_wdata[3:0];
     end
   end
+
+  // The context of commit_stream changes on the edge that ends a cycle
+  // with commit_next high
+  assign commit_next = commit_pending;
 
   // The bridge holds the access until the next one, so the fields can be
   // taken straight from the write data.

@@ -71,6 +71,8 @@ module ptw_park
   input  logic [3:0]    stream_command_stream,
   input  logic [3:0]    stream_command_entry,
   input  logic [3:0]    stream_command_tag,
+  input  logic          commit_next,
+  input  logic [3:0]    commit_stream,
   input  logic          invalidate_issue,
   input  logic          sweep_busy,
   input  logic [127:0]  allocation_last,
@@ -138,6 +140,44 @@ module ptw_park
   logic [3:0] head [16];
 
   // ==========================================================================
+  // Context commits
+  // ==========================================================================
+
+  // A stage-1 result or bypass taken under one context must not meet a
+  // stage-2 walk under another. commit_seen[0] marks a commit that took
+  // effect on the edge that began this cycle, [1] and [2] the two edges
+  // before. A request whose P1 context copy lies before a commit of its
+  // stream is parked owing a full walk, an entry owing only a stage-2 walk
+  // owes a full walk from its stream's commit on, and a dispatch whose
+  // context copy follows such a commit loads a full walk.
+  logic [2:0] commit_seen;
+  logic [3:0] commit_seen_stream [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_seen <= 3'd0;
+    end else begin
+      commit_seen <= {commit_seen[1:0], commit_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_seen_stream[0] <= commit_stream;
+    commit_seen_stream[1] <= commit_seen_stream[0];
+    commit_seen_stream[2] <= commit_seen_stream[1];
+  end
+
+  function automatic logic commit_since(input logic [2:0] seen, input logic [3:0] seen_stream [3],
+                                        input logic [3:0] stream);
+    logic result;
+    result = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      result = result || (seen[index] && seen_stream[index] == stream);
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
   // P4 look-ahead
   // ==========================================================================
 
@@ -156,6 +196,8 @@ module ptw_park
   logic        p5_head;
   logic        p5_tag_live;
   logic        p5_direct;
+  logic        p5_commit_early;
+  logic        p5_context_changed;
 
   assign p4_target_stream = p4_completion ? p4_completion_stream : p4_stream;
   assign p4_target_entry  = p4_completion ? p4_completion_entry : p4_entry;
@@ -170,6 +212,11 @@ module ptw_park
     p5_target_entry <= p4_target_entry;
     p5_head         <= p4_advance ? (p4_head + 4'd1 == p4_target_entry) : (p4_head == p4_target_entry);
     p5_tag_live     <= (entry_tag(allocation_last[p4_target_stream*8 +: 8], p4_target_entry) == p4_completion_tag);
+    // The P1 copy of a request in P4 was made three cycles ago, so commits
+    // on the three edges since and on the next one are counted here, and a
+    // commit on the edge that ends P5 at P5.
+    p5_commit_early <= commit_since(commit_seen, commit_seen_stream, p4_target_stream) ||
+                       (commit_next && commit_stream == p4_target_stream);
     for (int index = 0; index < 16; index++) begin
       p5_stream_select[index] <= (p4_target_stream == index[3:0]);
       p5_entry_select[index]  <= (p4_target_entry == index[3:0]);
@@ -197,6 +244,8 @@ module ptw_park
   // A completion is dropped when its entry is no longer walked with its tag
   // A walked entry leaves only after its completion, so a live tag is enough
   assign completion_accepted = p5_completion && !p5_kill && p5_tag_live;
+
+  assign p5_context_changed = p5_commit_early || (commit_next && commit_stream == p5_stream);
 
   assign result_ready = (p5_request && !p5_kill && p5_s2_hit) ||
                         (completion_accepted && !completion_fault);
@@ -227,7 +276,7 @@ module ptw_park
       p5_update = 1'b1;
       if (p5_direct) begin
         p5_new_state = ENTRY_EMPTY;
-      end else if (p5_kill || !p5_s1_ok) begin
+      end else if (p5_kill || !p5_s1_ok || (!p5_s2_hit && p5_context_changed)) begin
         p5_new_state = ENTRY_NEED_FULL;
       end else if (p5_s2_hit) begin
         p5_new_state = ENTRY_DONE;
@@ -411,7 +460,7 @@ module ptw_park
     dispatch_bank        <= d1_stream[3];
     dispatch_entry       <= d1_entry;
     dispatch_tag         <= d1_tag;
-    dispatch_stage2_only <= d1_stage2_only;
+    dispatch_stage2_only <= d1_stage2_only && !commit_since(commit_seen, commit_seen_stream, d1_stream);
   end
 
   // ==========================================================================
@@ -550,10 +599,12 @@ module ptw_park
   logic [15:0] dispatch_select [16];
   logic [15:0] terminate_select [16];
   logic [15:0] resume_select;
+  logic [15:0] commit_select;
 
   always_comb begin
     for (int stream = 0; stream < 16; stream++) begin
       resume_select[stream] = command_resume && command_stream_select[stream];
+      commit_select[stream] = commit_next && (commit_stream == stream[3:0]);
       for (int entry = 0; entry < 16; entry++) begin
         p5_select[stream][entry]        = p5_update && p5_stream_select[stream] && p5_entry_select[entry];
         dispatch_select[stream][entry]  = dispatch_pick && (pick_stream == stream[3:0]) && (pick_entry == entry[3:0]);
@@ -569,7 +620,8 @@ module ptw_park
                               (p5_update && p5_stream_select[stream]) ||
                               (dispatch_pick && (pick_stream == stream[3:0])) ||
                               (handoff_valid && (handoff_stream == stream[3:0])) ||
-                              (stream_command_valid && command_stream_select[stream]);
+                              (stream_command_valid && command_stream_select[stream]) ||
+                              commit_select[stream];
     end
   end
 
@@ -607,6 +659,7 @@ module ptw_park
           logic       select_handoff;
           logic       to_need;
           logic       to_abort;
+          logic       to_full;
           logic       hold;
           logic [2:0] next_state;
           current         = state[stream][entry];
@@ -616,8 +669,10 @@ module ptw_park
           select_handoff  = handoff_valid && handoff_stream == stream && head[stream] == entry;
           to_need         = (invalidate_issue && current[0]) || (resume_select[stream] && faulted);
           to_abort        = terminate_select[stream][entry] && faulted;
-          hold            = !(select_p5 || select_dispatch || select_handoff || to_need || to_abort);
-          next_state[0]   = (current[0] && hold) || (p5_new_state[0] && select_p5) || select_dispatch || to_need;
+          to_full         = commit_select[stream] && (current == ENTRY_NEED_S2);
+          hold            = !(select_p5 || select_dispatch || select_handoff || to_need || to_abort || to_full);
+          next_state[0]   = (current[0] && hold) || (p5_new_state[0] && select_p5) || select_dispatch || to_need ||
+                            (to_full && !select_p5);
           next_state[1]   = (current[1] && hold) || (p5_new_state[1] && select_p5) || to_abort;
           next_state[2]   = (current[2] && hold) || (p5_new_state[2] && select_p5) || select_dispatch || to_abort;
           // Whole-entry write: Icarus rejects a bit select below a variable
@@ -690,7 +745,9 @@ module ptw_park
         else $error("ptw_park: order head found in P4 differs at P5");
       park_pick_live: assert (!dispatch_pick ||
                               (state[pick_stream][pick_entry][0] && !state[pick_stream][pick_entry][2] &&
-                               state[pick_stream][pick_entry][1] == search_stage2[pick_entry]))
+                               (state[pick_stream][pick_entry][1] == search_stage2[pick_entry] ||
+                                (search_stage2[pick_entry] && commit_seen[0] &&
+                                 commit_seen_stream[0] == pick_stream))))
         else $error("ptw_park: dispatch of an entry that owes no walk");
       park_command_held: assert (!stream_command_valid ||
                                  (command_stream_select[stream_command_stream] && command_entry_select[stream_command_entry]))

@@ -110,6 +110,8 @@ module ptw_top
   logic [3:0]    stream_command_stream;
   logic [3:0]    stream_command_entry;
   logic [3:0]    stream_command_tag;
+  logic          commit_next;
+  logic [3:0]    commit_stream;
   logic [16*36-1:0] context_s1_base;
   logic [16*36-1:0] context_s2_base;
   logic [16*8-1:0]  context_vmid;
@@ -161,6 +163,8 @@ module ptw_top
     .stream_command_stream (stream_command_stream),
     .stream_command_entry  (stream_command_entry),
     .stream_command_tag    (stream_command_tag),
+    .commit_next           (commit_next),
+    .commit_stream         (commit_stream),
     .context_s1_base       (context_s1_base),
     .context_s2_base       (context_s2_base),
     .context_vmid          (context_vmid),
@@ -639,6 +643,8 @@ module ptw_top
     .stream_command_stream    (stream_command_stream),
     .stream_command_entry     (stream_command_entry),
     .stream_command_tag       (stream_command_tag),
+    .commit_next              (commit_next),
+    .commit_stream            (commit_stream),
     .invalidate_issue         (invalidate_issue),
     .sweep_busy               (sweep_busy),
     .allocation_last          (allocation_last),

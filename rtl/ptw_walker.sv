@@ -421,16 +421,20 @@ module ptw_walker
   assign completion_passes = p5_completion ? decode(p5_slot) : '0;
 
   // A miss waits for another slot walking the same {VMID, IPA page}, or for
-  // a recent fill of it, and then looks up again.
+  // a recent fill of it, and then looks up again. A slot counts as walking
+  // from the cycle in which its own miss returns to it, a cycle before it
+  // enters the walk, so that a lookup of the page in P5 in that cycle waits
+  // for it too.
   logic [43:0]      history [4];
   logic [3:0]       history_valid;
+  logic [SLOTS-1:0] starting_stage2;
   logic [SLOTS-1:0] same_walk;
   logic [SLOTS-1:0] merge_choice;
   logic             history_match;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      same_walk[slot] = walking_stage2[slot] && (slot[3:0] != p5_slot) &&
+      same_walk[slot] = (walking_stage2[slot] || starting_stage2[slot]) && (slot[3:0] != p5_slot) &&
                         (slot_vmid[slot] == p5_vmid) && (slot_ipa_page[slot] == p5_page);
     end
     history_match = 1'b0;
@@ -487,6 +491,9 @@ module ptw_walker
   end
 
   assign lookup_returns = return_lookup ? return_lookup_slot : '0;
+
+  // The returned miss that sends its slot into a stage-2 walk
+  assign starting_stage2 = (return_hit || return_wait_slot_valid || return_wait_fill) ? '0 : lookup_returns;
 
   always_comb begin
     walking_stage2_wide = '0;
