@@ -364,15 +364,17 @@ HANDOFF_ECO_RESULTS (build/eco/flow by default), each from its
 ======================
 
 The late change checks the stage-2 parity bit on every lookup, treats a
-failing matching way as a miss, and counts those lookups in
-PARITY_ERRORS (register 0x03). Its logic lies beside the stage-2 macros,
-and it keeps the outline, the pins and their order. The patched block's
-behaviour is given in beachcomber-ptw interface description, section 7,
-and its design in beachcomber-ptw specification, section 12. The ECO
-database is the frozen routed database of run 011 with the change
-spliced in (run 013, the second layout of the change) and a margin
-round on its extracted wires (run 016), signed off in run 016. The
-differences are given in the following table.
+failing matching way as a miss, and counts every such lookup, whether a
+request or a walk made it, in PARITY_ERRORS (register 0x03). One flipped
+bit therefore typically adds two, for the request's lookup and the first
+lookup of the walk that follows it. Its logic lies beside the stage-2
+macros, and it keeps the outline, the pins and their order. The patched
+block's behaviour is given in beachcomber-ptw interface description,
+section 7, and its design in beachcomber-ptw specification, section 12.
+The ECO database is the frozen routed database of run 011 with the
+change spliced in (run 013, the second layout of the change) and a
+margin round on its extracted wires (run 016), signed off in run 016.
+The differences are given in the following table.
 
 ===============================  ===============================  ===============================================
 Item                             Frozen, ptw_top                  ECO, ptw_top_eco
@@ -385,7 +387,8 @@ LEF abstract                     views/ptw_top/ptw_top.lef        the same apart
 supply straps                    section 5.1                      the same (the ECO adds no strap)
 stage-2 lookup                   parity bit written, never read   parity checked, and a failing matching way
                                                                   is a miss
-register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups, saturating
+register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups of requests
+                                                                  and walks, saturating
 added cells                      none                             827: 719 of the change and 108 hold
                                                                   buffers of the margin round; no frozen
                                                                   cell moved, 6 given LVT in place of RVT

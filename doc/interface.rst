@@ -120,13 +120,14 @@ port's outstanding reads with it.
 1.5 Register port
 -----------------
 
-The register port is synchronous to clk_reg. The host raises reg_req with
-reg_write, reg_addr and reg_wdata stable and holds all four until it
-samples reg_ack high. reg_ack is high for exactly one clk_reg cycle per
-access, and reg_rdata is valid in that cycle for a read. The host lowers
-reg_req on the edge at which it samples reg_ack and may raise it again
-one cycle later. An access crosses into clk_core and back, so it takes
-about 8 to 12 clk_reg cycles.
+The register port is synchronous to clk_reg. The host raises reg_req
+with reg_write, reg_addr and reg_wdata stable and holds all four until
+it samples reg_ack high. reg_ack is high for exactly one clk_reg cycle
+per access, and reg_rdata is valid in that cycle for a read. The host
+lowers reg_req on the edge at which it samples reg_ack and may raise it
+again one cycle later. An access crosses into clk_core and back, so it
+takes 7 to 9 clk_reg cycles from the edge that raises reg_req to the
+edge that samples reg_ack high. Reads of the log words take longest.
 
 1.6 Interrupts
 --------------
@@ -162,8 +163,8 @@ Bits      Field              Content
 
 A translation that is not an abort has pa, s1_attr (0 when bypassed) and
 s2_attr, and bits 59:54 at 0. An abort has pa, s1_attr and s2_attr at 0,
-s1_bypass as the stream's bypass bit, and the fault fields of the fault
-that stalled it.
+s1_bypass as the bypass bit of the context that the faulting walk used,
+and the fault fields of the fault that stalled it.
 
 2.2 Descriptors
 ---------------
@@ -218,7 +219,7 @@ Bits        Field              Content
 122:121     level              level of the faulting lookup
 124:123     type               0 translation, 1 access flag, 2 address size, 3 external abort
 125         s1_walk            1: stage-2 fault on a stage-1 table address
-126         s1_bypass          the stream's bypass bit
+126         s1_bypass          the bypass bit of the context that the faulting walk used
 127         reserved           0
 ==========  =================  ====================================================
 
@@ -234,8 +235,10 @@ takes entry k mod 16, and its allocation tag is (k div 16) mod 16.
 
 Registers are 32 bits wide at word addresses. Unlisted addresses read 0,
 and writes to them or to read-only registers are ignored. Fields not
-listed read 0. All registers are in the core domain and return to their
-reset values on a core reset.
+listed read 0, and writes ignore the bits outside the listed fields. The
+write-only registers (COMMAND, CONTEXT_COMMIT, STREAM_COMMAND and
+LOG_CONTROL) read 0. All registers are in the core domain and return to
+their reset values on a core reset.
 
 3.1 Register map
 ----------------
@@ -247,7 +250,7 @@ Address    Name                Access  Reset       Fields
 =========  ==================  ======  ==========  ==========================================================
 0x00       ID                  RO      0x50540100  constant
 0x01       STATUS              RO      0x1         [0] sweep_busy, [1] sweep_done
-0x02       COMMAND             WO                  write 1: invalidate both caches
+0x02       COMMAND             WO                  [0] invalidate: writing 1 invalidates both caches
 0x03       PARITY_ERRORS       RO      0x0         reserved for the stage-2 parity mismatch count
 0x04       SHADOW_S1_BASE_LO   RW      0x0         [31:0] stage-1 base bits [43:12]
 0x05       SHADOW_S1_BASE_HI   RW      0x0         [3:0] stage-1 base bits [47:44]
@@ -269,7 +272,8 @@ Address    Name                Access  Reset       Fields
 =========  ==================  ======  ==========  ==========================================================
 
 STATUS reads 0x1 from the core reset until the sweep after it ends, and
-then 0x2. sweep_done is cleared by the next invalidate.
+then 0x2. sweep_done is cleared by the next invalidate. LOG_DATA0 to
+LOG_DATA3 read 0 while the log is empty.
 
 3.2 Stream contexts
 -------------------
@@ -277,25 +281,40 @@ then 0x2. sweep_done is cleared by the next invalidate.
 A stream context holds the stage-1 base, the stage-2 base, VMID, ASID and
 the stage-1 bypass bit. Software writes the five shadow registers in any
 order and then writes CONTEXT_COMMIT, which copies all of them into the
-named stream's context in one clk_core cycle. A walk copies its stream's
-context when it is dispatched, and a lookup when it enters the pipeline,
-so each walk and lookup sees either the old or the new context and never
-a mix. The shadow registers keep their values after a commit.
+named stream's context in one clk_core cycle. The shadow registers keep
+their values after a commit.
+
+A lookup copies its stream's context in P1, the pipeline cycle that ends
+on edge 1 for a request transferred on edge 0, so a commit that takes
+effect on edge 1 or later follows the copy. A walk copies the context
+when it is dispatched. Software may commit a stream's context while the
+stream has requests in the block, and each translation then comes wholly
+from the old context or wholly from the new one. A request whose lookups
+both hit (or whose stream bypasses stage 1 and whose stage-2 lookup
+hits) is translated under the context copied in P1. A request that is
+walked is translated under the context that its walk copies. When a
+commit of its stream takes effect after the P1 copy of such a request
+and before its walk copies the context, the walk is a full walk under
+the new context (stage 1 included, unless the new context bypasses it),
+even if the stage-1 lookup hit or the old context bypassed stage 1.
 
 3.3 Commands
 ------------
 
-Writing 1 to COMMAND issues an invalidate of both caches (section 5.1).
+Writing 1 to COMMAND bit 0 issues an invalidate of both caches (section
+5.1), whatever the other bits hold.
 
 STREAM_COMMAND with op 1 resumes stream s: every faulted entry of the
-stream that is not marked for abort is walked again. With op 2 it
-terminates the entry named by entry and tag: if that entry of stream s is
-faulted and holds that allocation tag, it is marked for abort, and it
-leaves as an abort when it becomes the stream's head. Otherwise the
-command is ignored. An entry marked for abort is no longer faulted, so a
-later resume or invalidate leaves it as it is. Other faulted entries of
-the stream keep waiting for a command of their own. Ops 0 and 3 are
-ignored.
+stream that is not marked for abort is walked again, and the entry and
+tag fields are ignored. A resume ends the faulted state of the entries
+that it walks again, so a terminate of such an entry is ignored until it
+faults again. With op 2 it terminates the entry named by entry and tag:
+if that entry of stream s is faulted and holds that allocation tag, it
+is marked for abort, and it leaves as an abort when it becomes the
+stream's head. Otherwise the command is ignored. An entry marked for
+abort is no longer faulted, so a later resume or invalidate leaves it as
+it is. Other faulted entries of the stream keep waiting for a command of
+their own. Ops 0 and 3 are ignored.
 
 A syndrome record names its entry and tag exactly only until the
 stream's next resume, because the entry can be allocated again sixteen
@@ -305,7 +324,8 @@ terminate from a record logged after the stream's last resume.
 LOG_CONTROL bit 0 removes the oldest record when the log holds one, and
 bit 1 clears LOG_STATUS.overflow. IRQ_STATUS bits are set by the fault
 that is recorded (or would have been, when the log is full) and cleared
-by writing 1.
+by writing 1. A fault that sets a bit on the clk_core edge at which a
+write of 1 clears it leaves the bit set.
 
 4 Translation behaviour
 =======================
@@ -314,11 +334,15 @@ by writing 1.
 --------------------
 
 A request whose stage-1 lookup (or bypass) and stage-2 lookup both hit
-the caches, and whose stream has no older request in the block, is on the
-east port exactly six cycles after its transfer. If it is transferred on
-edge 0, rsp_valid rises on edge 5 with its translation, and the
-translation is transferred on edge 6 when rsp_ready is high. Back-to-back hits of one stream each take six
-cycles, and the block then sends one translation a cycle.
+the caches, and whose stream has no older request in the block, is on
+the east port exactly six cycles after its transfer, provided that no
+other translation waits in the egress register or skid when the request
+reaches it on edge 5, apart from one that leaves on that edge. If it is
+transferred on edge 0, rsp_valid rises on edge 5 with its translation,
+and the translation is transferred on edge 6 when rsp_ready is high.
+Under earlier back-pressure a hit waits behind the translations held in
+the egress. Back-to-back hits of one stream each take six cycles, and
+the block then sends one translation a cycle.
 
 4.2 Misses and order
 --------------------
@@ -368,11 +392,13 @@ issues an invalidate takes effect (before that write is acknowledged)
 until the sweep has cleared all 128 sets of both caches, no request is
 accepted. A request accepted on the edge at which the write takes effect
 is treated as a request in the pipeline at issue. From that edge no walk
-is dispatched, every cache lookup is treated as a miss (lookups of requests
-already in the pipeline included) and no fill is made. Walks in flight at
-issue finish their reads without a fill and without a fault or syndrome
-record, and their entries are walked again after the sweep. Faulted
-entries stay faulted. Translations in the egress register or its
+is dispatched, every cache lookup is treated as a miss (lookups of
+requests already in the pipeline included) and no fill is made. A walk
+in flight at issue finishes the read that it has outstanding and makes
+no further read, and it ends without a fill and without a fault or
+syndrome record. Its entry is walked again after the sweep, which can
+happen before that read returns, and the old walk then writes nothing.
+Faulted entries stay faulted. Translations in the egress register or its
 two-entry skid at issue leave as they are. So do up to three parked
 results that the replay arbiter had read before issue, in its read
 register and two-entry hand-off queue. These are the next translations
@@ -387,25 +413,31 @@ during a sweep restarts the sweep.
 5.2 Core reset alone
 --------------------
 
-While rst_core_n is low, and while its synchronizer releases it, the
-block drops every request, walk, parked result and syndrome record,
-req_ready, req_stream_ready, rsp_valid, axi_arvalid, irq_guest and
-irq_hyp are low, and every core register returns to its reset value.
-Contexts are cleared, so software must write them again. The cache
-macros keep their contents, so when the reset ends the block sweeps both
-caches before it accepts a request (req_ready low, STATUS 0x1). The first
-request after that misses. A register access made while the core domain
-is in reset is acknowledged after the reset ends. The clk_reg domain is
-not disturbed.
+From the first clk_core edge after rst_core_n falls until its
+synchronizer has released it, the block drops every request, walk,
+parked result and syndrome record, req_ready, req_stream_ready,
+rsp_valid, axi_arvalid, irq_guest and irq_hyp are low, and every core
+register returns to its reset value. These outputs fall on that edge,
+not while rst_core_n is low before it, because the reset is asserted
+asynchronously in its synchronizer and used synchronously by the logic
+(beachcomber-ptw specification, section 8.2). Contexts are cleared, so
+software must write them again. The cache macros keep their contents, so
+when the reset ends the block sweeps both caches before it accepts a
+request (req_ready low, STATUS 0x1). The first request after that
+misses. A register access made while the core domain is in reset is
+acknowledged after the reset ends, and a write is also performed then.
+The clk_reg domain is not disturbed.
 
 5.3 Register reset alone
 ------------------------
 
-While rst_reg_n is low, reg_ack is low and reg_req is ignored. An access
-that had already crossed into the core domain completes there (a write
-takes effect), but it is not acknowledged. After the reset the port takes
-a new access as soon as the core side has finished the old one. Traffic
-on the request, translation and AXI ports is not disturbed.
+From the first clk_reg edge after rst_reg_n falls until its synchronizer
+has released it, reg_ack is low and reg_req is ignored. reg_ack falls on
+that edge, not while rst_reg_n is low before it. An access that had
+already crossed into the core domain completes there (a write takes
+effect), but it is not acknowledged. After the reset the port takes a
+new access as soon as the core side has finished the old one. Traffic on
+the request, translation and AXI ports is not disturbed.
 
 5.4 Cases of contention
 -----------------------
@@ -417,7 +449,10 @@ given below.
 Case                                             Outcome
 ===============================================  =============================================================
 two requests miss on one page                    both get the same translation; the cache holds one copy;
-                                                 stage-2 walks of one {VMID, IPA page} are merged
+                                                 stage-2 walks of one {VMID, IPA page} are merged however
+                                                 close together they start; a walk that misses on a page
+                                                 that another walk is walking waits for it and then looks
+                                                 up again
 a fill and a lookup of the same set              the lookup sees the set before or after the fill; either
                                                  way the translation is correct
 a fill of a tag that is already valid in a set   the fill overwrites that way, so no set holds two valid
@@ -434,7 +469,10 @@ AXI error response                               external abort fault at that st
 AXI beats out of order                           each goes to the slot that its rid names
 east back-pressure                               translations wait in the egress; the direct path parks
                                                  results when the skid is full; nothing is lost or repeated
-context commit against walks in flight           each walk keeps the context copied at its dispatch
+context commit against walks in flight           each walk keeps the context copied at its dispatch; a
+                                                 request looked up before the commit and walked after it
+                                                 is walked in full under the new context; each
+                                                 translation comes wholly from one context (section 3.2)
 invalidate against walks and parked results      section 5.1
 ===============================================  =============================================================
 
@@ -506,30 +544,28 @@ entry.
 7.3 PARITY_ERRORS register
 --------------------------
 
-Register 0x03 returns the number of request lookups that found a
-failing matching way. Its fields are given in the following table.
+Register 0x03 returns the number of stage-2 lookups, request and walker
+lookups alike, that found a failing matching way. Its fields are given
+in the following table.
 
 =========  ==============  ======  ======  =======================================================
 Address    Name            Access  Reset   Fields
 =========  ==============  ======  ======  =======================================================
-0x03       PARITY_ERRORS   RO      0x0     [15:0] count of failing request lookups, saturates at
-                                           0xFFFF
+0x03       PARITY_ERRORS   RO      0x0     [15:0] count of failing lookups, saturates at 0xFFFF
 =========  ==============  ======  ======  =======================================================
 
 The counter rules are as follows:
 
 * The count is a 16-bit counter in the clk_core domain. It stops at
   0xFFFF and does not wrap. Bits [31:16] read 0.
-* A request lookup adds one when a valid way whose tag matches fails,
-  however many ways fail. A request lookup whose ways all pass, or
-  whose failing ways do not match, adds nothing.
-* A request lookup counts whatever then happens to the request, so a
-  request that is parked counts like one that leaves directly. Request
-  lookups that an invalidate treats as misses (section 5.1) are counted
+* A lookup of either kind adds one when a valid way whose tag matches
+  fails, however many ways fail. A lookup whose ways all pass, or whose
+  failing ways do not match, adds nothing.
+* A lookup counts whatever then happens to it, so a request that is
+  parked counts like one that leaves directly. A lookup that an
+  invalidate treats as a miss after it is made (section 5.1) is counted
   like the others.
-* Walker lookups are checked and miss on a failing matching way, but
-  they add nothing. Fill reads and sweep steps are not lookups and add
-  nothing.
+* Fill reads and sweep steps are not lookups and add nothing.
 * A counted lookup is added on the clk_core edge that follows the end
   of its P4, which is edge 5 for a request transferred on edge 0.
 * Only the core reset clears the count (reset value 0). A register
@@ -539,13 +575,14 @@ The counter rules are as follows:
   the access. The answer is held in clk_core until the request falls,
   as for every other register (section 1.5).
 
-The count is therefore a count of requests that met a corrupt entry,
-not of corrupt entries. N requests whose request lookups find the same
-failing entry before its refill add N. A failing entry that only walker
-lookups find adds nothing, although it is treated as a miss and
-refilled in the same way. This is the case for an entry that holds the
-translation of a stage-1 table address, and for the IPA page of
-requests whose stage-1 lookups miss.
+The count is therefore a count of lookups that met a corrupt entry, not
+of corrupt entries. One flipped bit adds one for each lookup that finds
+it before the entry is refilled. For a request whose stage-1 lookup hits
+or is bypassed, that is typically two (the request lookup and the first
+lookup of the walk that follows it), and three when that walk looks up
+once more after a recent fill (section 7.2). An entry that only walker
+lookups find, such as one that holds the translation of a stage-1 table
+address, adds one for each walker lookup that finds it.
 
 Since the cache macros keep their contents through a core reset and
 the sweep that follows writes every tag word to 0, an entry that failed
@@ -562,10 +599,11 @@ The count is read after the translation has left on the east port.
 ================================================  ==================================================================
 Flipped bit                                       Outcome
 ================================================  ==================================================================
-data word, any of bits [63:0]                     one miss of the request and one stage-2 walk of four
-                                                  descriptor reads, refill into the failing way, PARITY_ERRORS
-                                                  1, and every later request to the page hits in six cycles
-                                                  and adds nothing
+data word, any of bits [63:0]                     a miss of the request lookup and of the walk's first lookup,
+                                                  one stage-2 walk of four descriptor reads, refill into the
+                                                  failing way, PARITY_ERRORS 2 (3 when the page is one of the
+                                                  last four stage-2 fills, section 7.2), and every later
+                                                  request to the page hits in six cycles and adds nothing
 tag word, any of bits [63:38] (bit 63 is the      the same as a data word bit
 parity bit itself)
 tag word, valid bit 0                             the way is invalid, so the request misses without a count, the
@@ -577,16 +615,16 @@ tag word, any of bits [37:1] (VMID, IPA[47:19])   the entry matches no lookup of
 
 A flipped bit in a way whose tag does not match the request changes
 nothing for that request, which hits in six cycles and adds nothing.
-With one bit flipped in each of two ways of a set, each request lookup
-that matches one of them adds one and is walked and refilled as above,
-and a request to a third way of the set that passes hits and adds
-nothing.
+With one bit flipped in each of two ways of a set, each request that
+matches one of them is walked and refilled as above and adds to the
+count as the table gives, and a request to a third way of the set that
+passes hits and adds nothing.
 
 After a flip in bits [37:1] the failing entry stays in the set until a
 fill or a sweep writes its way. A later lookup whose {VMID, IPA page}
 equals the flipped tag finds it and misses, and the refill of that
-address overwrites it. The count grows by one if that lookup is a
-request lookup.
+address overwrites it. The count grows by one for each lookup that finds
+it before the refill.
 
 A flip in bits [37:1] that makes the tag equal to the tag of another
 valid entry of the same set leaves two valid equal tags in the set.

@@ -180,8 +180,10 @@ the late parity check must fit inside P4 (section 12).
 
 The latency is six cycles when both caches hit (or stage 1 is bypassed
 and stage 2 hits), the stream has no older request in the block and
-rsp_ready has been high. Back-to-back hits of one stream each take six
-cycles, and the block then sends one translation a cycle.
+rsp_ready has been high for long enough that no other translation waits
+in the egress register or skid when the request reaches it on edge 5,
+apart from one that leaves on that edge. Back-to-back hits of one stream
+each take six cycles, and the block then sends one translation a cycle.
 
 5.3 Slot reservation
 --------------------
@@ -328,18 +330,46 @@ one at a time, and axi_arid names the slot. Completed walks fill the
 caches and write the result word of their parking entry. Several walks
 of one stream may be in flight and complete in any order.
 
-A walk copies its stream's context when it is dispatched, and a lookup
-copies it when it enters the pipeline. Software writes the five shadow
-registers and then commits them, which copies all of them into the named
-context in one clk_core cycle, so a walk never sees a base made of two
-register writes.
+A lookup copies its stream's context in P1, and a walk copies it when it
+is dispatched. Software writes the five shadow registers and then commits
+them, which copies all of them into the named context in one clk_core
+cycle, so a walk never sees a base made of two register writes.
 
-A fill must never leave two valid copies of one tag in a set. The walker
-merges stage-2 walks of one {VMID, IPA page} and checks a returning miss
-against the last four fills of its cache. Every fill also reads its set
-first, and it writes the way that already holds a valid equal tag, else
-the lowest invalid way, else the way that the tree PLRU names. RTL assertions check after every
-fill that no set holds two valid equal tags.
+A stage-1 result or bypass taken under one context must never meet a
+stage-2 walk under another, so each translation comes wholly from the
+old or wholly from the new context. ptw_context tells the parking buffer
+one cycle ahead on which edge a commit takes effect and for which stream,
+and the parking buffer keeps the commits of the last three edges. Three
+rules then turn a stage-2 walk that would mix two contexts into a full
+walk, which runs under the context copied at its dispatch:
+
+* An entry parked owing only a stage-2 walk owes a full walk from the
+  edge on which a commit of its stream takes effect.
+* A request whose stage-2 lookup misses, and whose P1 copy was made
+  before a commit of its stream that takes effect on any edge up to the
+  one that ends its P5, is parked owing a full walk.
+* Dispatch picks an entry from the entry states of the cycle before the
+  pick, and the walker copies the context on the edge after the pick's
+  own edge (two edges after it when the dispatch read waits a cycle,
+  section 5.5). A dispatch of a stage-2-only walk whose context copy
+  follows a commit of its stream on one of the two edges before that
+  copy (three when the dispatch read waits) loads a full walk.
+
+A commit that takes effect on the edge of the copy or later does not
+change a walk, which keeps the context that it copied.
+
+A fill must never leave two valid copies of one tag in a set. A walker
+lookup that misses waits for any other slot that walks the same {VMID,
+IPA page}, and for a recent fill of the page, and then looks up again. A
+slot counts as walking the page from the cycle in which its own lookup's
+miss returns to it, the cycle before it enters the walk, so stage-2
+walks of one {VMID, IPA page} are merged however close together they
+start. A recent fill is one of the last four fills of the stage-2 cache,
+and it makes a lookup wait only while the walk has not yet waited for
+that page. Every fill also reads its set first, and it writes the way
+that already holds a valid equal tag, else the lowest invalid way, else
+the way that the tree PLRU names. RTL assertions check after every fill
+that no set holds two valid equal tags.
 
 7.2 Parking and order
 ---------------------
@@ -421,8 +451,9 @@ A register command invalidates both caches by a sweep of all 128 sets.
 From its issue until the sweep ends, no request is accepted, no walk is
 dispatched, no parked result is read by the replay arbiter, every lookup
 is treated as a miss (lookups already in the pipeline included) and no
-fill is made. Walks in flight at issue finish their reads without a fill
-or a fault record, and their entries are walked again after the sweep.
+fill is made. A walk in flight at issue finishes the read that it has
+outstanding and makes no further read, fill or fault record, and its
+entry is walked again after the sweep.
 Every parked result that was computed before issue and not yet read by
 the replay arbiter is walked again instead of being sent. The sweep ends
 only when every translation that was in the egress register, the skid,
@@ -777,27 +808,22 @@ lookup of the flipped tag finds it.
 12.3 Mismatch counter
 ---------------------
 
-A lookup with at least one failing matching way loads a mismatch flag
-at the end of P4, inside ptw_parity_check, so that the counter is kept
-off the hit path. The flag leaves the stage-2 cache on a new port,
+A lookup with at least one failing matching way loads a mismatch flag at
+the end of P4, inside ptw_parity_check, so that the counter is kept off
+the hit path. The flag leaves the stage-2 cache on a new port,
 parity_error, and feeds ptw_parity_counter (u_parity_errors) at the top
-level. Every lookup can set the flag, but the counter adds one only
-when the slot in P5 is a request (s2_request_lookup, which is p5_valid
-with p5_kind equal to KIND_REQUEST). The flag and the P5 slot registers
-are loaded on the same edge, so both always describe the same lookup.
-
-Walker lookups are left out because the walk that follows a request's
-miss looks up the same page again, and once more when the page is one
-of the last four stage-2 fills. A count of every failing lookup would
-therefore give 2 or 3 for one flipped bit, depending on the fill
-history. The slot kind is taken at P5, where the parking buffer already
-decodes it for its own decision, rather than carried into the cache,
-which would add a register beside the P4 compare.
+level. The counter adds one for every stage-2 lookup that sets the flag,
+whether a request or a walk made the lookup, and also when an invalidate
+cancels that lookup afterwards. The walk that follows a request's miss
+looks up the same page again, and once more when the page is one of the
+last four stage-2 fills, so one flipped bit adds one for each lookup
+that finds it before the entry is refilled, typically two (the request's
+lookup and the first lookup of the walk that follows it).
 
 The counter is 16 bits wide, saturates at 0xFFFF, is clocked through a
 clock gate of its own enabled by a counted lookup, and is cleared by the
-synchronized core reset. A request lookup adds one however many of its
-ways fail.
+synchronized core reset. A lookup adds one however many of its ways
+fail.
 
 The read of 0x03 is formed in ptw_parity_counter, between the register
 file and the register bridge. The frozen register file answers 0 at
@@ -814,10 +840,8 @@ The change adds cells and removes none. The synthesis of section 12.2
 gives 514 cells (508 of them XOR2 and XNOR2, 67.5 um2) in
 ptw_parity_check and 92 cells (16 flip-flops and one clock gate,
 12.4 um2) in ptw_parity_counter, about 80 um2 in all (estimate). The
-request decode of section 12.3 is present in the frozen netlist, so the
-ECO taps it and adds no cell for it. The splice points in the frozen
-netlist and the nets that the ECO re-points are given in the
-description of the ECO that is kept with its patches.
+splice points in the frozen netlist and the nets that the ECO re-points
+are given in the description of the ECO that is kept with its patches.
 
 In the layout the parity check and the counter's flops stand in the
 stage-2 channel, beside the macros they read, and the read of 0x03
@@ -1006,6 +1030,15 @@ Each parking row entry written       four-state reset check                  non
 whole from one next-state value,     (checks/reset_xcheck.sh): Icarus
 not bit by bit                       stops on a bit select below a variable
                                      entry index of the packed row state
+A stage-2 walk becomes a full walk   bench run commit_race: a request        7.1             ptw_context,
+when a commit of its stream falls    looked up under one context and                         ptw_park,
+between its lookup's context copy    walked after a commit got the new                       ptw_top
+and its walk's copy                  context's stage-2 leaf for the old
+                                     context's IPA
+A slot counts as walking a page      bench run merge_window: walker          7.1             ptw_walker
+from the cycle in which its own      lookups of one {VMID, IPA page} one
+miss returns to it                   cycle apart in P5 walked the page
+                                     twice
 ===================================  ======================================  ==============  ==================
 
 In the drain-rate run one bypass stream hits at one request per cycle

@@ -8,12 +8,12 @@ Stage-2 parity ECO
 
 The late change checks the even parity of every stage-2 cache entry on
 each lookup and treats a matching way whose parity fails as a miss. It
-counts the request lookups that fail in this way in PARITY_ERRORS
-(register 0x03), and leaves out the walker's own lookups. Its behaviour is
-given in beachcomber-ptw interface description, section 7, and its
-design in beachcomber-ptw specification, section 12. The frozen RTL,
-bench and flow stay as they are. The change is held here as patches,
-which make applies to copies of the frozen sources.
+counts every stage-2 lookup that fails in this way, whether a request or
+a walk made it, in PARITY_ERRORS (register 0x03). Its behaviour is given
+in beachcomber-ptw interface description, section 7, and its design in
+beachcomber-ptw specification, section 12. The frozen RTL, bench and
+flow stay as they are. The change is held here as patches, which make
+applies to copies of the frozen sources.
 
 1 Files
 =======
@@ -44,14 +44,13 @@ shows. Every other frozen file is left as it is.
 File                     Change
 =======================  ==========================================================================
 ptw_parity_check.sv      new: four 128-bit parity trees, the qualified hit and the mismatch flag
-ptw_parity_counter.sv    new: 16-bit saturating count of failing request lookups and the read of
-                         0x03
+ptw_parity_counter.sv    new: 16-bit saturating count of failing lookups and the read of 0x03
 ptw_walk_cache.sv        instance u_parity in generate block g_parity (stage-2 cache only); the
                          hit registers load the qualified hit; new output port parity_error;
                          assertion that a fill writes good parity
 ptw_top.sv               instance u_parity_errors between u_context and u_reg_bridge, counting
-                         when the mismatch flag and s2_request_lookup (the P5 slot is a request)
-                         are both high; the register file's answer is renamed register_rdata
+                         when the mismatch flag is high; the register file's answer is renamed
+                         register_rdata
 =======================  ==========================================================================
 
 The frozen logic is kept whole. The new units take their inputs from
@@ -63,13 +62,13 @@ the stage-2 cache, and the 32 read-data inputs of the register bridge.
 ===============
 
 The names below are those of the frozen synthesized netlist
-(SYNTH_HIERARCHICAL, modules ``ptw_walk_cache$ptw_top.u_s2_cache``,
-``ptw_park$ptw_top.u_park`` and ``ptw_top``). In the routed database the
-same objects carry the instance path with ``/`` (``u_s2_cache/_1112_``).
-Nets that placement buffered have other names there, so each point is
-also given by the cell and pin that the ECO script can find by query.
-The generated names hold for this frozen database only, and a rebuild
-of it needs them found again from the cells and pins given here.
+(SYNTH_HIERARCHICAL, modules ``ptw_walk_cache$ptw_top.u_s2_cache`` and
+``ptw_top``). In the routed database the same objects carry the instance
+path with ``/`` (``u_s2_cache/_1112_``). Nets that placement buffered
+have other names there, so each point is also given by the cell and pin
+that the ECO script can find by query. The generated names hold for this
+frozen database only, and a rebuild of it needs them found again from
+the cells and pins given here.
 
 3.1 Nets cut and re-pointed
 ---------------------------
@@ -106,8 +105,6 @@ u_s2_cache ``_1419_`` (driver ``_4921_``    u_parity way_match[3]; way 3 has no 
 NOR3x1)
 u_s2_cache ``_0042_``, QN of                u_parity lookup, through one inverter
 ``compare_lookup$_SDFF_PN0_``
-u_park ``_05217_``, driven by AND2x2         the counter's request qualifier (s2_request_lookup), ANDed
-``_11061_``                                 with the mismatch flag into the count enable
 u_s2_cache ``rst_n``, top ``core_rst_n``    reset of the mismatch flag and of the counter
 top ``access_address[7:0]``                 u_parity_errors address decode
 top ``scan_en``                             test enable of the counter's clock gate
@@ -120,21 +117,6 @@ In the routed database the four way matches are the inputs of the OR4
 frozen netlist names way 1 and way 2 twice (``_1221_`` and ``_1301_``
 feed the OR4, and ``way_match[1]`` and ``way_match[2]`` are copies),
 and either copy may be tapped.
-
-The request qualifier tells the P4 lookup of a request from a walker
-lookup. The mismatch flag and the P5 slot registers of u_lookup
-(``p5_valid$_SDFF_PN0_`` and ``p5_kind[3:0]$_DFF_P_``) load on the same
-edge, so the qualifier is the decode of the P5 slot kind as a request,
-p5_valid with p5_kind equal to 1. The parking buffer already forms it
-for its P5 decision. In u_park, ``_05217_`` is the output of AND2x2
-``_11061_``, whose pin A is ``_05216_`` (INVx1 ``_11060_`` of
-``p5_kind[1]``) and pin B is ``_05031_``, the output of AND4x1 ``_10861_``
-of the inverted ``p5_kind[2]`` and ``p5_kind[3]``, ``p5_kind[0]`` and
-``p5_valid``. The routed database keeps ``u_park/_05217_`` and its
-driver ``u_park/_11061_``, with the hold buffer ``u_park/hold20482``
-among its loads. If the net cannot be found after a rebuild, the ECO
-decodes the top nets ``p5_valid`` and ``p5_kind[3:0]`` itself, which
-costs one AND4 and three inverters.
 
 3.3 New cells
 -------------
@@ -240,7 +222,8 @@ the chain that is shortest at that moment, the nearest first when
 chains are equal. A chain takes its share in front of the frozen flop
 where it passes nearest to the new flops, at a link between two flops
 of the clk_core port, and each group of new flops that shares a clock
-net follows a lockup latch (DLLx1) clocked like the member before it.
+net follows a lockup latch (DLLx2, which drives the wire from the
+frozen flop to the new flops) clocked like the member before it.
 The script stops (FLW-0964) if the chains end more than one flop apart.
 ``make eco-guard-fail`` shows that stop on a bad start database: it
 cuts chain 0 of the frozen database 40 flops short
