@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_stream",
+      "+test=one_stream,merge_window",
       "+test=starve",
       "+test=background",
       "+test=mixed +seed=1",
@@ -69,7 +69,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=full_queue",
+      "+test=full_queue,commit_race",
       "+test=drain_rate"
     ],
     "timescale": "1ns/1ps"

@@ -178,9 +178,13 @@ No  Run                 What it covers                                          
 ==  ==================  =============================================================  ==============  ===============================================================
 1   test=workload       16 streams, half bypassed, 4 pages each warmed, then 1,400     both goals      at least 100 translations per 100 cycles in a 1,000-cycle
                         hits at one per cycle with register reads inside the window                    window; every hit exactly 6 cycles; both figures printed
-2   test=one_stream     200 back-to-back hits of bypass stream 1; 200 more with        R1, east        all 200 accepted and sent in 200 consecutive cycles, each
-                        rsp_ready low for one cycle; three bursts of 100 with          back-pressure   exactly 6 cycles; after each low period every translation
-                        rsp_ready low for 2, 7 and 12 cycles                                           leaves once
+2   test=one_stream,    200 back-to-back hits of bypass stream 1; 200 more with        R1, east        all 200 accepted and sent in 200 consecutive cycles, each
+    merge_window        rsp_ready low for one cycle; three bursts of 100 with          back-pressure,  exactly 6 cycles; after each low period every translation
+                        rsp_ready low for 2, 7 and 12 cycles. merge_window: streams    stage-2 walks   leaves once. merge_window: every stage-2 descriptor read
+                        0, 1 and 2 on one bypass context, cold caches, reads           of one page     exactly once for each IPA page whose walk passes it, the
+                        answered in 1 cycle, three requests to one page 0 to 3         starting close  achieved gaps equal to the intended ones, every translation
+                        cycles apart (24 trials); two pages of one two-stage stream    together        matches the model
+                        under one level-3 table, 0 to 3 cycles apart (16 trials)
 3   test=starve         streams 0 to 14 send hits every cycle; stream 15 parks two     R2, C2, W1,     every counted wait within the 10 cycles of interface section
                         hits behind a slow miss, three times; 38 trials of stream-15   RA3 to RA5,     4.2, counted as that section states (section 3.2); at least 12
                         results parked behind a full egress while a hit of another     RA7             counted beside direct sends and 36 behind their own head;
@@ -230,10 +234,16 @@ No  Run                 What it covers                                          
                         complementary random values, a context update in two halves    full syndrome   with overflow, records leave by round, LOG_CONTROL pops and
                         with walks between, IRQ_ENABLE masking and RW1C, 144 faults    log             clears overflow, a resume records again once there is room
                         into the log, SLVERR and DECERR
-11  test=full_queue     stream 3 faulted with 16 entries taken and a 17th held back,   full parking    req_stream_ready[3] low; 300 stream-5 requests accepted one a
-                        bypass stream 5 at full rate; a resume drains stream 3         queue, RA6      cycle, each exactly 6 cycles; stream 3 drains in order, its 15
-                                                                                                       parked results in consecutive cycles across the entry wrap, the
-                                                                                                       first within 10 cycles of the head
+11  test=full_queue,    stream 3 faulted with 16 entries taken and a 17th held back,   full parking    req_stream_ready[3] low; 300 stream-5 requests accepted one a
+    commit_race         bypass stream 5 at full rate; a resume drains stream 3.        queue, RA6,     cycle, each exactly 6 cycles; stream 3 drains in order, its 15
+                        commit_race: a stream committed from context A to context B    context commit  parked results in consecutive cycles across the entry wrap, the
+                        while 12 cold requests are in the block, the commit swept      against         first within 10 cycles of the head. commit_race: every
+                        over the cycles in which they are in P1 to P5, parked owing    lookups,        translation wholly A's or wholly B's (both from the model), no
+                        a stage-2 walk and being dispatched; A bypass to B two-stage   parked entries  fault record; each half gives wholly-A, wholly-B and at least
+                        (63 trials, B's stage 2 maps A's IPA of even pages to          and dispatch    8 split trials
+                        another page and leaves odd pages unmapped), and A two-stage
+                        to B two-stage with stage-1 hits, stage-2 misses and all 8
+                        walk slots busy (63 trials)
 12  test=drain_rate     bypass stream 1 offered a hit in every cycle; after 200        east            drain_rate_pct at least 95 (section 4); every hit before the
                         translations rsp_ready is low for 2 cycles, and the stream     back-pressure   back-pressure and after the drain exactly 6 cycles
                         goes on for 1,000 more cycles; 100 hits once the stream has

@@ -354,3 +354,16 @@ flattened netlists give ``ptw_tb.dut.u_u_s2_cache.u_tag0.u_macro``, so
 the path may follow a dot or an underscore, and exactly one model must
 match. The same cases therefore run on the RTL and on both netlists
 (runs/013_eco_closure.rst, section 2.2).
+
+The run ``full_queue,parity,parity_walk`` holds the cases of the count.
+The bench predicts PARITY_ERRORS in two ways and checks both against
+the register: a model of the rule of beachcomber-ptw interface
+description, section 7.3, and a monitor of the stage-2 macros that
+counts the lookups that read a valid way whose parity fails. parity_walk
+flips a bit of an entry that only walks look up (the stage-2 entry of a
+stage-1 table page, and the IPA page of a request whose stage-1 lookup
+misses), then sends a request that walks through it, and expects one
+count for each walker lookup that finds the failing way. The monitor
+sees the words of all four ways but not the key that a lookup compares,
+so its count stands only where the failing entry's key is the only one
+looked up in its set, and the cases arrange that.

@@ -72,7 +72,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=full_queue,parity",
+      "+test=full_queue,parity,parity_walk",
       "+test=drain_rate"
     ],
     "timescale": "1ns/1ps"

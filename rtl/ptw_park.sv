@@ -150,8 +150,8 @@ module ptw_park
   // stream is parked owing a full walk, an entry owing only a stage-2 walk
   // owes a full walk from its stream's commit on, and a dispatch whose
   // context copy follows such a commit loads a full walk.
-  logic [2:0] commit_seen;
-  logic [3:0] commit_seen_stream [3];
+  logic [2:0]  commit_seen;
+  logic [11:0] commit_seen_stream;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,17 +162,15 @@ module ptw_park
   end
 
   always_ff @(posedge clk) begin
-    commit_seen_stream[0] <= commit_stream;
-    commit_seen_stream[1] <= commit_seen_stream[0];
-    commit_seen_stream[2] <= commit_seen_stream[1];
+    commit_seen_stream <= {commit_seen_stream[7:0], commit_stream};
   end
 
-  function automatic logic commit_since(input logic [2:0] seen, input logic [3:0] seen_stream [3],
+  function automatic logic commit_since(input logic [2:0] seen, input logic [11:0] seen_stream,
                                         input logic [3:0] stream);
     logic result;
     result = 1'b0;
     for (int index = 0; index < 3; index++) begin
-      result = result || (seen[index] && seen_stream[index] == stream);
+      result = result || (seen[index] && seen_stream[index*4 +: 4] == stream);
     end
     return result;
   endfunction
@@ -747,7 +745,7 @@ module ptw_park
                               (state[pick_stream][pick_entry][0] && !state[pick_stream][pick_entry][2] &&
                                (state[pick_stream][pick_entry][1] == search_stage2[pick_entry] ||
                                 (search_stage2[pick_entry] && commit_seen[0] &&
-                                 commit_seen_stream[0] == pick_stream))))
+                                 commit_seen_stream[3:0] == pick_stream))))
         else $error("ptw_park: dispatch of an entry that owes no walk");
       park_command_held: assert (!stream_command_valid ||
                                  (command_stream_select[stream_command_stream] && command_entry_select[stream_command_entry]))

@@ -115,6 +115,7 @@ module ptw_axi_responder (
                  word[last_arid], status[last_arid], due[last_arid]);
       axi_last_ar_cycle = cycle;
       axi_read_cycle[last_araddr] = cycle;
+      axi_read_count[last_araddr] = (axi_read_count.exists(last_araddr) ? axi_read_count[last_araddr] : 0) + 1;
       if (axi_outstanding > axi_outstanding_max)
         axi_outstanding_max = axi_outstanding;
       if (status[last_arid] == RESP_SLVERR || status[last_arid] == RESP_DECERR)

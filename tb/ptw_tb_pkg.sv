@@ -80,6 +80,7 @@ package ptw_tb_pkg;
   int axi_outstanding_max = 0;
   int axi_last_ar_cycle   = -1;
   int axi_read_cycle [logic [47:0]];
+  int axi_read_count [logic [47:0]];
 
   // Bench state and checks are static members of a class, because Verilator
   // copies a package or module task into every caller.
@@ -103,6 +104,8 @@ package ptw_tb_pkg;
       context_t    used_context;
       result_t     expect_a;
       result_t     expect_b;
+      logic        bypass_a;
+      logic        bypass_b;
       bit          has_b;
       bit          on_time;
       int          clean_point;
@@ -115,6 +118,7 @@ package ptw_tb_pkg;
     static int       pending     [16][$];
     static int       outstanding [16][$];
     static int       finished    [logic [15:0]];
+    static logic [79:0] left_words  [int];
 
     static int          next_id;
     static logic [11:0] next_trans_id;
@@ -276,6 +280,8 @@ package ptw_tb_pkg;
       request.used_context  = contexts[stream];
       request.expect_a      = ptw_model::translate(contexts[stream], request.va);
       request.expect_b      = request.expect_a;
+      request.bypass_a      = contexts[stream].bypass;
+      request.bypass_b      = contexts[stream].bypass;
       request.has_b         = 1'b0;
       request.on_time       = 1'b0;
       request.clean_point   = -1;
@@ -306,11 +312,14 @@ package ptw_tb_pkg;
       accept_count[stream]++;
       request.used_context = contexts[stream];
       request.expect_a = ptw_model::translate(contexts[stream], request.va);
+      request.bypass_a = contexts[stream].bypass;
+      request.bypass_b = contexts[stream].bypass;
       request.has_b = 1'b0;
       if (commit_window[stream]) begin
         request.expect_b = request.expect_a;
         request.expect_a = ptw_model::translate(commit_next[stream], request.va);
-        request.has_b = !ptw_model::same_result(request.expect_a, request.expect_b);
+        request.bypass_a = commit_next[stream].bypass;
+        request.has_b = !ptw_model::same_result(request.expect_a, request.expect_b) || request.bypass_a != request.bypass_b;
       end else if (tables_window) begin
         request.expect_b = ptw_model::translate_before(contexts[stream], request.va);
         request.has_b = !ptw_model::same_result(request.expect_a, request.expect_b);
@@ -341,11 +350,12 @@ package ptw_tb_pkg;
       return -1;
     endfunction
 
-    static function bit word_matches(logic [79:0] word, result_t result, request_t request);
+    // A commit in flight gives each expected result its own context's bypass bit
+    static function bit word_matches(logic [79:0] word, result_t result, request_t request, logic bypass);
       if (result.fault)
         return request.abort_marked &&
-               word == ptw_model::translation_word(result, request.trans_id, request.stream, request.used_context.bypass, 1'b1);
-      return word == ptw_model::translation_word(result, request.trans_id, request.stream, request.used_context.bypass, 1'b0);
+               word == ptw_model::translation_word(result, request.trans_id, request.stream, bypass, 1'b1);
+      return word == ptw_model::translation_word(result, request.trans_id, request.stream, bypass, 1'b0);
     endfunction
 
     static function void translation_presented(logic [79:0] word);
@@ -416,18 +426,19 @@ package ptw_tb_pkg;
           fail($sformatf("unknown trans_id %h on stream %0d, expected %s", word[51:40], stream, describe(id)));
         return;
       end
-      if (!word_matches(word, request.expect_a, request) &&
-          !(request.has_b && word_matches(word, request.expect_b, request))) begin
+      if (!word_matches(word, request.expect_a, request, request.bypass_a) &&
+          !(request.has_b && word_matches(word, request.expect_b, request, request.bypass_b))) begin
         if (request.expect_a.fault && !request.abort_marked)
           fail($sformatf("%s left although its walk faults (type %0d stage %0d level %0d): %h", describe(id),
                          request.expect_a.fault_type, request.expect_a.fault_stage, request.expect_a.fault_level, word));
         else
           fail($sformatf("%s: seen %h expected %h", describe(id), word,
                          ptw_model::translation_word(request.expect_a, request.trans_id, request.stream,
-                                          request.used_context.bypass, request.abort_marked && request.expect_a.fault)));
+                                          request.bypass_a, request.abort_marked && request.expect_a.fault)));
       end
       void'(outstanding[stream].pop_front());
       left_now[stream]++;
+      left_words[id] = word;
       check_latency(id);
       requests[id].done = 1'b1;
       requests[id].leave_cycle = cycle;
@@ -895,7 +906,10 @@ package ptw_tb_pkg;
         id = outstanding[stream][index];
         requests[id].expect_b = requests[id].expect_a;
         requests[id].expect_a = ptw_model::translate(next, requests[id].va);
-        requests[id].has_b = !ptw_model::same_result(requests[id].expect_a, requests[id].expect_b);
+        requests[id].bypass_b = requests[id].bypass_a;
+        requests[id].bypass_a = next.bypass;
+        requests[id].has_b = !ptw_model::same_result(requests[id].expect_a, requests[id].expect_b) ||
+                             requests[id].bypass_a != requests[id].bypass_b;
         requests[id].on_time = 1'b0;
       end
     endfunction
@@ -1032,18 +1046,18 @@ package ptw_tb_pkg;
       records_checked++;
       if (request.expect_a.fault &&
           record == ptw_model::syndrome_word(request.expect_a, request.va, request.trans_id, request.stream,
-                                  request.entry, request.tag, request.used_context.bypass))
+                                  request.entry, request.tag, request.bypass_a))
         return id;
       if (request.has_b && request.expect_b.fault &&
           record == ptw_model::syndrome_word(request.expect_b, request.va, request.trans_id, request.stream,
-                                  request.entry, request.tag, request.used_context.bypass))
+                                  request.entry, request.tag, request.bypass_b))
         return id;
       if (!request.expect_a.fault)
         fail($sformatf("record %h for %s, whose walk does not fault", record, describe(id)));
       else
         fail($sformatf("record for %s: seen %h expected %h", describe(id), record,
                        ptw_model::syndrome_word(request.expect_a, request.va, request.trans_id, request.stream,
-                                     request.entry, request.tag, request.used_context.bypass)));
+                                     request.entry, request.tag, request.bypass_a)));
       return id;
     endfunction
 
@@ -1072,6 +1086,7 @@ package ptw_tb_pkg;
         id = outstanding[stream][index];
         if (requests[id].expect_a.fault && !requests[id].abort_marked) begin
           requests[id].expect_a = ptw_model::translate(contexts[stream], requests[id].va);
+          requests[id].bypass_a = contexts[stream].bypass;
           requests[id].has_b = 1'b0;
           note_result(requests[id].used_context, requests[id].expect_a, requests[id].va);
         end

@@ -2007,24 +2007,492 @@ package ptw_tests_pkg;
     endtask
 
     // ========================================================================
+    // Run: context commit against requests of the stream in flight
+    // ========================================================================
+
+    // A stream holds context A and its fresh pages are requested while B is
+    // committed to it, at another offset from the first request in each
+    // trial. The offsets step one clk_core cycle at a time where the commit
+    // meets requests in P1 to P5 or at their dispatch, and four cycles at a
+    // time while the requests wait parked owing a stage-2 walk. B's stage 2
+    // maps A's IPA of every even page elsewhere and leaves that of every odd
+    // page unmapped, so a walk that joins A's stage-1 result (or bypass) to
+    // B's stage 2 gives a wrong PA or a fault.
+    localparam logic [35:0] RACE_VA      = 36'h0_2000_0000;
+    localparam logic [35:0] RACE_IPA     = 36'h0_3000_0000;
+    localparam logic [35:0] RACE_BLOCKER = 36'h0_2800_0000;
+    localparam int          RACE_LEAD    = 40;
+    localparam int          RACE_RELEASE = 16;
+    localparam int          BLOCK_STREAM = 15;
+
+    static context_t race_old;
+    static context_t race_new;
+    static context_t race_blocker;
+    static int       race_whole_old;
+    static int       race_whole_new;
+    static int       race_split;
+    static int       race_parked;
+    static int       race_direct;
+    static int       race_offsets [$];
+
+    static function void race_sweep(int first, int dense_end, int sparse_end, int last);
+      race_offsets.delete();
+      for (int offset = first; offset <= dense_end; offset++)
+        race_offsets.push_back(offset);
+      for (int offset = dense_end + 4; offset < sparse_end; offset += 4)
+        race_offsets.push_back(offset);
+      for (int offset = sparse_end; offset <= last; offset++)
+        race_offsets.push_back(offset);
+    endfunction
+
+    // The sweep must run from a commit ahead of every request to one after them all
+    static function void race_spread(string what);
+      if (race_whole_old == 0 || race_whole_new == 0 || race_split < 8)
+        fail($sformatf("%s: the sweep gave %0d trials wholly A, %0d wholly B and %0d with both, so it missed its window",
+                       what, race_whole_old, race_whole_new, race_split));
+    endfunction
+
+    static task write_shadow(context_t next);
+      logic [31:0] words [5];
+      words[0] = next.s1_base[43:12];
+      words[1] = {28'd0, next.s1_base[47:44]};
+      words[2] = next.s2_base[43:12];
+      words[3] = {28'd0, next.s2_base[47:44]};
+      words[4] = {7'd0, next.bypass, next.asid, next.vmid};
+      for (int index = 0; index < 5; index++) begin
+        if (words[index] != shadow_mirror[index]) begin
+          reg_write_word(REG_SHADOW_S1_BASE_LO + 8'(index), words[index]);
+          shadow_mirror[index] = words[index];
+        end
+      end
+    endtask
+
+    static task commit_stream(int stream, context_t next);
+      commit_begin(stream, next);
+      reg_write_word(REG_CONTEXT_COMMIT, 32'(stream));
+      contexts[stream] = next;
+      commit_window[stream] = 1'b0;
+    endtask
+
+    // Old context into the given streams, new context left in the shadow registers
+    static task race_arm(logic [15:0] streams);
+      for (int stream = 0; stream < 16; stream++)
+        if (streams[stream])
+          program_context(stream, race_old);
+      write_shadow(race_new);
+    endtask
+
+    // Maps a page in both contexts, and A's IPA of the page in B's stage 2 or not
+    static function void race_map(logic [35:0] page, logic [35:0] old_ipa, logic [35:0] new_ipa, bit alias_ipa);
+      if (race_old.bypass) begin
+        ptw_model::map_stage2(race_old.s2_base, {page, 12'h000}, {pa_of(page, 1), 12'h000}, s2_attr_of(page, 1), 3);
+      end else begin
+        ptw_model::map_stage1(race_old, {page, 12'h000}, {old_ipa, 12'h000}, s1_attr_of(page, 1), 3);
+        ptw_model::map_stage2(race_old.s2_base, {old_ipa, 12'h000}, {pa_of(page, 1), 12'h000}, s2_attr_of(page, 1), 3);
+      end
+      ptw_model::map_stage1(race_new, {page, 12'h000}, {new_ipa, 12'h000}, s1_attr_of(page, 2), 3);
+      ptw_model::map_stage2(race_new.s2_base, {new_ipa, 12'h000}, {pa_of(page, 2), 12'h000}, s2_attr_of(page, 2), 3);
+      if (alias_ipa)
+        ptw_model::map_stage2(race_new.s2_base, {old_ipa, 12'h000}, {pa_of(page, 3), 12'h000}, s2_attr_of(page, 3), 3);
+    endfunction
+
+    // Every request of the trial left, each wholly A's or B's, with no record
+    static task race_check(int first, int count, int offset, int commit_cycle, string what);
+      string pattern;
+      int    records;
+      bit    overflow;
+      int    olds;
+      int    news;
+      log_count(records, overflow);
+      if (records > 0) begin
+        fail($sformatf("%s: %0d fault records, although neither context faults", what, records));
+        take_records(records, what);
+      end
+      pattern = "";
+      olds = 0;
+      news = 0;
+      for (int id = first; id < first + count; id++) begin
+        if (!left_words.exists(id)) begin
+          pattern = {pattern, "-"};
+        end else if (word_matches(left_words[id], ptw_model::translate(race_new, requests[id].va), requests[id], race_new.bypass)) begin
+          pattern = {pattern, "B"};
+          news++;
+        end else if (word_matches(left_words[id], ptw_model::translate(race_old, requests[id].va), requests[id], race_old.bypass)) begin
+          pattern = {pattern, "A"};
+          olds++;
+        end else begin
+          pattern = {pattern, "x"};
+        end
+      end
+      if (olds == count)
+        race_whole_old++;
+      else if (news == count)
+        race_whole_new++;
+      else if (olds + news == count)
+        race_split++;
+      if (trace || olds + news != count)
+        $display("%0d %s: offset %0d, accepted %0d to %0d, commit written from %0d, translations %s", cycle, what,
+                 offset, requests[first].accept_cycle, requests[first + count - 1].accept_cycle, commit_cycle, pattern);
+    endtask
+
+    // A bypassed, B two-stage, cold caches and reads answered in 2 cycles
+    static task race_bypass_trial(int trial, int stream, int offset);
+      logic [35:0] pages [12];
+      int          first;
+      int          commit_cycle;
+      string       what;
+      what = $sformatf("commit race, bypass trial %0d", trial);
+      for (int index = 0; index < 12; index++) begin
+        pages[index] = RACE_VA + 36'(trial * 'h10 + index);
+        race_map(pages[index], pages[index], RACE_IPA + 36'(trial * 'h10 + index), index % 2 == 0);
+      end
+      first = next_id;
+      for (int index = 0; index < 12; index++)
+        void'(send(stream, pages[index], RACE_LEAD));
+      core_wait(RACE_LEAD + offset);
+      commit_cycle = cycle;
+      commit_stream(stream, race_new);
+      wait_idle(3000, what);
+      race_check(first, 12, offset, commit_cycle, what);
+    endtask
+
+    // A and B two-stage with their own VMIDs. Pages 0 to 3 hit in the
+    // stage-1 cache and miss in the stage-2 cache, because pages 4 to 7
+    // map to IPAs of the same stage-2 set and are filled after them. Eight
+    // bypass walks of another stream wait for the AR channel meanwhile, so
+    // every walk slot is busy until the reads are released.
+    static task race_walk_trial(int trial, int stream, int offset);
+      logic [35:0] pages [8];
+      logic [35:0] ipas  [8];
+      logic [35:0] block [WALK_SLOTS];
+      int          first;
+      int          commit_cycle;
+      string       what;
+      what = $sformatf("commit race, stage-2 miss trial %0d", trial);
+      for (int index = 0; index < 8; index++) begin
+        pages[index] = RACE_VA + 36'h10_0000 + 36'(trial * 'h10 + index);
+        ipas[index]  = RACE_IPA + 36'h10_0000 + 36'(trial * 'h400 + index * 'h80 + 8 * (trial % 16) + (trial / 16) % 4);
+        race_map(pages[index], ipas[index], RACE_IPA + 36'h20_0000 + 36'(trial * 'h10 + index), index % 2 == 0);
+      end
+      for (int index = 0; index < WALK_SLOTS; index++) begin
+        block[index] = RACE_BLOCKER + 36'(trial * 'h10 + index);
+        ptw_model::map_stage2(race_blocker.s2_base, {block[index], 12'h000}, {pa_of(block[index], 4), 12'h000},
+                              s2_attr_of(block[index], 4), 3);
+      end
+
+      // Warm stage 1, then push pages 0 to 3 out of the stage-2 set
+      for (int index = 0; index < 4; index++)
+        void'(send(stream, pages[index]));
+      wait_idle(2000, what);
+      for (int index = 4; index < 8; index++)
+        void'(send(stream, pages[index]));
+      wait_idle(2000, what);
+      core_wait(20);
+
+      // Every walk slot waits for arready
+      axi_arready_pct = 0;
+      for (int index = 0; index < WALK_SLOTS; index++)
+        void'(send(BLOCK_STREAM, block[index]));
+      core_wait(40);
+
+      first = next_id;
+      for (int index = 0; index < 4; index++)
+        void'(send(stream, pages[index], RACE_LEAD));
+      fork
+        begin
+          core_wait(RACE_LEAD + offset);
+          commit_cycle = cycle;
+          commit_stream(stream, race_new);
+        end
+        begin
+          core_wait(RACE_LEAD + RACE_RELEASE);
+          axi_arready_pct = 100;
+        end
+      join
+      wait_idle(3000, what);
+      for (int id = first; id < first + 4; id++)
+        if (requests[id].leave_cycle - requests[id].accept_cycle > 6)
+          race_parked++;
+        else
+          race_direct++;
+      race_check(first, 4, offset, commit_cycle, what);
+    endtask
+
+    static task test_commit_race();
+      int          trial;
+      int          stream;
+      logic [15:0] armed;
+      start_up();
+      build_tables();
+      race_whole_old = 0;
+      race_whole_new = 0;
+      race_split     = 0;
+      race_parked    = 0;
+      race_direct    = 0;
+      axi_latency_min = 2;
+      axi_latency_max = 2;
+      axi_reorder     = 1'b0;
+
+      // A bypassed, B two-stage
+      race_old.s2_base = ptw_model::new_pa_page();
+      race_old.s1_base = '0;
+      race_old.vmid    = 8'd140;
+      race_old.asid    = 16'h0140;
+      race_old.bypass  = 1'b1;
+      race_new.s2_base = ptw_model::new_pa_page();
+      race_new.s1_base = ptw_model::new_stage1_table(race_new.s2_base);
+      race_new.vmid    = 8'd141;
+      race_new.asid    = 16'h0141;
+      race_new.bypass  = 1'b0;
+      race_sweep(-6, 16, 48, 80);
+      trial = 0;
+      while (trial < race_offsets.size()) begin
+        armed = '0;
+        for (stream = 0; stream < 16 && trial + stream < race_offsets.size(); stream++)
+          armed[stream] = 1'b1;
+        race_arm(armed);
+        for (stream = 0; stream < 16; stream++)
+          if (armed[stream]) begin
+            race_bypass_trial(trial, stream, race_offsets[trial]);
+            trial++;
+          end
+      end
+      $display("commit race, bypass: %0d trials, %0d wholly A, %0d wholly B, %0d with both", trial, race_whole_old,
+               race_whole_new, race_split);
+      race_spread("commit race, bypass");
+
+      // A and B two-stage with their own VMIDs, every walk slot busy
+      race_whole_old = 0;
+      race_whole_new = 0;
+      race_split     = 0;
+      race_blocker.s2_base = ptw_model::new_pa_page();
+      race_blocker.s1_base = '0;
+      race_blocker.vmid    = 8'd142;
+      race_blocker.asid    = 16'h0142;
+      race_blocker.bypass  = 1'b1;
+      program_context(BLOCK_STREAM, race_blocker);
+      race_old.s2_base = ptw_model::new_pa_page();
+      race_old.s1_base = ptw_model::new_stage1_table(race_old.s2_base);
+      race_old.vmid    = 8'd150;
+      race_old.asid    = 16'h0150;
+      race_old.bypass  = 1'b0;
+      race_new.s2_base = ptw_model::new_pa_page();
+      race_new.s1_base = ptw_model::new_stage1_table(race_new.s2_base);
+      race_new.vmid    = 8'd151;
+      race_new.asid    = 16'h0151;
+      race_new.bypass  = 1'b0;
+      race_sweep(-10, 6, 44, 80);
+      trial = 0;
+      while (trial < race_offsets.size()) begin
+        armed = '0;
+        for (stream = 0; stream < BLOCK_STREAM && trial + stream < race_offsets.size(); stream++)
+          armed[stream] = 1'b1;
+        race_arm(armed);
+        for (stream = 0; stream < BLOCK_STREAM; stream++)
+          if (armed[stream]) begin
+            race_walk_trial(trial, stream, race_offsets[trial]);
+            trial++;
+          end
+      end
+      $display("commit race, stage-2 miss: %0d trials, %0d wholly A, %0d wholly B, %0d with both; %0d requests parked, %0d sent direct",
+               trial, race_whole_old, race_whole_new, race_split, race_parked, race_direct);
+      race_spread("commit race, stage-2 miss");
+      if (race_direct > 0)
+        fail($sformatf("commit race: %0d requests hit in the stage-2 cache, which the trials assume cold", race_direct));
+      axi_latency_min = 4;
+      axi_latency_max = 12;
+      axi_reorder     = 1'b1;
+    endtask
+
+    // ========================================================================
+    // Run: stage-2 walks of one page that start a few cycles apart
+    // ========================================================================
+
+    // Cold caches and reads answered in 1 cycle. Each IPA page that a trial
+    // translates must be walked in stage 2 once, so every stage-2 descriptor
+    // is read once for each page whose walk passes it.
+    localparam logic [35:0] MERGE_VA = 36'h0_2400_0000;
+
+    static int merge_expected [logic [47:0]];
+    static int merge_gaps     [4];
+
+    static function void merge_expect_path(logic [47:0] s2_base, logic [35:0] page);
+      logic [47:0] table_base;
+      logic [47:0] address;
+      table_base = s2_base;
+      for (int level = 0; level < 4; level++) begin
+        address = {table_base[47:12], 12'h000} + {36'd0, ptw_model::level_index({page, 12'h000}, level), 3'b000};
+        merge_expected[address] = (merge_expected.exists(address) ? merge_expected[address] : 0) + 1;
+        table_base = {ptw_model::read_word(address)[47:12], 12'h000};
+      end
+    endfunction
+
+    static function void merge_check(string what);
+      foreach (merge_expected[address]) begin
+        int reads;
+        reads = axi_read_count.exists(address) ? axi_read_count[address] : 0;
+        if (reads != merge_expected[address])
+          fail($sformatf("%s: stage-2 descriptor %h read %0d times, expected %0d", what, address, reads,
+                         merge_expected[address]));
+      end
+    endfunction
+
+    static task test_merge_window();
+      context_t    shared;
+      context_t    walked;
+      logic [35:0] page;
+      logic [35:0] pages [2];
+      int          first;
+      int          gap;
+      int          seen;
+      string       what;
+      result_t     result;
+      logic [35:0] distinct [$];
+      start_up();
+      build_tables();
+      axi_latency_min = 1;
+      axi_latency_max = 1;
+
+      // One page from streams 0, 1 and 2, which share a bypass context. The
+      // second request follows the first by 0 to 3 idle cycles and the third
+      // the second by 0 to 3 as well.
+      shared.s2_base = ptw_model::new_pa_page();
+      shared.s1_base = '0;
+      shared.vmid    = 8'd60;
+      shared.asid    = 16'h0060;
+      shared.bypass  = 1'b1;
+      for (int stream = 0; stream < 3; stream++)
+        program_context(stream, shared);
+      for (int index = 0; index < 4; index++)
+        merge_gaps[index] = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        what = $sformatf("merge window, bypass trial %0d", trial);
+        gap = trial % 4;
+        page = MERGE_VA + 36'(trial * 'h81);
+        ptw_model::map_stage2(shared.s2_base, {page, 12'h000}, {pa_of(page, 1), 12'h000}, s2_attr_of(page, 1), 3);
+        merge_expected.delete();
+        merge_expect_path(shared.s2_base, page);
+        axi_read_count.delete();
+        first = next_id;
+        void'(send((trial / 4) % 3, page, 4));
+        void'(send((trial / 4 + 1) % 3, page, 5 + gap));
+        void'(send((trial / 4 + 2) % 3, page, 6 + gap + (trial / 4) % 4));
+        wait_idle(1000, what);
+        seen = requests[first + 1].accept_cycle - requests[first].accept_cycle - 1;
+        if (seen >= 0 && seen < 4)
+          merge_gaps[seen]++;
+        if (trace)
+          $display("%0d %s: accepted at %0d, %0d and %0d", cycle, what, requests[first].accept_cycle,
+                   requests[first + 1].accept_cycle, requests[first + 2].accept_cycle);
+        merge_check(what);
+        core_wait(10);
+      end
+      foreach (merge_gaps[index])
+        if (merge_gaps[index] < 4)
+          fail($sformatf("merge window: %0d trials with the first two requests %0d cycles apart, expected 4 or more",
+                         merge_gaps[index], index + 1));
+
+      // Two pages under one level-3 table of a two-stage stream, each
+      // trial under a VMID of its own so both caches are cold for it
+      walked.s2_base = ptw_model::new_pa_page();
+      walked.s1_base = ptw_model::new_stage1_table(walked.s2_base);
+      walked.asid    = 16'h0061;
+      walked.bypass  = 1'b0;
+      for (int index = 0; index < 4; index++)
+        merge_gaps[index] = 0;
+      for (int trial = 0; trial < 16; trial++) begin
+        what = $sformatf("merge window, two-stage trial %0d", trial);
+        gap = trial % 4;
+        walked.vmid = 8'(61 + trial);
+        program_context(3, walked);
+        pages[0] = MERGE_VA + 36'h1_0000 + 36'(trial * 'h200 + 3 * (trial / 4));
+        pages[1] = pages[0] + 36'(1 + 'h41 * (trial / 4));
+        merge_expected.delete();
+        distinct.delete();
+        for (int k = 0; k < 2; k++) begin
+          ptw_model::map_stage1(walked, {pages[k], 12'h000}, {ipa_of(pages[k], 0), 12'h000}, s1_attr_of(pages[k], 0), 3);
+          ptw_model::map_stage2(walked.s2_base, {ipa_of(pages[k], 0), 12'h000}, {pa_of(pages[k], 0), 12'h000},
+                                s2_attr_of(pages[k], 0), 3);
+        end
+        for (int k = 0; k < 2; k++) begin
+          result = ptw_model::translate(walked, {pages[k], 12'h000});
+          for (int level = 0; level < result.table_count; level++)
+            distinct.push_back(result.table_ipa[level]);
+          distinct.push_back(result.ipa);
+        end
+        foreach (distinct[index]) begin
+          bit repeated;
+          repeated = 1'b0;
+          for (int other = 0; other < index; other++)
+            if (distinct[other] == distinct[index])
+              repeated = 1'b1;
+          if (!repeated)
+            merge_expect_path(walked.s2_base, distinct[index]);
+        end
+        axi_read_count.delete();
+        first = next_id;
+        void'(send(3, pages[0], 4));
+        void'(send(3, pages[1], 5 + gap));
+        wait_idle(2000, what);
+        seen = requests[first + 1].accept_cycle - requests[first].accept_cycle - 1;
+        if (seen >= 0 && seen < 4)
+          merge_gaps[seen]++;
+        if (trace)
+          $display("%0d %s: accepted at %0d and %0d", cycle, what, requests[first].accept_cycle,
+                   requests[first + 1].accept_cycle);
+        merge_check(what);
+        core_wait(10);
+      end
+      foreach (merge_gaps[index])
+        if (merge_gaps[index] < 3)
+          fail($sformatf("merge window: %0d two-stage trials with the requests %0d cycles apart, expected 3 or more",
+                         merge_gaps[index], index + 1));
+      axi_latency_min = 4;
+      axi_latency_max = 12;
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
+    // Names joined by commas run one after the other in one run, each
+    // from a reset of both domains
     static task run(string test_name);
+      string rest;
+      int    cut;
+      rest = test_name;
+      while (rest.len() > 0) begin
+        cut = rest.len();
+        for (int index = rest.len() - 1; index >= 0; index--)
+          if (rest[index] == ",")
+            cut = index;
+        run_one(rest.substr(0, cut - 1));
+        rest = cut < rest.len() ? rest.substr(cut + 1, rest.len() - 1) : "";
+        if (rest.len() > 0) begin
+          wait_idle(3000, test_name);
+          bench_core_reset();
+          latency_armed = 1'b0;
+        end
+      end
+    endtask
+
+    static task run_one(string test_name);
       case (test_name)
-        "workload":   test_workload();
-        "one_stream": test_one_stream();
-        "starve":     test_starve();
-        "background": test_background();
-        "mixed":      test_mixed();
-        "faults":     test_faults();
-        "invalidate": test_invalidate();
-        "core_reset": test_core_reset();
-        "reg_reset":  test_reg_reset();
-        "registers":  test_registers();
-        "full_queue": test_full_queue();
-        "drain_rate": test_drain_rate();
-        default:      fail($sformatf("unknown test %s", test_name));
+        "workload":     test_workload();
+        "one_stream":   test_one_stream();
+        "starve":       test_starve();
+        "background":   test_background();
+        "mixed":        test_mixed();
+        "faults":       test_faults();
+        "invalidate":   test_invalidate();
+        "core_reset":   test_core_reset();
+        "reg_reset":    test_reg_reset();
+        "registers":    test_registers();
+        "full_queue":   test_full_queue();
+        "drain_rate":   test_drain_rate();
+        "commit_race":  test_commit_race();
+        "merge_window": test_merge_window();
+        default:        fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
 
