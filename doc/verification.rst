@@ -574,22 +574,27 @@ RTL (9273122) it does not judge, because the starve run fails with no
 mutant on (section 6). With the bench copy of section 6 the runs catch 28
 of the 30 (93.3%) and 18 of the 20 (90.0%), after 2 control mutants were
 proved to change no output. The survivors are the same four as on the RTL
-of the drain change, and they are listed in the following table.
+of the drain change, and they are listed in the following table. The
+function run of make ci on the RTL of commit 5bc28ce gives the same
+counts and the same four survivors. The sign-off's equivalence proof of
+each ends undecided, so they count as survivors, and the reasons below
+are reasoning, not proofs.
 
 ====  ===============================================  =======================================================
 No    Mutant                                           Reason no run fails
 ====  ===============================================  =======================================================
-1     ptw_walk_cache of stage 1, bit 1 of one set's    the set is still cleared once before the sweep ends,
-      constant inverted in the PLRU clear of the       and the order of the clears shows only when a lookup
-      sweep, so that set is cleared at another step    touches its PLRU state during the sweep, after which
-                                                       no run checks a victim (reasoning, not proved)
+1     ptw_walk_cache of stage 1, bit 1 of one set's    a victim is read only in a full set, and after a sweep
+      constant inverted in the PLRU clear of the       a set is full only once fills have written all four
+      sweep, so that set is cleared at another step    ways, which rewrite all three PLRU bits, so the PLRU
+                                                       state that the sweep leaves never reaches a victim
 92    ptw_walk_cache of stage 1, one set's compare in  as for mutant 1
       the PLRU clear of the sweep inverted, so that
       set is cleared at every step but its own
 111   ptw_walk_cache of stage 1, the same compare      as for mutant 1
       inverted at its output
-24    ptw_walk_slot of slot 6, bit 0 of s1_level       the load state never waits for a load (section 6), so
-      cleared while the load state waits               the held value is never reached
+24    ptw_walk_slot of slot 6, bit 0 of s1_level       the value changes only in the load state, which is
+      cleared while the load state waits               left only by a load that writes 0, and nothing reads
+                                                       s1_level in that state
 ====  ===============================================  =======================================================
 
 Mutant 4, bit 2 of the registered stream of the replay read held at 0,
