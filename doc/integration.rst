@@ -26,7 +26,8 @@ as one clock (section 2.1) and gives the frozen block the margins of
 section 2.5. Its first build, run 018, is not signed off (grid and IR
 drop checks on the spare cells' supply pins, and the ECO's slew on two
 shift pins), so views/ still holds release 1.1's views, and no spare
-list is committed yet.
+list is committed yet. The RTL has since been mended in three places
+(section 7), and its rebuild (run 019) has not reached sign-off.
 
 1 Views
 =======
@@ -374,7 +375,13 @@ section 7, and its design in beachcomber-ptw specification, section 12.
 The ECO database is the frozen routed database of run 011 with the
 change spliced in (run 013, the second layout of the change) and a
 margin round on its extracted wires (run 016), signed off in run 016.
-The differences are given in the following table.
+That database, and the views of it in views/ptw_top_eco, count only the
+failing lookups of requests, and both databases of release 1.1 carry
+the two faults of the RTL that beachcomber-ptw specification, section
+14, lists as mended after it (a translation mixed from two contexts
+across a commit, and stage-2 walks of one page not merged). No database
+with the mends has been signed off yet. The differences are given in
+the following table.
 
 ===============================  ===============================  ===============================================
 Item                             Frozen, ptw_top                  ECO, ptw_top_eco
@@ -387,8 +394,8 @@ LEF abstract                     views/ptw_top/ptw_top.lef        the same apart
 supply straps                    section 5.1                      the same (the ECO adds no strap)
 stage-2 lookup                   parity bit written, never read   parity checked, and a failing matching way
                                                                   is a miss
-register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups of requests
-                                                                  and walks, saturating
+register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups, saturating;
+                                                                  in release 1.1 of requests only
 added cells                      none                             827: 719 of the change and 108 hold
                                                                   buffers of the margin round; no frozen
                                                                   cell moved, 6 given LVT in place of RVT

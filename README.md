@@ -19,16 +19,23 @@ are dark, and the margin round's 108 hold buffers are outlined in red.
 
 - Signed off: release 1.1, commit f8956c1. `signoff run --release` gave
   SIGNOFF PASS for ptw_top and ptw_top_eco, and the own checks pass.
-- Open: release 1.2 (spare cells, shift mode as one clock, margins in the
-  frozen block, the ECO route with the tree's spacing rule) is not cut.
-  Its first build, run 018, met every timing target of both databases
-  (setup +19.6 and +15.2 ps at SS, hold +10.1 ps at FF), but failed the
-  grid and IR drop checks on the spare cells' supply pins, the ECO's
-  slew on two shift pins and its clock insertion target at SS.
-  signoff/pending lists them. The supply fix is committed and not yet
-  rebuilt. Weaknesses are in section 3.
+  views/ holds its views. Its RTL carries the three faults below.
+- Mended in the RTL and the ECO patch, not yet laid out: a translation
+  mixed from two contexts across a CONTEXT_COMMIT, stage-2 walks of one
+  page one cycle apart not merged, and PARITY_ERRORS not counting the
+  failing lookups of walks. Each has a bench test that fails on the
+  RTL before (commit_race, merge_window, parity_walk), and the bench,
+  the ECO bench and CI pass. The rebuild of both databases on the
+  mended RTL (run 019) did not get past the first detailed route, so
+  no database of this RTL is signed off.
+- Open as well: release 1.2 (spare cells, shift mode as one clock,
+  margins in the frozen block, the ECO route with the tree's spacing
+  rule) is not cut. Its build, run 018, failed the grid and IR drop
+  checks on the spare cells' supply pins (fixed in c2b6edb, not yet
+  rebuilt to sign-off), the ECO's slew on two shift pins and its clock
+  insertion target at SS. signoff/pending lists them.
 - Figures: commit f8956c1, run 011 (ptw_top) and run 016 (ptw_top_eco);
-  run 018 in runs/018_spares_margin.rst.
+  runs 018 and 019 in runs/.
 
 ## 2 Targets and results
 
@@ -58,6 +65,8 @@ release 1.1, so its figures are the bench's in runs 011 and 016.
 
 ## 3 Known weaknesses
 
+- The released databases carry the three faults of section 1, among
+  them a wrong physical address after a context commit.
 - Hold at FF passes by only 1.3 ps in the frozen block of release 1.1
   (+10.1 ps in run 018).
 - The ECO route of release 1.1 lays wires beside the clk_core tree with
