@@ -80,6 +80,7 @@ clock tree and repair          setup +1.2 ps at SS, hold +13.6 ps at FF
 global route                   0 overflow, 682,277 um
 detailed route, iteration 0    29,647 markers
 detailed route, iteration 1    5,397 markers, 69 minutes for both
+detailed route, iteration 2    4,569 markers, 51 minutes
 =============================  ===========================================
 
 Synthesis gives 1,604 cells more than on release 1.1's RTL. Run 018's
@@ -88,9 +89,10 @@ the difference is the mends', and the commit term in the next state of
 each of the 256 parking entries is the likely bulk of it (the split by
 unit was not measured). The first detailed
 route took 62 minutes in all in run 018 on another machine. Here its
-first two iterations took 69 minutes, and the run was still in
-iteration 2 when work stopped, so it did not reach the repair rounds,
-the final database or sign-off.
+first two iterations took 69 minutes, and the run was in iteration 3,
+3 h 16 min after the route began, when work stopped at 21:10 UTC. It
+did not reach the repair rounds, the final database or sign-off, and
+its databases were lost with the stop.
 
 3 What failed or went unchecked
 ===============================
