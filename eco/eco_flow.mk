@@ -9,6 +9,10 @@ ECO_SYNTH_WORK ?= $(ECO_WORK)/synth
 ECO_FLOW_WORK  ?= $(ECO_WORK)/flow
 ECO_PICTURES   ?= $(ECO_WORK)/pictures
 ECO_CORES      ?= 8
+# The two steps that route in detail run one at a time under the route
+# lock, so they take more threads, as the frozen flow's routing does
+# (FLOW_ROUTE_CORES in flow/flow.mk)
+ECO_ROUTE_CORES ?= $(FLOW_ROUTE_CORES)
 ECO_ROUTE_LOCK ?= $(FLOW_ROUTE_LOCK)
 
 ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/ptw_top/base
@@ -106,6 +110,7 @@ $(ECO_RESULTS)/5_1_eco.odb: $(ECO_START) $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_
 # attempt that stops with DRT-1231 leaves the pins in eco_route_pins.txt,
 # and the next one routes their nets afresh. Only one detailed route runs
 # on the machine at a time.
+$(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_2_margin.odb: private ECO_CORES = $(ECO_ROUTE_CORES)
 $(ECO_RESULTS)/5_2_eco.odb: $(ECO_RESULTS)/5_1_eco.odb $(ECO_STAMPS)/route.sha256
 	rm -f $(ECO_REPORTS)/eco_route.rpt
 	: > $(ECO_RESULTS)/eco_route_pins.txt

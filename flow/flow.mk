@@ -7,16 +7,22 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ptw_top/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/ptw_top/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/ptw_top/base
 FLOW_CORES   ?= 8
+# Detailed routing and the repair rounds after it run one at a time on the
+# machine (see FLOW_ROUTE_LOCK), so they take more threads. Results repeat
+# exactly only at the same thread counts.
+FLOW_ROUTE_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS with '=', so the full list goes on the
 # command line. DFFHQx4 and DFFLQx4 have no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs_with = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) \
-       NUM_CORES=$(FLOW_CORES) \
+       NUM_CORES=$(1) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS       = $(call orfs_with,$(FLOW_CORES))
+ORFS_ROUTE = $(call orfs_with,$(FLOW_ROUTE_CORES))
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -116,7 +122,7 @@ FLOW_ROUTE_LOCK ?= $(FLOW_WORK)/detailed_route.lock
 $(DETAILED_ODB): $(CTS_ODB)
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
-	flock $(FLOW_ROUTE_LOCK) $(ORFS) do-5_2_route
+	flock $(FLOW_ROUTE_LOCK) $(ORFS_ROUTE) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
 # Repair after detailed routing on the global router's estimates of the
@@ -125,16 +131,16 @@ $(DETAILED_ODB): $(CTS_ODB)
 # round's extracted wires, then fill. The margin round's database takes
 # the place of 5_2_route.odb, which the fill step reads.
 $(REPAIRED_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/repair.sha256
-	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
+	flock $(FLOW_ROUTE_LOCK) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
 	    ROUTE_REPAIR_INPUT=$(DETAILED_ODB) ROUTE_REPAIR_OUTPUT=$@
 
 $(ECO_ROUND_ODB): $(REPAIRED_ODB) $(FLOW_STAMPS)/route_eco.sha256
-	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	flock $(FLOW_ROUTE_LOCK) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	    ROUTE_ECO_INPUT=$(REPAIRED_ODB) ROUTE_ECO_OUTPUT=$@
 
 $(MARGIN_ODB): $(ECO_ROUND_ODB) $(FLOW_STAMPS)/margin.sha256
 	rm -f $(FLOW_REPORTS)/route_margin.rpt
-	flock $(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_margin.tcl RUN_LOG_NAME_STEM=5_2_margin \
+	flock $(FLOW_ROUTE_LOCK) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_margin.tcl RUN_LOG_NAME_STEM=5_2_margin \
 	    ROUTE_MARGIN_INPUT=$(ECO_ROUND_ODB) ROUTE_MARGIN_OUTPUT=$@
 
 $(ROUTED_ODB): $(MARGIN_ODB)
