@@ -14,20 +14,18 @@ register host to its north. The block runs its core at 900 MHz and its
 register port at 250 MHz, uses M1 to M7 for signals and M8 and M9 for its
 supply, and contains 22 SRAM macros.
 
-The frozen block passes its full sign-off (run 011), and so does the
-ECO database of the late change (run 016, release 1.1). The views
-committed in views/ptw_top were written from the frozen routed
-database, and those of the late change, in views/ptw_top_eco, from the
-ECO database built on it (runs 013 and 016, section 7).
-
-The next release adds spare cell islands to the base for metal-only
-changes (beachcomber-ptw specification, section 15), times scan shift
-as one clock (section 2.1) and gives the frozen block the margins of
-section 2.5. Its first build, run 018, is not signed off (grid and IR
-drop checks on the spare cells' supply pins, and the ECO's slew on two
-shift pins), so views/ still holds release 1.1's views, and no spare
-list is committed yet. The RTL has since been mended in three places
-(section 7), and its rebuild (run 019) has not reached sign-off.
+The views in views/ptw_top were written from the frozen routed
+database of run 019, which is built on the mended RTL (beachcomber-ptw
+specification, section 14), carries the spare cell islands for
+metal-only changes (section 15), times scan shift as one clock (section
+2.1) and has the margins of section 2.5. It passes its full sign-off
+(run 019: setup +17.5 ps at SS, hold +10.2 ps at FF). The views in
+views/ptw_top_eco are still those of release 1.1's ECO database (run
+016), built on run 011's frozen block with the RTL and patch before the
+mends: they do not belong with views/ptw_top, and the ECO of the
+mended patch on run 019's block is not yet signed off. Figures in this
+document name the run that made them; those of runs 011 to 016 describe
+release 1.1's databases.
 
 1 Views
 =======

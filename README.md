@@ -9,33 +9,31 @@ the guest and stage-2 faults to the hypervisor. `ptw_top` is one flat
 ASAP7 hard block at 900 MHz with 22 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Die of the ptw_top_eco database of release 1.1](runs/016_eco_margin_die.png)
+![Die of the frozen block ptw_top of run 019](runs/019_ptw_top_units.png)
 
-The picture is the whole die of the released ECO database ptw_top_eco
-(run 016), drawn from its GDS with west on the left. The macro columns
-are dark, and the margin round's 108 hold buffers are outlined in red.
+The picture is the whole die of the frozen block of run 019, drawn
+from its database: each standard cell is coloured by its unit, the 22
+SRAM macros are dark, and the 35 spare cell islands are black.
 
 ## 1 Status
 
-- Signed off: release 1.1, commit f8956c1. `signoff run --release` gave
-  SIGNOFF PASS for ptw_top and ptw_top_eco, and the own checks pass.
-  views/ holds its views. Its RTL carries the three faults below.
-- Mended in the RTL and the ECO patch, not yet laid out: a translation
-  mixed from two contexts across a CONTEXT_COMMIT, stage-2 walks of one
-  page one cycle apart not merged, and PARITY_ERRORS not counting the
-  failing lookups of walks. Each has a bench test that fails on the
-  RTL before (commit_race, merge_window, parity_walk), and the bench,
-  the ECO bench and CI pass. The rebuild of both databases on the
-  mended RTL (run 019) did not get past the first detailed route, so
-  no database of this RTL is signed off.
-- Open as well: release 1.2 (spare cells, shift mode as one clock,
-  margins in the frozen block, the ECO route with the tree's spacing
-  rule) is not cut. Its build, run 018, failed the grid and IR drop
-  checks on the spare cells' supply pins (fixed in c2b6edb, not yet
-  rebuilt to sign-off), the ECO's slew on two shift pins and its clock
-  insertion target at SS. signoff/pending lists them.
-- Figures: commit f8956c1, run 011 (ptw_top) and run 016 (ptw_top_eco);
-  runs 018 and 019 in runs/.
+- Signed off: the frozen block ptw_top of run 019, on the mended RTL
+  (commit b2d7606 and its views in views/ptw_top). `signoff run
+  --record` gave SIGNOFF PASS, and its own checks pass. Three faults
+  of release 1.1's RTL are mended in it: a translation mixed from two
+  contexts across a CONTEXT_COMMIT, and stage-2 walks of one page one
+  cycle apart not merged (bench tests commit_race and merge_window).
+- Not yet laid out on it: the parity ECO ptw_top_eco with the mended
+  patch, in which PARITY_ERRORS counts the failing lookups of walks as
+  well as requests (ECO bench test parity_walk). views/ptw_top_eco
+  still holds release 1.1's ECO views, built on run 011's frozen block
+  with the old RTL and patch: they do not match views/ptw_top.
+- Release 1.1 (commit f8956c1) is the last release of both databases;
+  its RTL carries the three faults. Release 1.2 (spare cells, shift
+  mode as one clock, margins, mended RTL) waits for the ECO database.
+  signoff/pending lists the ECO's misses of run 018.
+- Figures: run 019 (ptw_top), run 016 (ptw_top_eco of release 1.1); all
+  runs in runs/.
 
 ## 2 Targets and results
 
@@ -43,32 +41,35 @@ The table gives the specification's targets against each database's
 sign-off. IR drop and timing through the macros rest on typical-only
 SRAM views and are estimates.
 
-| Target                              | Limit        | ptw_top            | ptw_top_eco | Run       |
-| ----------------------------------- | ------------ | ------------------ | ----------- | --------- |
-| core clock 900 MHz, setup at SS     | slack >= 0   | +15.9 ps           | +15.9 ps    | 011 / 016 |
-| hold at FF                          | slack >= 0   | +1.3 ps            | +6.7 ps     | 011 / 016 |
-| register clock, scan shift          | 250, 100 MHz | met                | met         | 011 / 016 |
-| bypass latency, stage-2 hit         | <= 6 cycles  | 6                  | 6           | 011 / 016 |
-| hit throughput per 100 cycles       | 100          | 100                | 100         | 011 / 016 |
-| drain rate (`bench_drain_rate_pct`) | >= 95        | 99                 | 99          | 011 / 016 |
-| parity errors, hit latency          | >= 1, <= 6   | n/a                | 1, 6        | 016       |
-| outline, die                        | 2:1, frozen  | 244.62 x 122.31 um | same        | 011 / 016 |
-| starting utilization                | 52%          | 51.58%             | same        | 008       |
-| SLVT share                          | <= 28%       | 0%                 | 0%          | 011 / 016 |
-| scan chains                         | 8            | 8                  | 8           | 011 / 016 |
-| signal routing                      | M1 to M7     | M2 to M7           | M2 to M7    | 011 / 016 |
-| static IR drop                      | 3% per rail  | 2.04%              | 2.04%       | 011 / 016 |
-| cells, synthesized                  | about 48,000 | 56,004             | 56,956      | 011 / 016 |
+| Target                              | Limit        | ptw_top            | ptw_top_eco (release 1.1) | Run       |
+| ----------------------------------- | ------------ | ------------------ | ------------------------- | --------- |
+| core clock 900 MHz, setup at SS     | slack >= 0   | +17.5 ps           | +15.9 ps                  | 019 / 016 |
+| hold at FF                          | slack >= 0   | +10.2 ps           | +6.7 ps                   | 019 / 016 |
+| register clock, scan shift          | 250, 100 MHz | met                | met                       | 019 / 016 |
+| bypass latency, stage-2 hit         | <= 6 cycles  | 6                  | 6                         | 019 / 016 |
+| hit throughput per 100 cycles       | 100          | 100                | 100                       | 019 / 016 |
+| drain rate (`bench_drain_rate_pct`) | >= 95        | 99                 | 99                        | 019 / 016 |
+| parity errors, hit latency          | >= 1, <= 6   | n/a                | 1, 6                      | 016       |
+| outline, die                        | 2:1, frozen  | 244.62 x 122.31 um | same                      | 019 / 016 |
+| starting utilization                | 52%          | 52.70%             | 51.58%                    | 019 / 008 |
+| SLVT share                          | <= 28%       | 0%                 | 0%                        | 019 / 016 |
+| scan chains                         | 8            | 8                  | 8                         | 019 / 016 |
+| signal routing                      | M1 to M7     | M2 to M7           | M2 to M7                  | 019 / 016 |
+| static IR drop                      | 3% per rail  | 2.04%              | 2.04%                     | 019 / 016 |
+| cells, synthesized                  | about 48,000 | 57,586             | 56,956                    | 019 / 016 |
 
 The drain rate became a goal of both sign-off configurations after
-release 1.1, so its figures are the bench's in runs 011 and 016.
+release 1.1, so the ECO's figure is the bench's in run 016. The
+ptw_top_eco column is release 1.1's ECO database, which carries the
+old RTL and patch. Starting utilization includes the spare cells.
 
 ## 3 Known weaknesses
 
-- The released databases carry the three faults of section 1, among
-  them a wrong physical address after a context commit.
-- Hold at FF passes by only 1.3 ps in the frozen block of release 1.1
-  (+10.1 ps in run 018).
+- Release 1.1's databases carry the three faults of section 1, among
+  them a wrong physical address after a context commit, and no ECO
+  database of the mended patch is signed off yet.
+- Hold at FF passes by 10.2 ps in the frozen block of run 019, and
+  by only 6.7 ps in release 1.1's ECO database.
 - The ECO route of release 1.1 lays wires beside the clk_core tree with
   its spacing rule off. The route now keeps the rule from M4 up, but the
   frozen flow's own repair rounds still take it off while they route,
