@@ -158,8 +158,9 @@ survivors as on the bench (verification plan, section 7).
   the ECO route was running) when this record was written; it is not
   signed off, and views/ptw_top_eco still holds release 1.1's ECO
   views.
-- No ``signoff run --release`` of the frozen block had ended when this
-  record was written.
+- The frozen block's ``signoff run --release`` on commit daf7eb9 gave
+  SIGNOFF PASS (30 checks passed, the record check among them, with
+  the same figures); no release run of the ECO database has been made.
 - A first start of this rebuild, on commit c6e0dc3, was stopped in its
   detailed route, because the reset check (Icarus) rejected the
   parking buffer's commit history as a function argument with an

@@ -19,7 +19,8 @@ SRAM macros are dark, and the 35 spare cell islands are black.
 
 - Signed off: the frozen block ptw_top of run 019, on the mended RTL
   (commit b2d7606 and its views in views/ptw_top). `signoff run
-  --record` gave SIGNOFF PASS, and its own checks pass. Three faults
+  --record` and then `signoff run --release` gave SIGNOFF PASS (30
+  checks), and its own checks pass. Three faults
   of release 1.1's RTL are mended in it: a translation mixed from two
   contexts across a CONTEXT_COMMIT, and stage-2 walks of one page one
   cycle apart not merged (bench tests commit_race and merge_window).
