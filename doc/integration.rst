@@ -98,14 +98,14 @@ SDC            the block's own sign-off constraints. They source the sign-off co
 The block has two clocks, asynchronous to each other, and only its
 register bridge crosses between them. The clocks and their insertion
 delays in the timing views (the views' minimum and maximum clock tree
-paths, run 011, as flow/handoff/arc_table.py prints them) are given
+paths, run 019, as flow/handoff/arc_table.py prints them) are given
 below.
 
 =========  ===========  ======================  ====================  ====================
 Clock      Period (ps)  Uncertainty (ps)        Insertion, SS (ps)    Insertion, FF (ps)
 =========  ===========  ======================  ====================  ====================
-clk_core   1,111        35 setup, 8 hold        278.7 to 475.3        163.5 to 300.2
-clk_reg    4,000        100 setup, 8 hold       68.7 to 110.2         43.7 to 60.1
+clk_core   1,111        35 setup, 8 hold        303.0 to 485.6        175.2 to 285.2
+clk_reg    4,000        100 setup, 8 hold       74.6 to 126.4         47.1 to 75.2
 =========  ===========  ======================  ====================  ====================
 
 In scan shift both clock pins take the tester's one 100 MHz clock, in
@@ -142,11 +142,11 @@ between them adds to or takes from the hold of these paths.
 The port budgets of the functional mode are given below. An input
 budget is the time that the neighbour may take from its clock edge to
 the pin, and an output budget is the time that it may take from the pin
-to its register, setup included. Both count from the mean clock arrival
-at the block's port registers, which was 383.7 ps at SS and 222.8 ps at
-FF for clk_core and 95.6 ps and 56.6 ps for clk_reg in the sign-off of
-run 011 (with a BUFx2 driver on each clock pin and 5% OCV). Every
-minimum is 0 ps.
+to its register, setup included. Both count from the clock arrival at a
+reference register near the mean arrival at the block's port registers,
+which was 400.0 ps at SS and 229.5 ps at FF for clk_core and 111.4 ps
+and 64.8 ps for clk_reg in the sign-off of run 019 (with a BUFx2 driver
+on each clock pin and 5% OCV). Every minimum is 0 ps.
 
 ====================  ======================================  ======  ========  ==========  ===========
 Group                 Ports                                   Edge    Clock     Input (ps)  Output (ps)
@@ -171,24 +171,24 @@ hold the insertion delay of section 2.1. A top that clocks each
 neighbour's port registers at the mean arrival of the block's port
 registers sees the budgets of section 2.2. The worst arc of each group
 is given in the following table, in ps, with outputs at a load of 10 fF
-(run 011, printed by flow/handoff/arc_table.py from the committed
+(run 019, printed by flow/handoff/arc_table.py from the committed
 views).
 
 ============================  ========  =========  =========  =========  ==================  ==================
 Group                         Clock     Setup, SS  Hold, SS   Hold, FF   Clock to output,    Clock to output,
                                                                          SS, latest          FF, earliest
 ============================  ========  =========  =========  =========  ==================  ==================
-req_valid, req_data           clk_core  152.6      276.6      167.4
-req_ready, req_stream_ready   clk_core                                   579.5               260.7
-rsp_ready                     clk_core  103.1      233.9      147.3
-rsp_valid, rsp_data           clk_core                                   597.0               281.5
-axi inputs                    clk_core  26.1       219.4      152.4
-axi outputs                   clk_core                                   636.7               269.7
-reg inputs                    clk_reg   72.1       11.7       15.7
-reg_ack, reg_rdata            clk_reg                                    283.2               115.6
-irq_guest, irq_hyp            clk_core                                   529.7               266.2
-scan_in                       both      38.7       272.2      157.5
-scan_out                      clk_core                                   556.0               266.1
+req_valid, req_data           clk_core  119.1      288.8      175.8
+req_ready, req_stream_ready   clk_core                                   642.9               306.2
+rsp_ready                     clk_core  67.3       286.5      168.7
+rsp_valid, rsp_data           clk_core                                   606.6               277.5
+axi inputs                    clk_core  12.2       258.8      164.5
+axi outputs                   clk_core                                   639.7               282.5
+reg inputs                    clk_reg   50.9       21.2       21.5
+reg_ack, reg_rdata            clk_reg                                    287.6               119.9
+irq_guest, irq_hyp            clk_core                                   540.5               297.0
+scan_in                       both      54.8       275.1      164.8
+scan_out                      clk_core                                   580.7               276.4
 ============================  ========  =========  =========  =========  ==================  ==================
 
 2.4 Test pins
@@ -332,8 +332,8 @@ pitch and offsets and feed every one of them.
 
 The specification allows 3% of static IR drop per rail, from the
 supply to the cells, and the drops of the levels add. The block's own
-share was measured by the sign-off of run 011 with ideal supplies on
-every M9 pin shape, at 0.7 V and the workload's 109.1 mW (about
+share was measured by the sign-off of run 019 with ideal supplies on
+every M9 pin shape, at 0.7 V and the workload's 109.2 mW (about
 156 mA), most of it macro power from the typical-only model, so both
 figures are estimates. The SoC grid must deliver each rail to
 the block's M9 straps within the remainder, as given below.
@@ -342,7 +342,7 @@ the block's M9 straps within the remainder, as given below.
 Rail   Block's drop       Worst point                                 Left to the SoC grid
 =====  =================  ==========================================  =====================
 VDD    14.3 mV (2.04%)    macro u_park/u_rsp_bank1, (205.87, 90.38)   0.96% (6.7 mV)
-VSS    13.7 mV (1.96%)    macro u_park/u_rsp_bank1, (205.87, 90.00)   1.04% (7.3 mV)
+VSS    13.8 mV (1.97%)    macro u_park/u_rsp_bank1, (205.87, 90.00)   1.03% (7.2 mV)
 =====  =================  ==========================================  =====================
 
 6 Building the views

@@ -187,7 +187,8 @@ eco_names.tcl         flat names for the new units' cells and nets, which have n
                       in the frozen database's hierarchy, and a free name for a net that repeats
                       a cell's name; it runs after the route and again after the margin round
 eco_margin.tcl        margin round on the extracted wires of the routed ECO (section 4.2):
-                      setup at SS by threshold flavour, hold at FF by delay buffers, then the
+                      slew by a buffer at the driver, setup at SS by threshold flavour, hold
+                      at FF by delay buffers, then the
                       frozen round's placement, incremental global route and detailed route of
                       the touched nets (flow/scripts/route_repair.tcl in its eco mode)
 eco_fill.tcl          lists the cells and fill of the routed ECO before the margin round, and
@@ -245,18 +246,27 @@ worse than the block's own sign-off does (doc/integration.rst, section
 2.5). eco_margin.tcl therefore times the routed ECO database on its
 own extracted wires, with the flow's SDC, whose port budgets follow
 the extracted clock arrival as sign-off's do, and aims at 15 ps of
-setup at SS and 10 ps of hold at FF in that timing:
+setup at SS and 10 ps of hold at FF in that timing, with every net
+within its Liberty slew limit (320 ps at SS for data):
 
-1. setup by threshold flavour only (RVT to LVT), which keeps each
+1. slew by one buffer (BUFx4) beside the driver of each net over a slew
+   limit, for the net's loads more than 20 um from the driver, so that
+   no frozen cell changes; a net without such loads, or with a port on
+   it, is reported and left to sign-off. The splice hands each chain
+   back from the change's last flop on it to the frozen flop that
+   followed the cut, on the net that also feeds the flop's own logic,
+   and that wire can run 80 um;
+2. setup by threshold flavour only (RVT to LVT), which keeps each
    cell's footprint and place;
-2. hold by ``repair_timing -hold``, which adds delay buffers and takes
+3. hold by ``repair_timing -hold``, which adds delay buffers and takes
    no setup slack below the setup aim, then one delay buffer in front
    of each endpoint left under the hold aim whose setup has 30 ps more
    than the setup aim.
 
 It stops (FLW-0971, FLW-0972) if a repair removed a frozen cell or
 changed its footprint, and locks every cell that changed flavour, so
-that only the new buffers are placed. The placement, the incremental
+that only the new buffers are placed. eco_margin.rpt gives its slack
+before and after each step and a line for each net over a slew limit. The placement, the incremental
 global route, the detailed route of the touched nets with its DRT-1231
 retries and the extraction for the report are the frozen round's
 (flow/scripts/route_repair.tcl, in its eco mode). That script removes

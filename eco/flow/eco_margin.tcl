@@ -14,10 +14,12 @@
 # times the block flat can read hold inside it a few picoseconds worse
 # than the block's own sign-off does, so the round aims at 6 ps of hold
 # at FF and 10 ps of setup at SS in sign-off (doc/integration.rst,
-# section 2.5):
-#   1. setup at SS, by threshold flavour only (RVT to LVT), which keeps
+# section 2.5), with every net within its Liberty slew limit:
+#   1. slew, by one buffer beside the driver of each net over a limit for
+#      its far loads (eco_margin_slew), which changes no frozen cell;
+#   2. setup at SS, by threshold flavour only (RVT to LVT), which keeps
 #      every cell's footprint and place;
-#   2. hold at FF, by repair_timing -hold, which adds delay buffers and
+#   3. hold at FF, by repair_timing -hold, which adds delay buffers and
 #      changes no setup slack below the setup margin, then one delay
 #      buffer in front of each endpoint that it leaves under the aim.
 # The timing reads the extracted wires of this database and the flow's own
@@ -78,14 +80,18 @@ proc route_eco_edit {block stem threads} {
     }
     eco_margin_slacks "before"
 
-    # 1. Setup by threshold flavour
+    # 1. Slew
+    set slew_buffers [eco_margin_slew]
+    eco_margin_slacks "after the slew buffers"
+
+    # 2. Setup by threshold flavour
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     if {$setup < $::eco_margin_setup} {
         repair_timing -setup -setup_margin $::eco_margin_setup -sequence vt_swap
     }
     eco_margin_slacks "after the flavour swaps"
 
-    # 2. Hold
+    # 3. Hold
     repair_timing -hold -hold_margin $::eco_margin_hold -setup_margin $::eco_margin_setup
     set leftovers [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
                        -endpoint_path_count 1 -slack_max $::eco_margin_hold]
@@ -121,7 +127,7 @@ proc route_eco_edit {block stem threads} {
     }
     eco_margin_slacks "after the hold repair (placement estimates of the new nets)"
 
-    # 3. Hold in shift mode, where shift alone has endpoints under the aim
+    # 4. Hold in shift mode, where shift alone has endpoints under the aim
     set shift_endpoints [repair_shift_hold $::eco_margin_hold $::eco_margin_setup]
     eco_margin_line "ECO margin: $shift_endpoints hold endpoints under the aim in shift mode alone"
 
@@ -149,8 +155,84 @@ proc route_eco_edit {block stem threads} {
         incr swapped
     }
     close $locked_file
-    eco_margin_line "ECO margin: $swapped cells changed flavour, $mended hold endpoints mended by hand"
+    eco_margin_line "ECO margin: $swapped cells changed flavour, $mended hold endpoints mended by hand, $slew_buffers slew buffers"
     return $mended
+}
+
+# ----------------------------------------------------------------------------
+# Slew on the extracted wires
+# ----------------------------------------------------------------------------
+# The splice hands each chain back from the change's last flop to the
+# frozen flop that followed the cut, which can stand 80 um away, on the
+# net that also feeds the flop's own logic; the Liberty limit at SS is
+# 320 ps. Each net that breaks a slew limit gets one buffer beside its
+# driver for its loads farther than eco_margin_slew_reach um from it, so
+# that no frozen cell changes. A net without such loads is reported and
+# left to sign-off. Returns the count of buffers.
+set ::eco_margin_slew_reach 20.0
+set ::eco_margin_slew_cell  BUFx4_ASAP7_75t_R
+
+proc eco_margin_slew {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {[lindex $line end] ne "(VIOLATED)"} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin ne ""} {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        } elseif {[get_ports -quiet [lindex $line 0]] ne ""} {
+            eco_margin_line "ECO margin: slew at the port [lindex $line 0]: not mended here"
+        } else {
+            utl::error FLW 973 "ECO margin: slew report line not understood: $line"
+        }
+    }
+    set count 0
+    foreach name [dict keys $nets] {
+        set driver ""
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } elseif {[get_property $pin direction] eq "input"} {
+                lappend loads $pin
+            }
+        }
+        if {$driver eq "" || [llength [get_ports -quiet -of_objects [get_nets $name]]] > 0} {
+            eco_margin_line "ECO margin: slew on $name, which a port drives or loads: not mended here"
+            continue
+        }
+        lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+        set far {}
+        foreach pin $loads {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] lx ly
+            set reach [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]
+            if {$reach > $::eco_margin_slew_reach} {
+                lappend far $pin
+            }
+        }
+        if {[llength $far] == 0} {
+            eco_margin_line "ECO margin: slew on $name, with no load farther than $::eco_margin_slew_reach um: not mended here"
+            continue
+        }
+        insert_buffer -buffer_cell $::eco_margin_slew_cell -load_pins $far \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_margin_slew_$count -net_name eco_margin_slew_net_$count
+        # The resizer adds a number to the name that it is given
+        set buffer ""
+        foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $far 0]]] {
+            if {[get_property $pin direction] eq "output"} {
+                set buffer [[[sta::sta_to_db_pin $pin] getInst] getName]
+            }
+        }
+        eco_margin_line [format "ECO margin: slew on %s, driven by %s: buffer %s for %d of %d loads" \
+                             $name [get_full_name $driver] $buffer [llength $far] [llength $loads]]
+        incr count
+    }
+    return $count
 }
 
 proc route_eco_after {odb spef threads} {
