@@ -18,14 +18,11 @@ The views in views/ptw_top were written from the frozen routed
 database of run 019, which is built on the mended RTL (beachcomber-ptw
 specification, section 14), carries the spare cell islands for
 metal-only changes (section 15), times scan shift as one clock (section
-2.1) and has the margins of section 2.5. It passes its full sign-off
-(run 019: setup +17.5 ps at SS, hold +10.2 ps at FF). The views in
-views/ptw_top_eco are still those of release 1.1's ECO database (run
-016), built on run 011's frozen block with the RTL and patch before the
-mends: they do not belong with views/ptw_top, and the ECO of the
-mended patch on run 019's block is not yet signed off. Figures in this
-document name the run that made them; those of runs 011 to 016 describe
-release 1.1's databases.
+2.1) and has the margins of section 2.5. The views in views/ptw_top_eco
+were written from the ECO database of run 019, which is that frozen
+database with the late change of section 7 spliced in. Both databases
+pass their full sign-off (run 019, release 1.2). Figures in this
+document name the run that made them.
 
 1 Views
 =======
@@ -142,11 +139,11 @@ between them adds to or takes from the hold of these paths.
 The port budgets of the functional mode are given below. An input
 budget is the time that the neighbour may take from its clock edge to
 the pin, and an output budget is the time that it may take from the pin
-to its register, setup included. Both count from the clock arrival at a
-reference register near the mean arrival at the block's port registers,
-which was 400.0 ps at SS and 229.5 ps at FF for clk_core and 111.4 ps
-and 64.8 ps for clk_reg in the sign-off of run 019 (with a BUFx2 driver
-on each clock pin and 5% OCV). Every minimum is 0 ps.
+to its register, setup included. Both count from the mean clock arrival
+at the block's port registers, which was 400.0 ps at SS and 229.5 ps at
+FF for clk_core and 116.0 ps and 66.2 ps for clk_reg in the sign-off of
+run 019 (with a BUFx2 driver on each clock pin and 5% OCV), through a
+reference register near that mean. Every minimum is 0 ps.
 
 ====================  ======================================  ======  ========  ==========  ===========
 Group                 Ports                                   Edge    Clock     Input (ps)  Output (ps)
@@ -199,12 +196,13 @@ and both 1 in scan shift. The top holds them by case analysis. The views
 give scan_en a setup of 2,500 ps at SS against clk_core, because it
 reaches every scan flop and clock gate, so it must settle that long
 before the first clock edge after a change. The flops form 8 chains of
-1,048 flops (run 011). Chain 0 starts with the clk_reg flops
-at scan_in[0] and passes to the clk_core flops behind a lockup latch.
-In the ECO database each chain also holds two or three of the change's
-17 flops, behind a lockup latch of its own: chain 4 has 1,051 flops and
-the others 1,050 (run 013). A tester's patterns for the frozen block do
-not serve the ECO database.
+1,059 and 1,060 flops, the 74 spare flops among them (run 019). Chain 0
+starts with the clk_reg flops at scan_in[0] and passes to the clk_core
+flops behind a lockup latch. In the ECO database each chain also holds
+one to three of the change's 17 flops, each group behind a lockup latch
+of its own (9 in all): chains 3 to 5 have 1,062 flops and the others
+1,061 (run 019). A tester's patterns for the frozen block do not serve
+the ECO database.
 When test_mode is 1 the reset synchronizers are bypassed, so each reset
 pin drives its domain's reset directly.
 
@@ -213,30 +211,25 @@ pin drives its domain's reset directly.
 
 A top that times the block flat, with its own clock source and
 extraction, can read hold inside the block a few picoseconds worse than
-the block's own sign-off does. The frozen block's internal paths pass
-its sign-off with little hold margin at FF. The ECO database went
-through a margin round on its extracted wires (eco/README.rst, section
-4.2; run 016), which left no endpoint under 6 ps of hold at FF or
-10 ps of setup at SS. The endpoints under those margins in the
-functional mode of the sign-off (run 011's figures for ptw_top,
-repeated in run 016; run 016 for ptw_top_eco) are counted in the
-following table; they are the first paths to check in a flat top.
+the block's own sign-off does. Both databases therefore went through a
+margin round on their extracted wires (the frozen flow's after its
+repair round; the ECO's in eco/README.rst, section 4.2), which left no
+endpoint under 6 ps of hold at FF or 10 ps of setup at SS in the
+functional mode of the sign-off (run 019). The worst endpoints are the
+first paths to check in a flat top, and are given in the following
+table.
 
 ==========================  ==================  ==================  ==============================================
 Database                    Hold under 6 ps,    Setup under 10 ps,  Worst endpoints
                             FF                  SS
 ==========================  ==================  ==================  ==============================================
-ptw_top                     7                   0                   u_axi_read/axi_araddr[23] and [20] SI, +1.3 and
-                                                                    +1.4 ps hold
-ptw_top_eco                 0                   0                   hold +6.7 and +6.8 ps at
-                                                                    u_walker/g_slot[7].u_slot/s2_base[27] and
-                                                                    g_slot[1].u_slot/s2_base[33] D; setup +15.9 ps
-                                                                    at u_walker/completion_page[21] D
+ptw_top                     0                   0                   hold +10.2 ps at u_ingress/p1_word[32] D (from
+                                                                    req_data[32]); setup +17.5 ps at
+                                                                    u_walker/g_slot[5].u_slot/u_walk_gate/u_icg ENA
+ptw_top_eco                 0                   0                   hold +10.6 ps at u_ingress/p1_word[20] D (from
+                                                                    req_data[20]); setup +17.1 ps at
+                                                                    u_walker/g_slot[5].u_slot/u_walk_gate/u_icg ENA
 ==========================  ==================  ==================  ==============================================
-
-Before the margin round (run 013's database, signed off in run 014) the
-ECO database had 33 endpoints under 6 ps of hold at FF and 2 under
-10 ps of setup at SS, the worst at +1.3 and +1.8 ps.
 
 3 Resets
 ========
@@ -370,16 +363,9 @@ lookup of the walk that follows it. Its logic lies beside the stage-2
 macros, and it keeps the outline, the pins and their order. The patched
 block's behaviour is given in beachcomber-ptw interface description,
 section 7, and its design in beachcomber-ptw specification, section 12.
-The ECO database is the frozen routed database of run 011 with the
-change spliced in (run 013, the second layout of the change) and a
-margin round on its extracted wires (run 016), signed off in run 016.
-That database, and the views of it in views/ptw_top_eco, count only the
-failing lookups of requests, and both databases of release 1.1 carry
-the two faults of the RTL that beachcomber-ptw specification, section
-14, lists as mended after it (a translation mixed from two contexts
-across a commit, and stage-2 walks of one page not merged). No database
-with the mends has been signed off yet. The differences are given in
-the following table.
+The ECO database is the frozen routed database of run 019 with the
+change spliced in and a margin round on its extracted wires (run 019).
+The differences are given in the following table.
 
 ===============================  ===============================  ===============================================
 Item                             Frozen, ptw_top                  ECO, ptw_top_eco
@@ -392,49 +378,47 @@ LEF abstract                     views/ptw_top/ptw_top.lef        the same apart
 supply straps                    section 5.1                      the same (the ECO adds no strap)
 stage-2 lookup                   parity bit written, never read   parity checked, and a failing matching way
                                                                   is a miss
-register 0x03, PARITY_ERRORS     reads 0                          16-bit count of failing lookups, saturating;
-                                                                  in release 1.1 of requests only
-added cells                      none                             827: 719 of the change and 108 hold
-                                                                  buffers of the margin round; no frozen
-                                                                  cell moved, 6 given LVT in place of RVT
-scan chains                      8 chains of 1,048 flops          8 chains of 1,050 and 1,051 flops, with 9
-                                                                  more lockup latches (section 2.4)
-clock insertion, clk_core        SS 278.7 to 475.3 ps,            SS 282.2 to 482.2 ps,
-                                 FF 163.5 to 300.2 ps             FF 165.8 to 305.0 ps
-setup at SS, hold at FF          +15.9 ps, +1.3 ps (run 011)      +15.9 ps, +6.7 ps (run 016)
-data slew at SS                  0.287 ns                         0.308 ns
-clock pin slew at TT             42.7 ps                          42.7 ps
-static IR drop, VDD and VSS      2.04%, 1.96%                     2.04%, 1.96% (estimates)
-power on the workload            109.1 mW (estimate)              109.2 mW (estimate, run 016)
-sign-off                         SIGNOFF PASS (runs 011, 014 and  SIGNOFF PASS (run 016), release 1.1
-                                 016)
+register 0x03, PARITY_ERRORS     reads 0                          16-bit count of the failing lookups of
+                                                                  requests and walks, saturating
+added cells                      none                             723: 718 of the change and 5 of the margin
+                                                                  round (4 hold buffers, 1 slew buffer); no
+                                                                  frozen cell moved or changed
+spare cells                      35 islands, 914 cells            the same cells and places, none used; their
+                                                                  places in the chains follow the new flops
+scan chains                      8 chains of 1,059 and 1,060      8 chains of 1,061 and 1,062 flops, with 9
+                                 flops                            more lockup latches (section 2.4)
+clock insertion, clk_core        SS 303.0 to 485.6 ps,            SS 304.8 to 486.4 ps,
+                                 FF 175.2 to 285.2 ps             FF 176.2 to 286.1 ps
+setup at SS, hold at FF          +17.5 ps, +10.2 ps               +17.1 ps, +10.6 ps
+data slew at SS                  0.291 ns                         0.294 ns
+clock pin slew at TT             48.9 ps                          48.9 ps
+static IR drop, VDD and VSS      2.04%, 1.97% (estimates)         2.04%, 1.97% (estimates)
+power on the workload            109.2 mW (estimate)              109.3 mW (estimate)
+sign-off                         SIGNOFF PASS (run 019),          SIGNOFF PASS (run 019), release 1.2
+                                 release 1.2
 ===============================  ===============================  ===============================================
 
-The ECO's port arcs follow those of section 2.3 within 18.1 ps. The
-largest difference is the setup of req_valid and req_data at SS,
-134.5 ps against 152.6 ps: the margin round gave six cells in
-u_ingress and u_axi_read LVT in place of RVT, three of them on the
-input paths from req_data[50] and axi_arready, so the ECO asks less of
-the top there. The others lie within 11.1 ps (the hold
-of scan_in at SS), since the ECO's clock tree carries the new registers
-and the ECO route laid signal wires beside the clk_core root
-(runs/013_eco_closure.rst). They are given below in the same form,
-printed by flow/handoff/arc_table.py from the committed ECO views
-(run 016).
+The ECO's port arcs follow those of section 2.3 within 2.0 ps: its
+clock tree carries the new registers and arrives 1 to 2 ps later, so
+its clock-to-output arcs and its hold arcs grow by up to 2.0 ps (the
+hold of scan_in at FF and the earliest scan_out) and its setup arcs
+shrink by up to 1.7 ps (scan_in at SS). They are given below in the
+same form, printed by flow/handoff/arc_table.py from the committed ECO
+views (run 019).
 
 ============================  ========  =========  =========  =========  ==================  ==================
 Group                         Clock     Setup, SS  Hold, SS   Hold, FF   Clock to output,    Clock to output,
                                                                          SS, latest          FF, earliest
 ============================  ========  =========  =========  =========  ==================  ==================
-req_valid, req_data           clk_core  134.5      279.8      168.9
-req_ready, req_stream_ready   clk_core                                   582.3               263.2
-rsp_ready                     clk_core  99.9       237.2      149.6
-rsp_valid, rsp_data           clk_core                                   600.2               283.6
-axi inputs                    clk_core  17.3       224.8      154.6
-axi outputs                   clk_core                                   640.1               271.9
-reg inputs                    clk_reg   72.1       11.7       15.7
-reg_ack, reg_rdata            clk_reg                                    283.2               115.6
-irq_guest, irq_hyp            clk_core                                   533.2               268.5
-scan_in                       both      38.7       283.3      165.3
-scan_out                      clk_core                                   565.2               270.6
+req_valid, req_data           clk_core  118.3      289.0      176.5
+req_ready, req_stream_ready   clk_core                                   644.4               307.0
+rsp_ready                     clk_core  66.0       288.3      169.7
+rsp_valid, rsp_data           clk_core                                   608.4               278.3
+axi inputs                    clk_core  11.1       260.2      165.4
+axi outputs                   clk_core                                   641.0               283.2
+reg inputs                    clk_reg   50.9       21.2       21.5
+reg_ack, reg_rdata            clk_reg                                    287.6               119.9
+irq_guest, irq_hyp            clk_core                                   541.7               297.9
+scan_in                       both      53.1       276.2      166.8
+scan_out                      clk_core                                   581.9               278.4
 ============================  ========  =========  =========  =========  ==================  ==================

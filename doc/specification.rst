@@ -836,19 +836,20 @@ one.
 12.4 ECO size
 -------------
 
-The change adds cells and removes none. The synthesis of section 12.2
-gives 514 cells (508 of them XOR2 and XNOR2, 67.5 um2) in
-ptw_parity_check and 92 cells (16 flip-flops and one clock gate,
-12.4 um2) in ptw_parity_counter, about 80 um2 in all (estimate). The
-splice points in the frozen netlist and the nets that the ECO re-points
-are given in the description of the ECO that is kept with its patches.
+The change adds cells and removes none. The flow's synthesis of the
+patched RTL (run 019) gives 515 cells (508 of them XOR2 and XNOR2,
+86.8 um2) in ptw_parity_check and 145 cells (16 flip-flops among them,
+15.8 um2) in ptw_parity_counter, about 103 um2 in all. With the
+lockup latches and buffers of the splice, the layout adds 718 cells
+(run 019). The splice points in the frozen netlist and the nets that
+the ECO re-points are given in the description of the ECO that is kept with its patches.
 
 In the layout the parity check and the counter's flops stand in the
 stage-2 channel, beside the macros they read, and the read of 0x03
 stands beside the register bridge and the register file, between which
 it lies, so that only the 16 count bits and the address decode cross
-the die (run 013). The change's 17 flops join all eight scan chains, two
-or three to a chain.
+the die (run 019). The change's 17 flops join all eight scan chains, one
+to three to a chain.
 
 13 Protocol models
 ==================
@@ -1341,8 +1342,12 @@ against the same stages of a rebuild of release 1.1 without it, both
 from release 1.1's synthesized netlist and floorplan. The frozen
 block's sign-off of run 018 passed every check but grid and ir, which
 found the supply pins of the held spare cells on no net. The spare step
-now ties them before it holds the cells, and a global placement with
-that change left none open. The block has not been routed again since.
+now ties them before it holds the cells. The frozen block of run 019,
+built with that step on the mended RTL, carries 35 islands (2 with
+clk_reg flops) of 914 cells (490 gates, 210 delay cells, 74 flops and
+140 tie cells), its farthest placed cell lies 28.9 um from an island
+centre in the final database, and its sign-off passed every check,
+grid and ir among them.
 
 ===================================================  ====================  ====================
 Figure                                               Without spares        With spares

@@ -132,6 +132,10 @@ ptw_parity_check       514     67.5        336 XNOR2, 172 XOR2, 1 flip-flop
 ptw_parity_counter     92      12.4        16 flip-flops, 1 clock gate (ICGx1)
 =====================  ======  ==========  ============================================
 
+The ECO's synthesis in the flow, with the whole patched design, gives
+515 cells (86.8 um2) in ptw_parity_check and 145 cells (15.8 um2) in
+ptw_parity_counter (run 019, with the mended count).
+
 The longest path of ptw_parity_check, from a read-data bit to the hit,
 is 9 cells and 251 ps at SS without wires. The 17 new flip-flops are
 not scan flops in the synthesized units, so the ECO script maps them
@@ -214,7 +218,7 @@ to and of the new cells beside it, held inside the stage-2 channel.
 A cell that drives frozen sinks whose mean lies more than 40 um outside
 the channel stands at the mean of its frozen pins instead, unheld.
 These are the counter's register read multiplexer and its inverters
-(32 cells in run 013): they join access_rdata between the context unit
+(32 cells in run 019): they join access_rdata between the context unit
 and the register bridge, both about 90 um west of the channel, so that
 only the 16 count bits and the address decode cross to them.
 

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 019_context_merge_parity.rst: RTL mends and the rebuild that began
+.. 019_context_merge_parity.rst: RTL mends, both databases rebuilt, release 1.2
 .. ============================================================================
 
 =============================================================
@@ -150,17 +150,125 @@ only). The signoff/pending rows ptw_top:grid and ptw_top:ir were taken
 off before the run. The function check's mutants left the same four
 survivors as on the bench (verification plan, section 7).
 
-4 What failed or went unchecked
+4 The ECO database
+==================
+
+``make eco-flow`` laid the mended parity patch out on run 019's frozen
+routed database, with 8 threads and 12 for the two detailed routes. The
+patched RTL had been synthesized with the frozen flow's settings. The
+steps gave the following figures, from the ECO flow's reports
+(build/eco/flow/reports).
+
+=============================  ===========================================
+Step                           Figure
+=============================  ===========================================
+splice and placement           718 cells added (515 of the parity check,
+(eco_edit.tcl, 6 min 26 s)     146 of the counter, 17 flops, 9 DLLx2
+                               lockup latches), 32 of them beside far
+                               frozen sinks; no frozen cell moved; 1,297
+                               nets to route
+ECO route (eco_route.tcl,      one attempt, markers after iterations 0 to
+1 h 24 min at 12 threads,      6: 3,403, 562, 539, 35, 1, 1, 0; no antenna
+peak 29.3 GB)                  violation; 11 tree nets routed here, 25
+                               other tree nets rewired, 0 new wires
+                               within a tree rule's spacing from M4 up
+margin round, first            setup +17.2 ps at SS, hold +8.1 ps at FF
+                               (4 endpoints under 10 ps) before it; 4
+                               hold buffers; 6 pins over the 320 ps data
+                               slew limit at SS, on one net
+margin round, with the slew    1 slew buffer, 4 hold buffers, 10 nets
+step (35 min 30 s at 12        routed again, 0 router markers; slew 0
+threads, peak 24.9 GB)         (worst slack 25.8 ps); hold +10.7 ps at FF
+fill                           84,028 of 84,034 fill cells put back under
+                               their names, 13 added beside the 5 new
+                               cells
+final report, port budgets of  setup +17.1 ps at SS, hold +10.8 ps at FF,
+the extracted tree             0 endpoints under 10 ps of setup or 6 ps
+(eco_timing_budgets.rpt)       of hold
+=============================  ===========================================
+
+The ECO route had finished and the margin round was in its detailed
+route when work stopped; the round ran again from the named route
+database. The first margin round's database
+passed the grid and IR drop checks (``signoff run --only
+grid,ir,electrical``: nothing failed under the pending rows
+ptw_top_eco:grid and ptw_top_eco:ir, which were then taken off), but 6
+pins broke the data slew limit in both modes, all on one net: the last
+new flop of a chain, u_parity_errors_count[11] (SDFHx1, output QN),
+drives its own logic and the shift input of the frozen flop that
+followed the cut, u_context/g_context[15].stored_s2_base[6]/SI, 82 um
+away (326.6 ps against 320 ps). The DLLx2 lockup latches had cured run
+018's miss at the entry to the new flops; this net is the exit.
+eco_margin.tcl now gives each net over a slew limit one BUFx4 beside its
+driver for its loads more than 20 um away, so that no frozen cell
+changes (Stage-2 parity ECO, section 4.2), and the margin round ran
+again on the same route database.
+
+The ECO's own checks (``make eco-checks``) passed scan shift (8 chains
+of 1,061 and 1,062 flops), SLVT share 0.00%, clock skew at both corners,
+the spare check and the floorplan check. The clock insertion check
+failed at SS: over the frozen block's 8,394 register clock pins the
+ECO's clk_core insertion is 430.7 ps mean (380.6 to 511.9) against
+427.2 ps (377.3 to 508.9), +3.5, +3.3 and +3.0 ps against the project's
+3 ps target; at FF it passes (+1.7, +1.6, +1.6 ps). On the first margin
+round's database it read +2.8, +2.7 and +2.3 ps at SS, so the second
+round's 10 rerouted nets add about 0.7 ps; which net does it was not
+traced. The row eco_clock_insertion of signoff/pending carries it.
+runs/019_eco_die.png outlines the 718 cells of the change in red on the
+whole die.
+
+5 Sign-off of the ECO database and release 1.2
+==============================================
+
+``make handoff-ptw_top_eco`` and ``make views-ptw_top_eco`` wrote the
+ECO's views (commit 248e7e2: new slow and fast timing views and a spare
+list; the LEF and the pin order are unchanged), and ``signoff run
+signoff/ptw_top_eco.toml --record`` then gave::
+
+   SIGNOFF PASS ptw_top_eco: 30 passed; not applicable: antenna, levels, faults, record
+   figures: bench_hit_throughput_pct=100 bench_bypass_latency_cycles=6 bench_parity_errors_counted=2
+            bench_parity_hit_latency_cycles=6 bench_drain_rate_pct=99 synth_cells=58081 cell_area_um2=8208.2
+            wire_length_um=5.7353e+05 power_mw=109.28 setup_slack_ns=0.017132 hold_slack_ns=0.010624
+
+The [frozen] check found no change to the frozen block's pins, pin
+order, outline or placement. The grid and IR drop checks pass (IR drop
+2.04% on VDD and 1.97% on VSS, estimates: the SRAM views are typical
+only), and the worst data slew at SS is 0.294 ns against 0.32 ns. Hold
+at FF is +10.6 ps (from req_data[20] into u_ingress/p1_word[20]) and
+setup at SS +17.1 ps, with no endpoint under 6 ps of hold at FF or
+10 ps of setup at SS. The function check's mutants left three
+survivors, at the sites of the frozen block's four. The row
+eco_clock_insertion of signoff/pending is the project's own and no
+sign-off item.
+
+Commit 21686ae holds runs/signoff.csv from that run. On it,
+``signoff run --release`` of each database, in runs of their own with
+their own output folders, gave::
+
+   SIGNOFF PASS ptw_top: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ptw_top_eco: 31 passed; not applicable: antenna, levels, faults
+
+with the record check among the passed ones and the same figures as
+the record runs. These are release 1.2. ``bash .ci/run`` on a clean
+clone of commit 248e7e2 with an empty HOME passed (CI EXIT 0).
+
+6 What failed or went unchecked
 ===============================
 
-- The ECO database of the mended patch on this frozen block was being
-  laid out (``make eco-flow``: the splice and placement were done and
-  the ECO route was running) when this record was written; it is not
-  signed off, and views/ptw_top_eco still holds release 1.1's ECO
-  views.
-- The frozen block's ``signoff run --release`` on commit daf7eb9 gave
-  SIGNOFF PASS (30 checks passed, the record check among them, with
-  the same figures); no release run of the ECO database has been made.
+- The ECO's clk_core insertion at SS misses the project's own 3 ps
+  target by up to 0.5 ps (section 4); signoff/pending keeps the row
+  eco_clock_insertion. Sign-off's clock and timing checks pass.
+- The margin round's slew step acted on one net with far loads. Its
+  branches for a net without far loads and for a net with a port were
+  not reached, and the step has not been run on a bad input.
+- The ECO's guard targets (``make eco-guard-fail``, ``make
+  eco-fill-guard-fail``, ``make eco-margin-guard-fail``) were not run
+  on run 019's databases.
+- ``make eco-checks`` and ``make handoff-ptw_top_eco`` started together
+  both rewrote the ECO's input digests, and eco-checks stopped at its
+  first step (a digest file moved away under it). It ran again alone
+  and gave the results of section 4; the two targets are not safe to
+  run side by side.
 - A first start of this rebuild, on commit c6e0dc3, was stopped in its
   detailed route, because the reset check (Icarus) rejected the
   parking buffer's commit history as a function argument with an

@@ -11,16 +11,136 @@ beachcomber-ptw releases and sign-off
 
 A release is the design, flow, views and sign-off record of one commit.
 The table below gives each release with the runs that built and signed
-off its two databases.
+off its two databases. Releases 1.0 and 1.1 carry three faults of the
+RTL that release 1.2 mends (beachcomber-ptw specification, section 14).
 
 =======  ========  ================  ====================  ================
 Release  Commit    ptw_top database  ptw_top_eco database  Release sign-off
 =======  ========  ================  ====================  ================
 1.0      b4b07c1   run 011           run 013               run 014
 1.1      f8956c1   run 011           run 016               run 016
+1.2      21686ae   run 019           run 019               run 019
 =======  ========  ================  ====================  ================
 
-2 Release 1.1
+2 Release 1.2
+=============
+
+Release 1.2 holds both databases on the mended RTL (beachcomber-ptw
+specification, section 14): the frozen block of run 019 and the parity
+ECO with the mended count laid out on it (019_context_merge_parity.rst).
+The frozen block was rebuilt by ``make final`` from an empty build/
+folder with the spare cell islands, scan shift timed as one clock and
+the margin round of run 018, and the ECO database by ``make eco-flow``
+on its routed database, with the margin round's slew step.
+``signoff run --record`` and then ``signoff run --release`` passed for
+ptw_top (29 and 30 checks) and for ptw_top_eco (30 and 31
+checks, the [frozen] check among them: no pin, pin order, outline or
+placement of the frozen block changed). The own checks pass on both,
+except the project's own target for the ECO's clock insertion at SS
+(section 2.2).
+
+The release runs judged commit 21686ae. The frozen block's databases
+were built from commit 5bc28ce's RTL with the flow of commit db31921,
+and its views committed in b2d7606; the ECO's scripts and views are
+those of commit 248e7e2. Later commits change documents only.
+
+2.1 Targets and results
+-----------------------
+
+The table below gives each target of the specification with the
+figures of both databases from their full ``signoff run`` (run 019) or
+the own checks where named. Timing through the macros, power and IR
+drop rest on the typical-only macro views and are estimates.
+
+=====================  ===========================  ==========================  ==========================
+Target                 Specification                ptw_top                     ptw_top_eco
+=====================  ===========================  ==========================  ==========================
+core clock, setup      1,111 ps at SS, 35 ps of     +17.5 ps; TT +153.1 ps,     +17.1 ps; TT +151.9 ps,
+                       uncertainty, slack >= 0      FF +221.8 ps                FF +220.6 ps
+hold                   >= 0 at SS, TT and FF        +22.3, +17.9, +10.2 ps      +22.4, +18.1, +10.6 ps
+shift mode             10 ns, 2 ns port budgets     setup +291.2 ps at SS,      setup +292.0 ps at SS,
+                                                    hold +10.2 ps at FF         hold +10.6 ps at FF
+clock pin slew         at most 60 ps at TT          48.9 ps, 0 of 8,482 pins    48.9 ps, 0 of 8,508 pins
+                                                    over                        over
+data slew              at most 0.32 ns              0.291 ns at SS              0.294 ns at SS
+port register skew     5% of the period or 30 ps    clk_core 39.2 ps at SS      clk_core 39.5 ps at SS
+                       from the mean                (bar 55.6), 0 of 731 over   (bar 55.6), 0 of 731 over
+clock insertion        reported                     clk_core mean 427.2 ps at   430.7 ps at SS (380.6 to
+                                                    SS (377.3 to 508.8), 244.5  511.9), 246.2 ps at FF
+                                                    ps at FF (own check)        (own check)
+bypass latency, hit    6 cycles, 100, 95            6, 100, 99                  6, 100, 99
+throughput, drain
+rate
+parity goals           errors counted at least 1,   n/a                         2 and 6
+                       hit latency at most 6
+outline                2:1 east-west, frozen        die 244.620 x 122.310 um,   the same; [frozen] check:
+                                                    core 242.460 x 120.150 um   0 changes
+starting utilization   52%                          52.70% with the spare       the frozen placement and
+                                                    cells                       723 added cells
+SLVT share             at most 28%                  0% (own check)              0% (own check)
+scan                   8 chains, full scan          8 chains of 1,059 and       8 chains of 1,061 and
+                                                    1,060 flops, SCAN PASS      1,062 flops, SCAN PASS
+spares                 islands within 30 um of      35 islands, 914 cells,      the same, none used
+                       every cell (project)         farthest cell 28.9 um
+cells                  about 48,000 placed          57,586 synthesized, 51,575  58,081 synthesized, 52,294
+                       (ceiling 96,000)             without buffers and ties    without buffers and ties
+signal routing         M1 to M7                     M2 to M7, 0 router          M2 to M7, 0 router
+                                                    violations                  violations
+static IR drop         3% per rail                  VDD 2.04% (14.3 mV), VSS    VDD 2.04%, VSS 1.97%
+                                                    1.97% (13.8 mV)
+DRC, LVS               sign-off checks              passed, DRC on 65 of 325    passed, the same limits
+                                                    windows, LVS without a
+                                                    device deck
+power, workload        reported                     109.2 mW                    109.3 mW
+mutants                85% of all, 70% in control   28 of 30, 18 of 20          28 of 30, 19 of 20
+coverage               90% of lines and branches    99.6% lines, 99.0%          99.6% lines, 99.1%
+                                                    branches                    branches
+=====================  ===========================  ==========================  ==========================
+
+2.2 Known weaknesses
+--------------------
+
+These weaknesses of release 1.2 were found by runs or by reasoning:
+
+- The ECO's clk_core insertion over the frozen block's 8,394 register
+  clock pins is +3.5 ps (mean), +3.3 ps (minimum) and +3.0 ps
+  (maximum) later at SS than the frozen block's, against the project's
+  own target of 3 ps; FF passes (+1.7 ps). The first margin round's
+  database read +2.8 ps; the net that adds the rest was not traced
+  (signoff/pending, row eco_clock_insertion).
+- The frozen flow's repair rounds and the ECO's margin round route
+  through flow/scripts/route_repair.tcl, which takes the clock tree's
+  spacing rule off while it routes. The ECO route keeps the rule from
+  M4 up, and rewired 25 tree nets near the change in run 019.
+- Hold at FF passes by 10.2 ps (frozen) and 10.6 ps (ECO), on input
+  paths from req_data; flat timing in a top may read a few picoseconds
+  worse.
+- The first detailed route of the frozen block took 2 h 19 min at 12
+  threads (29,647 markers after iteration 0, mostly M2 end-of-line
+  keep-out) and the ECO route 1 h 24 min; the cause was not studied.
+- The synthesized counts (57,586 and 58,081 cells) lie above the
+  planned 48,000 and below the 96,000 ceiling.
+- Mutants survive at the same sites in both databases: sweep-time PLRU
+  updates whose result no lookup reads, and one walk-slot level bit
+  that is overwritten before it is read (four in the frozen block's
+  draw, three in the ECO's). They are reasoned equivalent; no proof
+  decided them.
+- The sign-off's RTL comparison is not a full proof: 14 of 27,378
+  compare points (frozen) and 17 of 27,435 (ECO) rest on 20,000 random
+  cycles. The final netlist against the synthesized one is proved in
+  full.
+- The sign-off's DRC judges 65 of the die's 325 windows, and its LVS
+  traces metal to the cells' pins without a device deck.
+- commit_race infers where each commit lands from the pattern of
+  results, not from internal state, and its sweep windows assume 8 walk
+  slots and the present register bridge latency. The ECO bench's macro
+  monitor counts a failing lookup only where the failing entry's key is
+  the only one looked up in its set.
+- The starvation bound between streams is met exactly at its limit of
+  10 cycles in the bench. Read-ahead case RA3 is not reached from the
+  ports, and abort waits are not timed.
+
+3 Release 1.1
 =============
 
 Release 1.1 holds the frozen block of release 1.0 and the ECO database
@@ -43,7 +163,7 @@ A clean-checkout rebuild of release 1.1 has not been run. Its frozen
 block is that of run 015, and its ECO database was rebuilt on it by
 ``make eco-flow``.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 ``signoff run --release`` passed for ptw_top (30 checks) and for
@@ -58,8 +178,8 @@ Later commits change documents and run records, and let the ECO's
 picture script also draw the whole die (013_eco_die.png). None of them
 changes an input of the databases, the views or the sign-off.
 
-4 Frozen block
-==============
+5 Frozen block of releases 1.0 and 1.1
+======================================
 
 The frozen block ptw_top passes its full sign-off in run 011
 (011_closure.rst). ``signoff run signoff/ptw_top.toml`` passed every
@@ -89,8 +209,8 @@ stage-2 cache columns run across the middle, the parking macros stand
 in the east, the syndrome log in the north-west corner and the walker
 in the south band. 010_units.png colours the same cells by unit.
 
-5 ECO database
-==============
+6 ECO database of releases 1.0 and 1.1
+======================================
 
 The late change (stage-2 parity check and PARITY_ERRORS, eco/) is built
 as an ECO on the frozen database by ``make eco-flow`` (run 013,
@@ -125,7 +245,7 @@ PASS for ptw_top (29 checks) and ptw_top_eco (30 checks). The [frozen]
 check counts 827 cells added, none moved or removed, and the 6 flavour
 swaps as resized.
 
-6 Clean checkout
+7 Clean checkout
 ================
 
 Run 015 (015_clean_checkout.rst) repeated the sign-off from a fresh
@@ -141,7 +261,7 @@ and the ECO's scan guard test (``make eco-guard-fail``), and no input of
 a database, a view or the sign-off. Run 016 then changed the ECO flow,
 its database and its views (release 1.1).
 
-7 Targets and results of release 1.1
+8 Targets and results of release 1.1
 ====================================
 
 The table below gives each target of the specification with the figure
@@ -244,8 +364,8 @@ own checks             scan shift, SLVT share,      SCAN PASS, VT PASS (0% SLVT)
 The parity goals are ``bench_parity_errors_counted`` and
 ``bench_parity_hit_latency_cycles``.
 
-8 Known weaknesses
-==================
+9 Known weaknesses of release 1.1
+=================================
 
 These weaknesses of release 1.1 were found by runs or by reasoning:
 

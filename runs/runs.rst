@@ -39,6 +39,7 @@ Run    Change                         Stage         WNS (ps)   TNS (ns)     Hold
 018    spares, shift, margin round    sign-off      +19.6      0            +10.1      0           0      7,905
 018    parity ECO on the 018 base     sign-off      +15.2      0            +10.1      0           0      8,017
 019    context, merge, parity mends   sign-off      +17.5      0            +10.2      0           0      8,098
+019    parity ECO on the 019 base     sign-off      +17.1      0            +10.6      0           0      8,208
 =====  =============================  ============  =========  ===========  =========  ==========  =====  ==========
 
 Runs 001 to 004 ran on the commits named in their records. A clean
@@ -69,9 +70,9 @@ only the grid and IR drop checks on the spare cells' supply pins, and
 the ECO rebuilt on it, which failed those and the slew of two shift
 pins (018_spares_margin.rst). Run 019 mended three faults of the RTL
 and of the ECO patch and rebuilt the frozen block on them; its row
-gives the frozen block's sign-off, which passed every check
-(019_context_merge_parity.rst). The ECO database of the mended patch
-had not been laid out to the end when the run's record was written.
+gives the frozen block's sign-off, which passed every check, and the
+ECO of the mended patch rebuilt on it, whose sign-off passed every
+check as well; both are release 1.2 (019_context_merge_parity.rst).
 
 Runs 007 and 008 are routed. Their timing columns come from the
 sign-off's own timing on extracted parasitics, their DRC column counts

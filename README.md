@@ -15,70 +15,85 @@ The picture is the whole die of the frozen block of run 019, drawn
 from its database: each standard cell is coloured by its unit, the 22
 SRAM macros are dark, and the 35 spare cell islands are black.
 
+![Die of the ECO database ptw_top_eco of run 019](runs/019_eco_die.png)
+
+The second picture is the ECO database's die, drawn from its GDS, with
+the 718 cells of the late change outlined in red: the parity checks in
+the stage-2 channel, the counter's register read multiplexer beside the
+register bridge in the west, and buffers at the frozen drivers that the
+change taps.
+
 ## 1 Status
 
-- Signed off: the frozen block ptw_top of run 019, on the mended RTL
-  (commit b2d7606 and its views in views/ptw_top). `signoff run
-  --record` and then `signoff run --release` gave SIGNOFF PASS (30
-  checks), and its own checks pass. Three faults
-  of release 1.1's RTL are mended in it: a translation mixed from two
-  contexts across a CONTEXT_COMMIT, and stage-2 walks of one page one
-  cycle apart not merged (bench tests commit_race and merge_window).
-- Not yet laid out on it: the parity ECO ptw_top_eco with the mended
-  patch, in which PARITY_ERRORS counts the failing lookups of walks as
-  well as requests (ECO bench test parity_walk). views/ptw_top_eco
-  still holds release 1.1's ECO views, built on run 011's frozen block
-  with the old RTL and patch: they do not match views/ptw_top.
-- Release 1.1 (commit f8956c1) is the last release of both databases;
-  its RTL carries the three faults. Release 1.2 (spare cells, shift
-  mode as one clock, margins, mended RTL) waits for the ECO database.
-  signoff/pending lists the ECO's misses of run 018.
-- Figures: run 019 (ptw_top), run 016 (ptw_top_eco of release 1.1); all
+- Release 1.2 (commit 21686ae): both databases are built on the mended
+  RTL and signed off. The frozen block ptw_top of run 019 (views in
+  views/ptw_top) and the parity ECO ptw_top_eco laid out on it (views
+  in views/ptw_top_eco) each gave SIGNOFF PASS in `signoff run
+  --record` and then in `signoff run --release` (30 and 31
+  checks). The own checks pass, except the project's own target for
+  the ECO's clock insertion (section 3).
+- Three faults of release 1.1's RTL are mended in both databases: a
+  translation mixed from two contexts across a CONTEXT_COMMIT and
+  stage-2 walks of one page one cycle apart not merged (bench tests
+  commit_race and merge_window), and PARITY_ERRORS not counting the
+  failing lookups of walks (ECO bench test parity_walk).
+- Release 1.1 (commit f8956c1) carries the three faults.
+- No script of an ECO or metal change became unneeded with the new
+  layout: the frozen flow's repair, ECO and margin rounds
+  (flow/scripts/route_repair.tcl, route_eco.tcl, route_margin.tcl) and
+  every script of eco/flow ran in run 019.
+- Figures: run 019, recorded in runs/019_context_merge_parity.rst; all
   runs in runs/.
 
 ## 2 Targets and results
 
 The table gives the specification's targets against each database's
-sign-off. IR drop and timing through the macros rest on typical-only
-SRAM views and are estimates.
+sign-off in run 019. IR drop and timing through the macros rest on
+typical-only SRAM views and are estimates.
 
-| Target                              | Limit        | ptw_top            | ptw_top_eco (release 1.1) | Run       |
-| ----------------------------------- | ------------ | ------------------ | ------------------------- | --------- |
-| core clock 900 MHz, setup at SS     | slack >= 0   | +17.5 ps           | +15.9 ps                  | 019 / 016 |
-| hold at FF                          | slack >= 0   | +10.2 ps           | +6.7 ps                   | 019 / 016 |
-| register clock, scan shift          | 250, 100 MHz | met                | met                       | 019 / 016 |
-| bypass latency, stage-2 hit         | <= 6 cycles  | 6                  | 6                         | 019 / 016 |
-| hit throughput per 100 cycles       | 100          | 100                | 100                       | 019 / 016 |
-| drain rate (`bench_drain_rate_pct`) | >= 95        | 99                 | 99                        | 019 / 016 |
-| parity errors, hit latency          | >= 1, <= 6   | n/a                | 1, 6                      | 016       |
-| outline, die                        | 2:1, frozen  | 244.62 x 122.31 um | same                      | 019 / 016 |
-| starting utilization                | 52%          | 52.70%             | 51.58%                    | 019 / 008 |
-| SLVT share                          | <= 28%       | 0%                 | 0%                        | 019 / 016 |
-| scan chains                         | 8            | 8                  | 8                         | 019 / 016 |
-| signal routing                      | M1 to M7     | M2 to M7           | M2 to M7                  | 019 / 016 |
-| static IR drop                      | 3% per rail  | 2.04%              | 2.04%                     | 019 / 016 |
-| cells, synthesized                  | about 48,000 | 57,586             | 56,956                    | 019 / 016 |
+| Target                              | Limit        | ptw_top            | ptw_top_eco        |
+| ----------------------------------- | ------------ | ------------------ | ------------------ |
+| core clock 900 MHz, setup at SS     | slack >= 0   | +17.5 ps           | +17.1 ps           |
+| hold at FF                          | slack >= 0   | +10.2 ps           | +10.6 ps           |
+| register clock, scan shift          | 250, 100 MHz | met                | met                |
+| bypass latency, stage-2 hit         | <= 6 cycles  | 6                  | 6                  |
+| hit throughput per 100 cycles       | 100          | 100                | 100                |
+| drain rate (`bench_drain_rate_pct`) | >= 95        | 99                 | 99                 |
+| parity errors, hit latency          | >= 1, <= 6   | n/a                | 2, 6               |
+| outline, die                        | 2:1, frozen  | 244.62 x 122.31 um | same               |
+| starting utilization                | 52%          | 52.70%             | same base          |
+| SLVT share                          | <= 28%       | 0%                 | 0%                 |
+| scan chains                         | 8            | 8                  | 8                  |
+| signal routing                      | M1 to M7     | M2 to M7           | M2 to M7           |
+| static IR drop                      | 3% per rail  | 2.04%              | 2.04%              |
+| cells, synthesized                  | about 48,000 | 57,586             | 58,081             |
 
-The drain rate became a goal of both sign-off configurations after
-release 1.1, so the ECO's figure is the bench's in run 016. The
-ptw_top_eco column is release 1.1's ECO database, which carries the
-old RTL and patch. Starting utilization includes the spare cells.
+Starting utilization includes the spare cells; the ECO keeps the frozen
+block's placement and adds 723 cells.
 
 ## 3 Known weaknesses
 
-- Release 1.1's databases carry the three faults of section 1, among
-  them a wrong physical address after a context commit, and no ECO
-  database of the mended patch is signed off yet.
-- Hold at FF passes by 10.2 ps in the frozen block of run 019, and
-  by only 6.7 ps in release 1.1's ECO database.
-- The ECO route of release 1.1 lays wires beside the clk_core tree with
-  its spacing rule off. The route now keeps the rule from M4 up, but the
-  frozen flow's own repair rounds still take it off while they route,
-  and the ECO route can stop once with DRT-1231 (it did on release 1.1's
-  base, not in run 018).
-- Equivalence rests partly on random cycles, DRC judges 65 of 325
-  windows, and LVS has no device deck.
+- The ECO's clk_core insertion over the frozen block's register clock
+  pins is 3.5 ps later on average at SS than the frozen block's, against
+  the project's own target of 3 ps (FF: 1.7 ps); signoff/pending
+  carries the row eco_clock_insertion with the figures and what is
+  known of the cause. Sign-off's clock and timing checks pass.
+- Hold at FF passes by 10.2 ps in the frozen block and by 10.6 ps in
+  the ECO database; flat timing in a top may read a few picoseconds
+  worse (doc/integration.rst, section 2.5).
+- The frozen flow's repair rounds and the ECO's margin round take the
+  clock tree's spacing rule off while they route; the ECO route keeps it
+  from M4 up. The ECO route can stop once with DRT-1231 (it did on
+  release 1.1's base, not in run 019).
+- Mutants survive the sign-off's draw at the same sites in both
+  databases (four in the frozen block's, three in the ECO's), reasoned
+  equivalent; the proof of that is undecided. Equivalence rests partly on random
+  cycles, DRC judges 65 of 325 windows, and LVS has no device deck.
 - The cell count lies above the planned 48,000.
+- The first detailed route of the frozen block takes over 2 h at 12
+  threads on this machine's 2.0 GHz cores (29,647 markers after its
+  first iteration, mostly M2 end-of-line keep-out); the cause was not
+  studied.
 
 runs/history.rst holds the releases, the full results and the full list
 of weaknesses.
